@@ -259,18 +259,18 @@ Registers
 All registers are 32 bits and sit in the core domain. Counters saturate at
 ``0xFFFFFFFF``, and a write of any value clears them.
 
-=======  ===============  ======  ==========================================================
-Addr     Name             Access  Description
-=======  ===============  ======  ==========================================================
-0x00     ``ID``           RO      ``0x0A5C0000`` plus ``ring_node_id`` in bits [2:0]
-0x01     ``SCRATCH``      RW      Free for software; reset value 0
-0x02     ``READ_ERRORS``  RO/C    Fills that ended with an error response
-0x03     ``WRITE_ERRORS`` RO/C    Write-backs that ended with an error response
-0x04     ``MISSES0``      RO/C    Misses in bank 0 (one per atomic that enters replay)
-0x05     ``MISSES1``      RO/C    Misses in bank 1
-0x06     ``MISSES2``      RO/C    Misses in bank 2
-0x07     ``MISSES3``      RO/C    Misses in bank 3
-=======  ===============  ======  ==========================================================
+=======  ================  ======  ==========================================================
+Addr     Name              Access  Description
+=======  ================  ======  ==========================================================
+0x00     ``ID``            RO      ``0x0A5C0000`` plus ``ring_node_id`` in bits [2:0]
+0x01     ``SCRATCH``       RW      Free for software; reset value 0
+0x02     ``READ_ERRORS``   RO/C    Fills that ended with an error response
+0x03     ``WRITE_ERRORS``  RO/C    Write-backs that ended with an error response
+0x04     ``MISSES0``       RO/C    Misses in bank 0 (one per atomic that enters replay)
+0x05     ``MISSES1``       RO/C    Misses in bank 1
+0x06     ``MISSES2``       RO/C    Misses in bank 2
+0x07     ``MISSES3``       RO/C    Misses in bank 3
+=======  ================  ======  ==========================================================
 
 A write to a read-only register other than a counter, or any access to another
 address, returns the error bit and changes nothing.
@@ -303,6 +303,11 @@ held is forgotten and its response is never sent. The pass-through register has 
 reset, so frames for other nodes keep passing, and requests for this node pass on
 unchanged. The core keeps running, and its registers keep their values.
 
+A write that the core had already carried out for the forgotten request stays done.
+After the reset ends, the node takes off the next request for it as usual, unless the
+core is still finishing the access that the reset cut off. Until the core has
+finished, requests for this node pass on unchanged, as while the node is busy.
+
 Ordering and shared resources
 -----------------------------
 
@@ -321,7 +326,10 @@ Two atomics to the two words of one 64-bit      Independent. Each writes only it
 macro entry, or to different words of a line
 Two atomics to different lines of one index    The first to arrive is served. A miss for the
                                                other line evicts it once no operation to that
-                                               index is in flight.
+                                               index is in flight. From the moment the
+                                               eviction is chosen, new requests to that index
+                                               wait until it has issued, so a line that is hit
+                                               continuously cannot hold the miss back.
 A hit while the line is being filled           An atomic never sees a partly written line: it
                                                either misses and is replayed after the fill,
                                                or reads the complete new line.
@@ -335,6 +343,11 @@ Two banks on the AXI4 port                     Fills and write-backs of differen
                                                line keep their order (write-back first).
 Two planes on one bank                         Served in any order, each fairly (least
                                                recently served first).
+A plane that holds back response credits       Its requests to a bank wait once 10 of them
+                                               are outstanding there, and the other planes
+                                               go on at full rate. If two or more planes hold
+                                               back credits at once, a bank whose pool they
+                                               fill stops until the fabric grants credits.
 =============================================  ====================================================
 
 Scan chains
