@@ -191,7 +191,7 @@ ignored.
 Responses. After ``plane_link_up[p]`` rises the transmitter holds no response credits.
 The fabric grants one with each ``plane_rsp_credit[p]`` pulse, and the transmitter
 sends one response flit for each credit. The fabric may hold back credits for as long
-as it likes. Responses for that plane then wait in the ingress, which stops accepting
+as it likes, and may have at most 63 credits granted and not yet used. Responses for that plane then wait in the ingress, which stops accepting
 more of that plane's requests to a bank once 10 of them are outstanding there, while
 the other planes go on at full rate.
 
