@@ -10,7 +10,10 @@ specification.
 
 All core-domain ports are sampled and driven on the rising edge of ``clk``. Ring
 ports use ``ring_clk``. Every output is driven from a register, and every input is
-captured in a register before any logic uses it.
+captured in a register before any logic uses it, with two exceptions: the AXI4
+ready inputs (``axi_awready``, ``axi_wready``, ``axi_arready``) act on the valid
+registers in the same cycle, as AXI4 requires, and the ring node decides whether
+to take a frame off the ring in front of its pass-through register.
 
 Top-level ports
 ---------------
@@ -32,9 +35,10 @@ Port               Dir    Width  Description
 ``ring_node_id``   in     3      Static position of this instance on the ring (0 to 7)
 =================  =====  =====  ===========================================================
 
-Both resets are taken into their own clock domain by a two-stage synchronizer, so a
-reset takes effect two to three edges after the pin falls and ends two to three edges
-after it rises. Hold a reset low for at least four cycles of its clock.
+Both resets are taken into their own clock domain by a two-stage synchronizer. The
+core reset then passes one more register at each partition's pin, so a core reset
+takes effect three to four edges after the pin falls and ends three to four edges
+after it rises. The ring reset takes two to three edges. Hold a reset low for at least four cycles of its clock.
 
 Fabric plane links
 ~~~~~~~~~~~~~~~~~~
@@ -275,6 +279,10 @@ Addr     Name              Access  Description
 A write to a read-only register other than a counter, or any access to another
 address, returns the error bit and changes nothing.
 
+The response to a write carries the register's value from before the write, so a
+write to a counter reads and clears it. An event in the same cycle as the clearing
+write is counted, so the counter then reads 1.
+
 Resets
 ------
 
@@ -290,9 +298,12 @@ While ``rst_n`` is low, and for the synchronizer's delay after it rises:
 - Every cache line becomes invalid, so updates held in dirty lines are lost. Atomics
   in flight are lost, and their responses are never sent.
 - Registers return to their reset values. A ring request that arrives for this node
-  waits until the core is out of reset, and is then carried out.
+  waits until the core is out of reset, and is then carried out. A ring request
+  whose access was under way when the reset came is either answered with its result
+  from before the reset or carried out again after it, so a ring master should not
+  rely on a counter's clearing write across a core reset.
 
-After the reset ends, ``plane_link_up`` rises within 4 cycles and the credits follow as
+After the reset ends, ``plane_link_up`` rises within 6 cycles and the credits follow as
 described above. The first request accepted after that is served normally.
 
 Ring reset alone
