@@ -3,7 +3,7 @@
 module asu_bank
   import asu_pkg::*;
 #(
-  parameter int REPLAY_DEPTH = 8
+  parameter int REPLAY_DEPTH = 16
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -137,12 +137,20 @@ module asu_bank
   logic                   dirty_set;
   logic [INDEX_W-1:0]     dirty_index;
 
+  logic                   reset_pin_q;
+
   // Chains are stitched in the netlist
   assign scan_out = '0;
 
+  // Register the reset pin once, so that the reset tree of the partition
+  // gets a full cycle after the top-level wire. The register has no reset.
+  always_ff @(posedge clk) begin
+    reset_pin_q <= rst_n;
+  end
+
   asu_bank_input_queue u_input_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .req_valid(req_valid),
     .req_data(req_data),
@@ -157,7 +165,7 @@ module asu_bank
     .FREE_W(FREE_W)
   ) u_issue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .new_valid(new_valid),
     .new_data(new_data),
@@ -206,7 +214,7 @@ module asu_bank
 
   asu_bank_tag_array u_tag_array (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .port_enable(tag_enable),
     .port_write(tag_write),
     .port_index(tag_index),
@@ -252,7 +260,7 @@ module asu_bank
     .ENTRY_W(ENTRY_W)
   ) u_pipeline (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .is_valid(is_valid),
     .is_atomic(is_atomic),
@@ -304,7 +312,7 @@ module asu_bank
     .FREE_W(FREE_W)
   ) u_replay_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .enqueue(rd_new_miss),
     .rd_data(rd_data),
@@ -329,7 +337,7 @@ module asu_bank
 
   asu_bank_miss_unit u_miss_unit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .miss_valid(miss_valid),
     .miss_line(miss_line),
@@ -364,7 +372,7 @@ module asu_bank
 
   asu_bank_fill_buffer u_fill_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_data(fill_data),
@@ -381,7 +389,7 @@ module asu_bank
 
   asu_bank_evict_buffer u_evict_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_q),
     .scan_en(scan_en),
     .reserve(evict_reserve),
     .m_evict_first(m_evict_first),

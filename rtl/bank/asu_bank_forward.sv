@@ -16,8 +16,8 @@ module asu_bank_forward (
   // Matches for the read stage, registered with the op in M
   output logic [3:0]  read_match,
 
-  // Matches for the ALU input, registered with the op in RD
-  output logic [2:0]  alu_match,
+  // One-hot ALU input select (EX1, EX3, read value), registered with the op in RD
+  output logic [2:0]  alu_select,
 
   // Value into RD: EX1, EX2, EX3, write-hold, else the macro word
   input  logic [3:0]  m_read_match,
@@ -28,11 +28,16 @@ module asu_bank_forward (
   input  logic [31:0] macro_word,
   output logic [31:0] read_value,
 
-  // Old value at the ALU input
-  input  logic [2:0]  rd_alu_match,
+  // Old value at the ALU input, and a copy for the floating-point adder
+  // that has its own select registers
+  input  logic [2:0]  rd_alu_select,
+  input  logic [2:0]  rd_fp_select,
   input  logic [31:0] rd_value,
-  output logic [31:0] alu_value
+  output logic [31:0] alu_value,
+  output logic [31:0] fp_value
 );
+
+  logic [2:0] alu_match;
 
   // Compare the op in IS with the ops that will be in EX1, EX2, EX3 and
   // write-hold when it forms RD
@@ -64,15 +69,17 @@ module asu_bank_forward (
 
   // Bypass into the ALU. A floating-point result is final only in EX3, so
   // EX3 replaces the value that RD took from EX2, unless a younger integer
-  // result to the same word was taken already.
-  always_comb begin
-    if (rd_alu_match[0]) begin
-      alu_value = ex1_result;
-    end else if (rd_alu_match[2] && !rd_alu_match[1]) begin
-      alu_value = ex3_result;
-    end else begin
-      alu_value = rd_value;
-    end
-  end
+  // result to the same word was taken already. The select is decoded here,
+  // a cycle ahead, so that RD sees one level of multiplexer.
+  assign alu_select[0] = alu_match[0];
+  assign alu_select[1] = ~alu_match[0] & alu_match[2] & ~alu_match[1];
+  assign alu_select[2] = ~alu_select[0] & ~alu_select[1];
+
+  assign alu_value = ({32{rd_alu_select[0]}} & ex1_result)
+                   | ({32{rd_alu_select[1]}} & ex3_result)
+                   | ({32{rd_alu_select[2]}} & rd_value);
+  assign fp_value = ({32{rd_fp_select[0]}} & ex1_result)
+                  | ({32{rd_fp_select[1]}} & ex3_result)
+                  | ({32{rd_fp_select[2]}} & rd_value);
 
 endmodule

@@ -88,6 +88,7 @@ module asu_bank_issue
 
   logic                  rsp_credit_q;
   logic [4:0]            credit_q;
+  logic [4:0]            credit_kept;
   logic                  credit_ok;
 
   logic [9:0]            new_key;
@@ -224,14 +225,17 @@ module asu_bank_issue
     is_victim_dirty_q <= evict_victim_dirty;
   end
 
-  // Count response credits
+  // Count response credits. The returns are summed first, so that the
+  // late issue decision only picks one of two counts.
+  assign credit_kept = credit_q + 5'(rsp_credit_q) + 5'(credit_return);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_credit_q <= 1'b0;
       credit_q <= 5'(CREDITS);
     end else begin
       rsp_credit_q <= rsp_credit;
-      credit_q <= credit_q + 5'(rsp_credit_q) + 5'(credit_return) - 5'(replay_go | new_go);
+      credit_q <= (replay_go | new_go) ? credit_kept - 5'd1 : credit_kept;
     end
   end
 

@@ -76,6 +76,10 @@ module asu_bank_miss_unit
   logic [1:0]             write_ptr_q;
   logic [1:0]             send_ptr_q;
   logic [1:0]             read_ptr_q;
+  logic [1:0]             read_next;
+  logic [LINE_ADDR_W-1:0] fill_head_q;
+  logic                   head_clk;
+  logic                   head_load;
   logic [2:0]             count_q;
   logic [2:0]             unsent_q;
   logic [1:0]             credit_q;
@@ -206,7 +210,24 @@ module asu_bank_miss_unit
 
   assign fill_req_valid = fill_req_valid_q;
   assign fill_req_line = fill_req_line_q;
-  assign fill_line = fifo_line_q[read_ptr_q];
+  // Hold the oldest outstanding line in a register of its own, which keeps
+  // the read multiplexer off the wake path. It takes a pushed line that
+  // becomes the oldest, or the next line when a fill ends.
+  assign read_next = read_ptr_q + 2'(fill_done);
+  assign head_load = (push & (write_ptr_q == read_next)) | fill_done;
+
+  asu_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    fill_head_q <= (push & (write_ptr_q == read_next)) ? chosen_line_q : fifo_line_q[read_next];
+  end
+
+  assign fill_line = fill_head_q;
 
   // Wake from a finished fill, or from a cancelled eviction when no fill
   // finishes in the same cycle

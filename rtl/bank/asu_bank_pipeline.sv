@@ -101,8 +101,9 @@ module asu_bank_pipeline
   logic [BANK_REQ_W-1:0] rd_data_q;
   logic [ENTRY_W-1:0]    rd_entry_q;
   logic [31:0]           rd_value_q;
-  logic [2:0]            rd_alu_match_q;
-  logic [2:0]            m_alu_match;
+  logic [2:0]            rd_alu_select_q;
+  logic [2:0]            rd_fp_select_q;
+  logic [2:0]            m_alu_select;
   logic [31:0]           m_read_value;
   logic [9:0]            rd_key;
   logic [3:0]            rd_opcode;
@@ -111,6 +112,14 @@ module asu_bank_pipeline
 
   // ALU stage
   logic [31:0]           alu_value;
+  logic [31:0]           fp_value;
+  logic                  fp_operand_clk;
+  logic [31:0]           rd_fp_operand_q;
+  logic                  alu_input_clk;
+  logic [OP_CAS:0]       m_operation;
+  logic [OP_CAS:0]       rd_operation_q;
+  logic [31:0]           rd_alu_operand_q;
+  logic [31:0]           rd_alu_compare_q;
   logic [31:0]           int_result;
   logic                  rsp_valid_q;
   logic                  rsp_clk;
@@ -205,7 +214,7 @@ module asu_bank_pipeline
     .ex2_writes(ex2_writes_q),
     .ex3_writes(ex3_writes_q),
     .read_match(is_read_match),
-    .alu_match(m_alu_match),
+    .alu_select(m_alu_select),
     .m_read_match(m_read_match_q),
     .ex1_result(ex1_result_q),
     .ex2_result(ex2_result_q),
@@ -213,9 +222,11 @@ module asu_bank_pipeline
     .hold_result(hold_result_q),
     .macro_word(m_macro_word),
     .read_value(m_read_value),
-    .rd_alu_match(rd_alu_match_q),
+    .rd_alu_select(rd_alu_select_q),
+    .rd_fp_select(rd_fp_select_q),
     .rd_value(rd_value_q),
-    .alu_value(alu_value)
+    .alu_value(alu_value),
+    .fp_value(fp_value)
   );
 
   // Move M into RD
@@ -252,7 +263,42 @@ module asu_bank_pipeline
     rd_data_q <= m_data_q;
     rd_entry_q <= m_entry_q;
     rd_value_q <= m_read_value;
-    rd_alu_match_q <= m_alu_match;
+    rd_alu_select_q <= m_alu_select;
+    rd_fp_select_q <= m_alu_select & {3{m_fp}};
+  end
+
+  // Keep a copy of the operand for the floating-point adder, which takes
+  // the load of its align stage off the RD register
+  asu_clock_gate u_fp_operand_gate (
+    .clk(clk),
+    .enable(m_fp),
+    .test_enable(scan_en),
+    .gated_clk(fp_operand_clk)
+  );
+
+  always_ff @(posedge fp_operand_clk) begin
+    rd_fp_operand_q <= m_data_q[REQ_OPERAND_LSB +: 32];
+  end
+
+  // Give the integer ALU its own decoded opcode and input copies, so that
+  // RD holds only the old value's bypass in front of the ALU
+  always_comb begin
+    for (int op = 0; op <= OP_CAS; op++) begin
+      m_operation[op] = m_opcode == 4'(op);
+    end
+  end
+
+  asu_clock_gate u_alu_input_gate (
+    .clk(clk),
+    .enable(m_atomic_q),
+    .test_enable(scan_en),
+    .gated_clk(alu_input_clk)
+  );
+
+  always_ff @(posedge alu_input_clk) begin
+    rd_operation_q <= m_operation;
+    rd_alu_operand_q <= m_data_q[REQ_OPERAND_LSB +: 32];
+    rd_alu_compare_q <= m_data_q[REQ_COMPARE_LSB +: 32];
   end
 
   assign rd_key = rd_data_q[REQ_ADDR_LSB +: 10];
@@ -268,10 +314,10 @@ module asu_bank_pipeline
 
   // Execute
   asu_bank_int_alu u_int_alu (
-    .opcode(rd_opcode),
+    .operation(rd_operation_q),
     .old_value(alu_value),
-    .operand(rd_data_q[REQ_OPERAND_LSB +: 32]),
-    .compare(rd_data_q[REQ_COMPARE_LSB +: 32]),
+    .operand(rd_alu_operand_q),
+    .compare(rd_alu_compare_q),
     .result(int_result)
   );
 
@@ -280,8 +326,8 @@ module asu_bank_pipeline
     .scan_en(scan_en),
     .align_enable(rd_fp_q),
     .align_bf16(rd_opcode == OP_BFADD),
-    .old_value(alu_value),
-    .operand(rd_data_q[REQ_OPERAND_LSB +: 32]),
+    .old_value(fp_value),
+    .operand(rd_fp_operand_q),
     .add_enable(ex1_fp_q),
     .result(fp_result)
   );

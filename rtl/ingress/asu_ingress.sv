@@ -46,8 +46,16 @@ module asu_ingress
   logic [BANKS-1:0][PLANES-1:0]             bank_list_ready;
   logic [BANKS-1:0][PLANES-1:0][RESPONSE_W-1:0] bank_head_response;
 
+  logic                                reset_pin_q;
+
   // Scan chains are stitched after synthesis, so the outputs are tied off here.
   assign scan_out = '0;
+
+  // Register the reset pin once, so that the reset tree of the partition
+  // gets a full cycle after the top-level wire. The register has no reset.
+  always_ff @(posedge clk) begin
+    reset_pin_q <= rst_n;
+  end
 
   // Turn the plane and bank views of the crossbars into each other
   always_comb begin
@@ -67,7 +75,7 @@ module asu_ingress
   for (genvar p = 0; p < PLANES; p++) begin : g_receiver
     asu_plane_receiver u_receiver (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_pin_q),
       .scan_en(scan_en),
       .req_valid(plane_req_valid[p]),
       .req_flit(plane_req_flit[REQ_FLIT_W*p +: FLIT_W]),
@@ -83,7 +91,7 @@ module asu_ingress
   for (genvar b = 0; b < BANKS; b++) begin : g_allocator
     asu_request_allocator u_allocator (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_pin_q),
       .scan_en(scan_en),
       .queue_ready(bank_queue_ready[b]),
       .head_flit(bank_head_flit[b]),
@@ -99,7 +107,7 @@ module asu_ingress
   for (genvar b = 0; b < BANKS; b++) begin : g_pool
     asu_response_pool u_pool (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_pin_q),
       .scan_en(scan_en),
       .rsp_valid(bank_rsp_valid[b]),
       .rsp_data(bank_rsp_data[BANK_RSP_W*b +: BANK_RSP_W]),
@@ -114,7 +122,7 @@ module asu_ingress
   for (genvar p = 0; p < PLANES; p++) begin : g_transmitter
     asu_plane_transmitter u_transmitter (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_pin_q),
       .scan_en(scan_en),
       .link_up(plane_link_up[p]),
       .rsp_credit(plane_rsp_credit[p]),
