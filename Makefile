@@ -18,3 +18,11 @@ bench:
 	tb/run_bench.sh
 
 .PHONY: help bench
+
+# The protocol models need the model checker from Debian's packages
+model-tools:
+	@command -v rumur >/dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur; }
+
+model: model-tools
+
+.PHONY: model-tools

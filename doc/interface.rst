@@ -383,7 +383,8 @@ Partition ports
 The two partitions are hardened blocks, and chip integration sees their ports in the
 top-level netlist. Every partition port is driven from a register or captured in one,
 and the top adds no register between two partitions, so each crossing gets one full
-cycle of top-level wire. ``rst_n`` of a partition is already synchronous to ``clk``.
+cycle of top-level wire. ``rst_n`` of a partition is already synchronous to ``clk``, and each partition
+registers it once at its pin before it reaches any other register.
 Credits are one-cycle pulses, one credit each.
 
 Bank request and response words

@@ -1,0 +1,72 @@
+# asu_ingress flow settings
+
+# Views
+set constraints flow/constraints/asu_ingress.func.sdc
+set macro_lefs {}
+set macro_libs {}
+
+# Floorplan
+# The ingress is as wide as a bank, so that bank 0 stands on it and the
+# two form the west column of the top; its height follows from its area.
+set utilization 0.50
+set utilization_tolerance 0.02
+set aspect_ratio 0.38
+set width_like asu_bank
+set core_margin 0.54
+set outline_script ""
+set macro_script ""
+set macro_halo 2.0
+set macro_channel 10.0
+set pin_script ""
+set pin_layers {M5 M4}
+
+# Each plane has 197 pins on an eighth of the south edge, one a track.
+set pin_spacing 1
+
+# Pin regions: edge, start and end as shares of the edge, and ports.
+# Plane p takes the p-th eighth of the south edge, from west to east.
+# Bank 0 sits straight above, banks 2 and 3 beyond it, and bank 1 to the
+# east, whose bus runs under it from the lower part of the east edge.
+set pin_regions {}
+for {set plane 0} {$plane < 8} {incr plane} {
+    set ports [list "plane_req_valid\[$plane\]" "plane_req_credit\[$plane\]" \
+        "plane_rsp_valid\[$plane\]" "plane_rsp_credit\[$plane\]" "plane_link_up\[$plane\]"]
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend ports "plane_req_flit\[[expr {128 * $plane + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend ports "plane_rsp_flit\[[expr {64 * $plane + $bit}]\]"
+    }
+    lappend pin_regions bottom [expr {$plane / 8.0}] [expr {($plane + 1) / 8.0}] $ports
+}
+foreach {bank edge start end} {2 top 0.02 0.32 0 top 0.35 0.65 3 top 0.68 0.98 1 right 0.02 0.45} {
+    set ports [list "bank_req_valid\[$bank\]" "bank_req_credit\[$bank\]" \
+        "bank_rsp_valid\[$bank\]" "bank_rsp_credit\[$bank\]"]
+    for {set bit 0} {$bit < 125} {incr bit} {
+        lappend ports "bank_req_data\[[expr {125 * $bank + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 53} {incr bit} {
+        lappend ports "bank_rsp_data\[[expr {53 * $bank + $bit}]\]"
+    }
+    lappend pin_regions $edge $start $end $ports
+}
+lappend pin_regions right 0.50 0.70 {clk rst_n scan_en scan_in* scan_out*}
+
+# Timing
+set constant_outputs {}
+
+# Routing
+set signal_layers M2-M6
+set top_layer M6
+
+# Power grid
+set grid_script flow/scripts/grid_partition.tcl
+set supply_pin_layer M6
+
+# Placement
+set tap_distance 25
+set place_density 0.60
+
+# Scan chains: clock port and scan port index of each chain.
+set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3}}
+set scan_no_tail {*meta_q*}

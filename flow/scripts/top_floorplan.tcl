@@ -1,0 +1,198 @@
+# Top floorplan
+
+source flow/scripts/setup.tcl
+
+# Read the technology, cells, partition abstracts and netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro_lef $macro_lefs {
+    read_lef $macro_lef
+}
+read_verilog $build/synth.v
+link_design $level
+read_constraints $constraints
+check_endpoints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc um {value} {
+    global micron
+    expr {double($value) / $micron}
+}
+proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+proc snap_near {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# Take the partition outlines from their abstracts
+foreach partition $partitions {
+    set master [$db findMaster $partition]
+    if {$master eq "NULL" || ![$master isBlock]} {
+        error "no abstract of $partition is loaded"
+    }
+    dict set width $partition [um [$master getWidth]]
+    dict set height $partition [um [$master getHeight]]
+    puts [format "%s outline %.3f x %.3f um" $partition [dict get $width $partition] [dict get $height $partition]]
+}
+set bank_width [dict get $width asu_bank]
+set bank_height [dict get $height asu_bank]
+set ingress_width [dict get $width asu_ingress]
+set ingress_height [dict get $height asu_ingress]
+
+# Derive the L. The south half holds the ingress, bank0 and the corner
+# channel, the north-west quarter bank2 and bank3. The die height b steps by
+# two rows and M4 tracks at once (2.16 um).
+set column [expr {max($ingress_width, $bank_width)}]
+set a [snap_up [expr {$column + 2 * $partition_edge}] $block_step_x]
+set south [expr {$partition_edge + $ingress_height + $partition_gap + $bank_height + $corner_channel}]
+set north [expr {2 * $bank_height + $partition_gap + $partition_edge}]
+set b [snap_up [expr {max($south, $north)}] 2.16]
+set die [list 0 0 [expr {2 * $a}] 0 [expr {2 * $a}] $b $a $b $a [expr {2 * $b}] 0 [expr {2 * $b}]]
+set inner_left $core_margin
+set inner_bottom $core_margin
+set inner_right [expr {2 * $a - $core_margin}]
+set inner_notch_x [expr {$a - $core_margin}]
+set inner_notch_y [expr {$b - $core_margin}]
+set inner_top [expr {2 * $b - $core_margin}]
+set core [list $inner_left $inner_bottom $inner_right $inner_bottom $inner_right $inner_notch_y \
+    $inner_notch_x $inner_notch_y $inner_notch_x $inner_top $inner_left $inner_top]
+puts [format "L of 2a x 2b = %.3f x %.3f um with a %.3f x %.3f um notch (a = %.3f, b = %.3f)" \
+    [expr {2 * $a}] [expr {2 * $b}] $a $b $a $b]
+
+# Make the die a polygon, so that the notch is outside it and has no rows
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+
+# Stack the west column from the corner channel outwards, snapping towards
+# the channels so that none is wider than the channel setting.
+set column_centre [expr {$partition_edge + $column / 2}]
+set bank_x [snap_near [expr {$column_centre - $bank_width / 2}] $block_step_x]
+set ingress_x [snap_near [expr {$column_centre - $ingress_width / 2}] $block_step_x]
+set bank2_y $b
+set bank0_y [snap_up [expr {$b - $corner_channel - $bank_height}] $block_step_y]
+set ingress_y [snap_up [expr {$bank0_y - $partition_gap - $ingress_height}] $block_step_y]
+set bank3_y [snap_down [expr {$bank2_y + $bank_height + $partition_gap}] $block_step_y]
+
+# Put bank1 at the west end of the south-east quarter, next to the ingress,
+# over a routing margin for its request and response buses.
+set bank1_x [snap_up [expr {$a + $partition_edge}] $block_step_x]
+set bank1_y [snap_up [expr {$partition_edge + $bank1_margin}] $block_step_y]
+
+set locations [dict create \
+    u_ingress [list $ingress_x $ingress_y] \
+    u_bank0 [list $bank_x $bank0_y] \
+    u_bank1 [list $bank1_x $bank1_y] \
+    u_bank2 [list $bank_x $bank2_y] \
+    u_bank3 [list $bank_x $bank3_y]]
+
+# Place the partitions as fixed blocks
+foreach {name orientation} $block_orientations {
+    place_macro -macro_name $name -location [dict get $locations $name] -orientation $orientation -exact
+    set box [[$block findInst $name] getBBox]
+    puts [format "%-9s %-2s at x %.3f to %.3f, y %.3f to %.3f" $name $orientation \
+        [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+}
+check_macros
+
+# Report the channels between the stacked partitions
+proc edge {name side} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    um [$box $side]
+}
+foreach {lower upper width} [list u_ingress u_bank0 $partition_gap u_bank0 u_bank2 $corner_channel u_bank2 u_bank3 $partition_gap] {
+    set gap [expr {[edge $upper yMin] - [edge $lower yMax]}]
+    puts [format "Channel %s to %s: %.3f um" $lower $upper $gap]
+    if {$gap > $width + 1e-6} {
+        error "the channel between $lower and $upper is wider than $width um"
+    }
+}
+puts [format "Channel u_ingress to u_bank1: %.3f um" [expr {[edge u_bank1 xMin] - [edge u_ingress xMax]}]]
+puts [format "Routing margin under u_bank1: %.3f um" [edge u_bank1 yMin]]
+
+# Cut the rows around the partitions, keeping their halos free
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Find the ports that match a list of patterns, in dictionary order
+set ports [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]]
+proc matching {patterns} {
+    global ports
+    set names {}
+    foreach pattern $patterns {
+        foreach port $ports {
+            if {[string match $pattern $port] && $port ni $names} {
+                lappend names $port
+            }
+        }
+    }
+    return $names
+}
+lassign $pin_layers vertical_layer horizontal_layer
+set pin_width 0.024
+proc on_track {value offset pitch} {
+    expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
+# Place each plane pin straight under the ingress pin on its net
+set ingress [$block findInst u_ingress]
+set placed 0
+foreach port [matching {plane_*}] {
+    set pin_x ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm getInst] eq $ingress} {
+            set box [$iterm getBBox]
+            set pin_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+        }
+    }
+    if {$pin_x eq ""} {
+        error "$port does not reach the ingress"
+    }
+    place_pin -pin_name $port -layer $vertical_layer -location [list $pin_x [expr {$pin_depth / 2}]] \
+        -pin_size [list $pin_width $pin_depth]
+    incr placed
+}
+puts "Placed $placed plane pins on the south edge."
+
+# Spread the AXI4 pins along the notch's south-facing edge on M5 tracks,
+# 2 um clear of the corners
+set names [matching $notch_pins]
+set first [expr {$a + 2.0}]
+set step [expr {($a - 4.0) / ([llength $names] - 1)}]
+set index 0
+foreach port $names {
+    set pin_x [on_track [expr {$first + $index * $step}] 0.012 0.048]
+    place_pin -pin_name $port -layer $vertical_layer -location [list $pin_x [expr {$b - $pin_depth / 2}]] \
+        -pin_size [list $pin_width $pin_depth]
+    incr index
+}
+puts [format "Placed %d AXI4 pins on the notch edge, %.3f um apart." [llength $names] $step]
+
+# Centre the ring, clock, reset and scan pins on the corner channel
+set names [matching $west_pins]
+set channel_centre [expr {([edge u_bank0 yMax] + [edge u_bank2 yMin]) / 2}]
+set first [expr {$channel_centre - ([llength $names] - 1) * $west_pin_pitch / 2}]
+set index 0
+foreach port $names {
+    set pin_y [on_track [expr {$first + $index * $west_pin_pitch}] 0.012 0.048]
+    place_pin -pin_name $port -layer $horizontal_layer -location [list [expr {$pin_depth / 2}] $pin_y] \
+        -pin_size [list $pin_depth $pin_width]
+    incr index
+}
+puts [format "Placed %d pins on the west edge, from y %.3f to %.3f um." [llength $names] \
+    $first [expr {$first + ([llength $names] - 1) * $west_pin_pitch}]]
+
+# Stop at any port left without a pin
+set open [lmap bterm [$block getBTerms] { expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]} }]
+if {[llength $open]} {
+    error "[llength $open] ports have no pin, such as [lrange $open 0 4]"
+}
+puts "Every one of [llength $ports] ports has a pin."
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,93 @@
+# Top level physical flow through placement, with the partitions as blocks
+
+ifndef ROUTER
+include tools/tools.mk
+endif
+
+TOP = asu_top
+TOP_BUILD = build/$(TOP)
+TOP_PARTITIONS = asu_ingress asu_bank
+TOP_ABSTRACTS = $(TOP_BUILD)/abstracts
+ABSTRACT_CORNERS = slow typical fast
+
+# The abstracts come from this stage of each partition's flow.
+PARTITION_STAGE ?= 7_detail
+
+TOP_SDC = flow/constraints/$(TOP).func.sdc
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("macros/")))')
+TOP_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(TOP_ABSTRACTS)/$(partition).lef $(TOP_ABSTRACTS)/$(partition)_slow.lib)
+TOP_ALL_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(TOP_ABSTRACTS)/$(partition).lef \
+                  $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACTS)/$(partition)_$(corner).lib))
+TOP_SETUP = flow/$(TOP).cfg.tcl flow/scripts/setup.tcl $(TOP_SDC)
+
+# Run one stage script of the top in the router, logging beside its database.
+# $(1) script, $(2) log
+define run_top_stage
+	FLOW_LEVEL=$(TOP) FLOW_BUILD=$(TOP_BUILD) $(ROUTER) flow/scripts/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/$(2).log; exit 1; }
+endef
+
+# Write one timing view of a partition, each corner in a session of its own.
+# $(1) partition, $(2) corner
+define run_abstract
+	mkdir -p $(TOP_ABSTRACTS)
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) ABSTRACT_CORNER=$(2) ABSTRACT_SOURCE=build/$(1)/$(PARTITION_STAGE).odb \
+	  ABSTRACT_DIR=$(TOP_ABSTRACTS) $(ROUTER) flow/scripts/abstract.tcl > $(TOP_ABSTRACTS)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(TOP_ABSTRACTS)/$(1)_$(2).log; exit 1; }
+endef
+
+define abstract_rules
+$(TOP_ABSTRACTS)/$(1).lef $(TOP_ABSTRACTS)/$(1)_slow.lib &: build/$(1)/$(PARTITION_STAGE).odb flow/scripts/abstract.tcl flow/constraints/$(1).func.sdc flow/$(1).cfg.tcl
+	$$(call run_abstract,$(1),slow)
+
+$(TOP_ABSTRACTS)/$(1)_typical.lib: build/$(1)/$(PARTITION_STAGE).odb flow/scripts/abstract.tcl flow/constraints/$(1).func.sdc flow/$(1).cfg.tcl
+	$$(call run_abstract,$(1),typical)
+
+$(TOP_ABSTRACTS)/$(1)_fast.lib: build/$(1)/$(PARTITION_STAGE).odb flow/scripts/abstract.tcl flow/constraints/$(1).func.sdc flow/$(1).cfg.tcl
+	$$(call run_abstract,$(1),fast)
+endef
+
+$(foreach partition,$(TOP_PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+# Synthesis of the top's own logic, with the partitions as black boxes
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/synth_summary.tcl
+	mkdir -p $(TOP_BUILD)
+	$(SYNTHESIZE) $(TOP) $(TOP_BUILD) $(TOP_SDC) mixed "" "$(TOP_PARTITIONS)" -- $(TOP_RTL) > $(TOP_BUILD)/1_synth.log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/1_synth.log; exit 1; }
+	tclsh tools/synth_summary.tcl $(TOP) $(TOP_BUILD) > $(TOP_BUILD)/synth_summary.txt
+	cat $(TOP_BUILD)/synth_summary.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_VIEWS) $(TOP_SETUP) flow/scripts/top_floorplan.tcl
+	$(call run_top_stage,top_floorplan,2_floorplan)
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/scan_swap.tcl
+	$(call run_top_stage,scan_swap,3_scan)
+
+$(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_power_grid.tcl
+	$(call run_top_stage,top_power_grid,4_pdn)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb flow/scripts/top_place.tcl
+	$(call run_top_stage,top_place,5_place)
+
+$(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_place.odb flow/scripts/scan_stitch.tcl
+	$(call run_top_stage,scan_stitch,6_stitch)
+
+$(TOP_BUILD)/7_detail.odb: $(TOP_BUILD)/6_stitch.odb flow/scripts/detail_place.tcl flow/scripts/top_report.tcl
+	$(call run_top_stage,detail_place,7_detail)
+	$(call run_top_stage,top_report,7_report)
+
+$(TOP_BUILD)/7_detail.png: $(TOP_BUILD)/7_detail.odb flow/scripts/picture.tcl
+	FLOW_LEVEL=$(TOP) FLOW_BUILD=$(TOP_BUILD) $(LAYOUT_VIEWER) flow/scripts/picture.tcl > $(TOP_BUILD)/7_picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/7_picture.log; exit 1; }
+
+$(TOP)-synth: $(TOP_BUILD)/synth.v
+$(TOP)-abstracts: $(TOP_ALL_VIEWS)
+$(TOP)-floorplan: $(TOP_BUILD)/2_floorplan.odb
+$(TOP)-scan: $(TOP_BUILD)/3_scan.odb
+$(TOP)-pdn: $(TOP_BUILD)/4_pdn.odb
+$(TOP)-place: $(TOP_BUILD)/5_place.odb
+$(TOP)-stitch: $(TOP_BUILD)/6_stitch.odb
+$(TOP)-detail: $(TOP_BUILD)/7_detail.odb
+$(TOP)-picture: $(TOP_BUILD)/7_detail.png
+
+.PHONY: $(TOP)-synth $(TOP)-abstracts $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-stitch $(TOP)-detail $(TOP)-picture
