@@ -11,12 +11,10 @@ module asu_ingress
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]                   scan_out,
   input  logic [PLANES-1:0]            plane_req_valid,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [PLANES*REQ_FLIT_W-1:0] plane_req_flit,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [PLANES*BANK_REQ_PLANE_LSB-1:0] plane_req_flit,
   output logic [PLANES-1:0]            plane_req_credit,
   output logic [PLANES-1:0]            plane_rsp_valid,
-  output logic [PLANES*RSP_FLIT_W-1:0] plane_rsp_flit,
+  output logic [PLANES*BANK_RSP_PLANE_LSB-1:0] plane_rsp_flit,
   input  logic [PLANES-1:0]            plane_rsp_credit,
   output logic [PLANES-1:0]            plane_link_up,
   output logic [BANKS-1:0]             bank_req_valid,
@@ -78,7 +76,7 @@ module asu_ingress
       .rst_n(reset_pin_q),
       .scan_en(scan_en),
       .req_valid(plane_req_valid[p]),
-      .req_flit(plane_req_flit[REQ_FLIT_W*p +: FLIT_W]),
+      .req_flit(plane_req_flit[FLIT_W*p +: FLIT_W]),
       .req_credit(plane_req_credit[p]),
       .link_up(plane_link_up[p]),
       .grant(request_grant[p]),
@@ -130,7 +128,7 @@ module asu_ingress
       .head_response(head_response[p]),
       .grant(response_grant[p]),
       .rsp_valid(plane_rsp_valid[p]),
-      .rsp_flit(plane_rsp_flit[RSP_FLIT_W*p +: RSP_FLIT_W])
+      .rsp_flit(plane_rsp_flit[BANK_RSP_PLANE_LSB*p +: BANK_RSP_PLANE_LSB])
     );
   end
 

@@ -12,7 +12,7 @@ module asu_plane_transmitter
   input  logic [BANKS-1:0][BANK_RSP_PLANE_LSB-1:0] head_response,
   output logic [BANKS-1:0]                      grant,
   output logic                                  rsp_valid,
-  output logic [RSP_FLIT_W-1:0]                 rsp_flit
+  output logic [BANK_RSP_PLANE_LSB-1:0]         rsp_flit
 );
 
   localparam int RESPONSE_W = BANK_RSP_PLANE_LSB;
@@ -91,6 +91,6 @@ module asu_plane_transmitter
   end
 
   assign rsp_valid = valid_q;
-  assign rsp_flit = {(RSP_FLIT_W - RESPONSE_W)'(0), data_q};
+  assign rsp_flit = data_q;
 
 endmodule

@@ -16,7 +16,10 @@ module asu_top
   input  logic [2:0]                ring_node_id,
 
   input  logic [PLANES-1:0]         plane_req_valid,
+  // Bits [127:122] of each request flit are reserved and not read
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [PLANES*128-1:0]     plane_req_flit,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [PLANES-1:0]         plane_req_credit,
   output logic [PLANES-1:0]         plane_rsp_valid,
   output logic [PLANES*64-1:0]      plane_rsp_flit,
@@ -60,6 +63,8 @@ module asu_top
 );
 
   logic                         core_rst_n;
+  logic [PLANES*BANK_REQ_PLANE_LSB-1:0] plane_request_bits;
+  logic [PLANES*BANK_RSP_PLANE_LSB-1:0] plane_response_bits;
   logic                         top_rst_n_q;
   logic                         ring_domain_rst_n;
   logic [BANKS-1:0]             bank_req_valid;
@@ -110,6 +115,12 @@ module asu_top
     top_rst_n_q <= core_rst_n;
   end
 
+  // Used bits of the plane flits; the reserved response bits are zero
+  for (genvar p = 0; p < PLANES; p++) begin : g_plane_bits
+    assign plane_request_bits[BANK_REQ_PLANE_LSB*p +: BANK_REQ_PLANE_LSB] = plane_req_flit[REQ_FLIT_W*p +: BANK_REQ_PLANE_LSB];
+    assign plane_rsp_flit[RSP_FLIT_W*p +: RSP_FLIT_W] = {(RSP_FLIT_W - BANK_RSP_PLANE_LSB)'(0), plane_response_bits[BANK_RSP_PLANE_LSB*p +: BANK_RSP_PLANE_LSB]};
+  end
+
   // Ingress partition
   asu_ingress u_ingress (
     .clk(clk),
@@ -118,10 +129,10 @@ module asu_top
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
     .plane_req_valid(plane_req_valid),
-    .plane_req_flit(plane_req_flit),
+    .plane_req_flit(plane_request_bits),
     .plane_req_credit(plane_req_credit),
     .plane_rsp_valid(plane_rsp_valid),
-    .plane_rsp_flit(plane_rsp_flit),
+    .plane_rsp_flit(plane_response_bits),
     .plane_rsp_credit(plane_rsp_credit),
     .plane_link_up(plane_link_up),
     .bank_req_valid(bank_req_valid),
