@@ -1,0 +1,1919 @@
+// Top-level testbench of asu_top
+
+`timescale 1ns / 1ps
+
+module asu_tb;
+
+  import asu_ref_pkg::*;
+  import asu_tb_pkg::*;
+
+  localparam logic [2:0] NODE = 3'd5;
+  localparam int PLANES = 8;
+  localparam int REQUEST_BUFFER = 8;
+
+  // Clocks and resets
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    realtime high_time;
+    realtime low_time;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_time = $rtoi(period_ns * 500.0) / 1000.0;
+    low_time = period_ns - high_time;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.737;
+    forever begin
+      #2.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // Design ports
+  logic scan_en = 1'b0;
+  logic [21:0] scan_in = '0;
+  logic [21:0] scan_out;
+  logic [2:0] ring_node_id = NODE;
+
+  logic [7:0] plane_req_valid = '0;
+  logic [1023:0] plane_req_flit = '0;
+  logic [7:0] plane_req_credit;
+  logic [7:0] plane_rsp_valid;
+  logic [511:0] plane_rsp_flit;
+  logic [7:0] plane_rsp_credit = '0;
+  logic [7:0] plane_link_up;
+
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [1:0] axi_awid;
+  logic [39:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [1:0] axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [1:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_flit = '0;
+  logic ring_out_valid;
+  logic [47:0] ring_out_flit;
+
+  asu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ring_node_id(ring_node_id),
+    .plane_req_valid(plane_req_valid),
+    .plane_req_flit(plane_req_flit),
+    .plane_req_credit(plane_req_credit),
+    .plane_rsp_valid(plane_rsp_valid),
+    .plane_rsp_flit(plane_rsp_flit),
+    .plane_rsp_credit(plane_rsp_credit),
+    .plane_link_up(plane_link_up),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_flit(ring_in_flit),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_flit(ring_out_flit)
+  );
+
+  asu_axi_memory u_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast)
+  );
+
+  // Bench state
+  serial_checker check = new;
+  string test_name = "workload";
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+  int errors = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  bit checks_on = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Fabric plane models
+  // ------------------------------------------------------------------
+
+  int request_credits [PLANES] = '{default: 0};
+  int response_credits [PLANES] = '{default: 0};
+  bit link_state [PLANES] = '{default: 0};
+  bit withhold [PLANES] = '{default: 0};
+  int credit_window = 32;
+  int send_queue [PLANES][$];
+  int tag_owner [65536];
+  logic [15:0] next_tag = '0;
+  int outstanding = 0;
+  longint answered_total = 0;
+  longint answered_on_plane [PLANES] = '{default: 0};
+  bit junk_on_link_down = 0;
+  logic [33:0] read_error_lines [$];
+  int fill_error_answers = 0;
+  logic [33:0] write_error_lines [$];
+
+  initial begin
+    foreach (tag_owner[i]) begin
+      tag_owner[i] = -1;
+    end
+  end
+
+  function automatic logic [127:0] request_flit(int id);
+    logic [127:0] flit;
+    flit = '0;
+    flit[3:0] = check.log[id].opcode;
+    flit[41:4] = check.log[id].addr[39:2];
+    flit[73:42] = check.log[id].operand;
+    flit[105:74] = check.log[id].compare;
+    flit[121:106] = check.log[id].tag;
+    flit[127:122] = check.log[id].tag[5:0] ^ 6'h2A;
+    return flit;
+  endfunction
+
+  function automatic logic [15:0] free_tag();
+    while (tag_owner[next_tag] >= 0) begin
+      next_tag++;
+    end
+    next_tag++;
+    return next_tag - 16'd1;
+  endfunction
+
+  function automatic bit line_in(logic [33:0] line, logic [33:0] lines [$]);
+    foreach (lines[i]) begin
+      if (lines[i] == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Requests in flight on a plane whose link went down are lost
+  function automatic void lose_plane(int plane);
+    int lost;
+    lost = 0;
+    foreach (tag_owner[t]) begin
+      if (tag_owner[t] >= 0 && check.log[tag_owner[t]].plane == plane) begin
+        check.log[tag_owner[t]].lost = 1;
+        tag_owner[t] = -1;
+        outstanding--;
+        lost++;
+      end
+    end
+    if (lost > 0) begin
+      $display("  plane %0d link down at cycle %0d, %0d requests in flight dropped", plane, cycle,
+               lost);
+    end
+  endfunction
+
+  function automatic void take_response(int plane, logic [63:0] flit);
+    int id;
+    logic [3:0] opcode;
+    logic [1:0] status;
+    logic [31:0] old;
+    logic [15:0] tag;
+
+    tag = flit[47:32];
+    status = flit[49:48];
+    old = flit[31:0];
+    if (flit[63:50] != 0) begin
+      fail($sformatf("plane %0d response bits [63:50] not zero: %016h", plane, flit));
+    end
+    id = tag_owner[tag];
+    if (id < 0) begin
+      fail($sformatf("plane %0d response with tag %04h that is not outstanding", plane, tag));
+      return;
+    end
+    if (check.log[id].plane != plane) begin
+      fail($sformatf("response with tag %04h on plane %0d, request was sent on plane %0d", tag,
+                     plane, check.log[id].plane));
+      return;
+    end
+    tag_owner[tag] = -1;
+    outstanding--;
+    answered_total++;
+    answered_on_plane[plane]++;
+    check.log[id].done = 1;
+    check.log[id].old = old;
+    check.log[id].status = status;
+    check.log[id].answered = cycle - 1;
+    opcode = check.log[id].opcode;
+
+    // status rules
+    if (opcode >= 4'd12) begin
+      if (status != 2'd2) begin
+        fail($sformatf("opcode %0d answered with status %0d, expected 2", opcode, status));
+        return;
+      end
+    end else if (status == 2'd1) begin
+      fill_error_answers++;
+      if (!line_in(check.log[id].addr[39:6], read_error_lines)) begin
+        fail($sformatf("%s at %010h answered with fill error status, no read error injected",
+                       op_name(opcode), check.log[id].addr));
+      end
+      if (old != 0) begin
+        fail($sformatf("fill error answer carries old value %08h, expected 0", old));
+      end
+    end else if (status != 2'd0) begin
+      fail($sformatf("%s at %010h answered with status %0d", op_name(opcode),
+                     check.log[id].addr, status));
+      return;
+    end
+    check.answer(id);
+  endfunction
+
+  int reset_edges = 0;
+  int release_edges = 0;
+  bit release_watch = 0;
+
+  always @(posedge clk) begin
+    logic [7:0] valid_next;
+    logic [1023:0] flit_next;
+    logic [7:0] credit_next;
+
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // reset behaviour at the ports
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+      release_watch = 1;
+    end else begin
+      reset_edges = 0;
+      release_edges++;
+    end
+    if (checks_on && (reset_edges > 4 || (rst_n && release_watch && release_edges <= 2))) begin
+      if (plane_link_up != 0 || plane_req_credit != 0 || plane_rsp_valid != 0) begin
+        fail($sformatf("core in reset: link_up %02h req_credit %02h rsp_valid %02h",
+                       plane_link_up, plane_req_credit, plane_rsp_valid));
+      end
+      if (axi_awvalid || axi_wvalid || axi_arvalid || axi_rready || axi_bready) begin
+        fail("core in reset: an AXI4 valid or ready output is high");
+      end
+    end
+    if (rst_n && release_watch && plane_link_up == 8'hFF) begin
+      release_watch = 0;
+      $display("  plane_link_up high %0d edges after the reset ended", release_edges - 1);
+      if (release_edges - 1 > 6) begin
+        fail($sformatf("plane_link_up rose %0d cycles after the reset ended, limit 6",
+                       release_edges - 1));
+      end
+    end
+    if (rst_n && release_watch && release_edges > 12) begin
+      fail("plane_link_up did not rise after the reset");
+      release_watch = 0;
+    end
+
+    valid_next = '0;
+    flit_next = '0;
+    credit_next = '0;
+    for (int p = 0; p < PLANES; p++) begin
+      // sample the plane outputs
+      if (!plane_link_up[p]) begin
+        if (link_state[p]) begin
+          lose_plane(p);
+        end
+        link_state[p] = 0;
+        request_credits[p] = 0;
+        response_credits[p] = 0;
+        if (checks_on && rst_n && reset_edges == 0 && (plane_req_credit[p] || plane_rsp_valid[p]))
+        begin
+          fail($sformatf("plane %0d credit or response while plane_link_up is low", p));
+        end
+      end else if (checks_on) begin
+        link_state[p] = 1;
+        if (plane_req_credit[p]) begin
+          request_credits[p]++;
+          if (request_credits[p] > REQUEST_BUFFER) begin
+            fail($sformatf("plane %0d holds %0d request credits, the buffer has %0d", p,
+                           request_credits[p], REQUEST_BUFFER));
+          end
+        end
+        if (plane_rsp_valid[p]) begin
+          if (response_credits[p] == 0) begin
+            fail($sformatf("plane %0d sent a response without a credit", p));
+          end else begin
+            response_credits[p]--;
+          end
+          take_response(p, plane_rsp_flit[64*p +: 64]);
+        end
+      end
+
+      // drive the next cycle
+      if (link_state[p]) begin
+        if (request_credits[p] > 0 && send_queue[p].size() > 0 &&
+            check.log[send_queue[p][0]].earliest <= cycle) begin
+          int id;
+          logic [37:0] word;
+          id = send_queue[p].pop_front();
+          word = check.log[id].addr[39:2];
+          if (!check.known(word)) begin
+            check.touch(word, u_memory.read_word(check.log[id].addr));
+          end
+          check.log[id].tag = free_tag();
+          check.log[id].sent = cycle;
+          check.log[id].issued = 1;
+          tag_owner[check.log[id].tag] = id;
+          outstanding++;
+          request_credits[p]--;
+          valid_next[p] = 1'b1;
+          flit_next[128*p +: 128] = request_flit(id);
+        end
+        if (!withhold[p] && response_credits[p] < credit_window) begin
+          credit_next[p] = 1'b1;
+          response_credits[p]++;
+        end
+      end else if (junk_on_link_down && checks_on && !rst_n && reset_edges > 4) begin
+        // These flits must be ignored: an exchange that would overwrite the word
+        valid_next[p] = 1'b1;
+        flit_next[128*p +: 128] = {6'd0, 16'hFFFF, 32'd0, 32'hDEAD_0BAD,
+                                   38'(line_address(0, 1, 1, 0) >> 2), OP_XCHG};
+      end
+    end
+    plane_req_valid <= valid_next;
+    plane_req_flit <= flit_next;
+    plane_rsp_credit <= credit_next;
+  end
+
+  // ------------------------------------------------------------------
+  // Ring master model
+  // ------------------------------------------------------------------
+
+  longint ring_cycle = 0;
+  bit ring_checks_on = 0;
+  logic [47:0] ring_queue [$];
+  bit ring_queue_valid [$];
+  bit sent_valid [2] = '{default: 0};
+  logic [47:0] sent_flit [2];
+  bit ring_waiting = 0;
+  bit ring_taken = 0;
+  bit ring_bounced = 0;
+  bit ring_answered = 0;
+  logic [47:0] ring_request;
+  logic [47:0] ring_response;
+  longint ring_request_cycle = 0;
+  int ring_latency = 0;
+  int ring_latency_max = 0;
+  int ring_passed = 0;
+  bit ring_core_reset_seen = 0;
+
+  function automatic bit own_request(logic [47:0] frame);
+    return frame[44:42] == NODE && !frame[41];
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+
+    // the frame driven two edges ago is on ring_out now
+    if (ring_checks_on) begin
+      if (sent_valid[1] && own_request(sent_flit[1])) begin
+        if (ring_out_valid) begin
+          if (ring_out_flit == sent_flit[1]) begin
+            ring_bounced = 1;
+          end else begin
+            fail($sformatf("ring: request %012h for this node came out as %012h", sent_flit[1],
+                           ring_out_flit));
+          end
+        end else begin
+          ring_taken = 1;
+        end
+      end else if (sent_valid[1]) begin
+        if (!ring_out_valid || ring_out_flit != sent_flit[1]) begin
+          fail($sformatf("ring: frame %012h for node %0d not passed unchanged (out valid %0d %012h)",
+                         sent_flit[1], sent_flit[1][44:42], ring_out_valid, ring_out_flit));
+        end else begin
+          ring_passed++;
+        end
+      end else if (ring_out_valid) begin
+        if (ring_waiting && ring_taken && ring_out_flit[41] && ring_out_flit[44:42] == NODE) begin
+          ring_response = ring_out_flit;
+          ring_answered = 1;
+          ring_latency = int'(ring_cycle - ring_request_cycle);
+        end else begin
+          fail($sformatf("ring: unexpected frame %012h in an empty slot", ring_out_flit));
+        end
+      end
+    end
+
+    sent_valid[1] = sent_valid[0];
+    sent_flit[1] = sent_flit[0];
+    if (ring_queue.size() > 0) begin
+      sent_valid[0] = ring_queue_valid.pop_front();
+      sent_flit[0] = ring_queue.pop_front();
+      if (sent_valid[0] && own_request(sent_flit[0])) begin
+        ring_request_cycle = ring_cycle;
+      end
+    end else begin
+      sent_valid[0] = 0;
+      sent_flit[0] = {16'd0, random32()};
+    end
+    ring_in_valid <= sent_valid[0];
+    ring_in_flit <= sent_flit[0];
+  end
+
+  function automatic logic [47:0] ring_frame(bit write, logic [7:0] address, logic [31:0] data,
+                                             logic [2:0] node, bit response);
+    return {2'b00, 1'b0, node, response, write, address, data};
+  endfunction
+
+  function automatic void ring_inject(logic [47:0] frame, bit valid);
+    ring_queue.push_back(frame);
+    ring_queue_valid.push_back(valid);
+  endfunction
+
+  // Frames for other nodes, which must pass unchanged
+  function automatic void ring_inject_others(int count);
+    for (int i = 0; i < count; i++) begin
+      logic [2:0] node;
+      node = 3'(random_below(8));
+      if (node == NODE) begin
+        node = node + 3'd1;
+      end
+      ring_inject(ring_frame(random32() % 2 == 1, 8'(random32()), random32(), node,
+                             random32() % 2 == 1), random32() % 4 != 0);
+    end
+  endfunction
+
+  // One register access; a request that comes back unserved is sent again
+  task automatic ring_access(bit write, logic [7:0] address, logic [31:0] data,
+                             output logic [31:0] read_data, output bit error_bit);
+    int attempts;
+    int waited;
+    read_data = '0;
+    error_bit = 0;
+    for (attempts = 0; attempts < 100; attempts++) begin
+      ring_request = ring_frame(write, address, data, NODE, 1'b0);
+      ring_waiting = 1;
+      ring_taken = 0;
+      ring_bounced = 0;
+      ring_answered = 0;
+      ring_inject(ring_request, 1'b1);
+      waited = 0;
+      while (!ring_answered && !ring_bounced && waited < 2000) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (ring_answered) begin
+        break;
+      end
+      if (!ring_bounced) begin
+        fail($sformatf("ring: no response to request %012h", ring_request));
+        ring_waiting = 0;
+        return;
+      end
+      repeat (3) @(negedge ring_clk);
+    end
+    ring_waiting = 0;
+    if (!ring_answered) begin
+      fail($sformatf("ring: request %012h never taken", ring_request));
+      return;
+    end
+    if (ring_response[40:32] != ring_request[40:32] || ring_response[47:46] != 0) begin
+      fail($sformatf("ring: response %012h does not match request %012h", ring_response,
+                     ring_request));
+    end
+    if (!ring_core_reset_seen && ring_latency > 22) begin
+      fail($sformatf("ring: response after %0d ring cycles, limit 20", ring_latency - 2));
+    end
+    if (!ring_core_reset_seen && ring_latency > ring_latency_max) begin
+      ring_latency_max = ring_latency;
+    end
+    read_data = ring_response[31:0];
+    error_bit = ring_response[45];
+  endtask
+
+  task automatic ring_read_expect(logic [7:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    bit error_bit;
+    ring_access(1'b0, address, 32'd0, value, error_bit);
+    if (error_bit || value != expected) begin
+      fail($sformatf("ring: %s reads %08h error %0d, expected %08h", name, value, error_bit,
+                     expected));
+    end else begin
+      $display("  ring read %s = %08h", name, value);
+    end
+  endtask
+
+  // A write answers with the register's value from before the write
+  task automatic ring_write_expect(logic [7:0] address, logic [31:0] data, bit expect_error,
+                                   string name, logic [31:0] previous = 32'd0,
+                                   bit check_previous = 0);
+    logic [31:0] value;
+    bit error_bit;
+    ring_access(1'b1, address, data, value, error_bit);
+    if (error_bit != expect_error) begin
+      fail($sformatf("ring: write of %s gives error bit %0d, expected %0d", name, error_bit,
+                     expect_error));
+    end
+    if (check_previous && !expect_error && value != previous) begin
+      fail($sformatf("ring: write of %s answers %08h, expected the old value %08h", name, value,
+                     previous));
+    end
+  endtask
+
+  task automatic ring_read_error(logic [7:0] address);
+    logic [31:0] value;
+    bit error_bit;
+    ring_access(1'b0, address, 32'd0, value, error_bit);
+    if (!error_bit) begin
+      fail($sformatf("ring: read of unknown address %02h gives no error", address));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test helpers
+  // ------------------------------------------------------------------
+
+  function automatic int send(int plane, logic [3:0] opcode, logic [39:0] addr,
+                              logic [31:0] operand, logic [31:0] compare = 32'd0,
+                              longint earliest = 0);
+    int id;
+    id = check.add_request(plane, opcode, addr, operand, compare, earliest);
+    send_queue[plane].push_back(id);
+    return id;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    int queued;
+    queued = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      queued += send_queue[p].size();
+    end
+    return queued == 0 && outstanding == 0 && u_memory.idle();
+  endfunction
+
+  // Wait for every answer, then check the serial order of every word
+  task automatic drain(string label, int limit = 30000);
+    longint start;
+    int still;
+    start = cycle;
+    still = 0;
+    while (still < 64) begin
+      @(negedge clk);
+      still = quiet() ? still + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not quiet after %0d cycles, %0d requests outstanding", label, limit,
+                       outstanding));
+        u_memory.report_state();
+        report_outstanding();
+        break;
+      end
+    end
+    void'(check.settle_all());
+    foreach (write_error_lines[i]) begin
+      for (int w = 0; w < 16; w++) begin
+        logic [37:0] word;
+        word = {write_error_lines[i], 4'(w)};
+        if (check.known(word)) begin
+          check.rebase(word, u_memory.read_word({word, 2'b00}));
+        end
+      end
+    end
+    write_error_lines.delete();
+    $display("  %s: quiet at cycle %0d, %0d answers, %0d operations in serial order", label,
+             cycle, answered_total, check.settled_ops);
+  endtask
+
+  function automatic void report_outstanding();
+    int shown;
+    shown = 0;
+    foreach (tag_owner[t]) begin
+      if (tag_owner[t] >= 0 && shown < 8) begin
+        request_t r;
+        r = check.log[tag_owner[t]];
+        $display("    waiting: %s at %010h plane %0d tag %04h sent %0d", op_name(r.opcode),
+                 r.addr, r.plane, r.tag, r.sent);
+        shown++;
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      if (send_queue[p].size() > 0) begin
+        $display("    plane %0d: %0d requests not sent, %0d request credits", p,
+                 send_queue[p].size(), request_credits[p]);
+      end
+    end
+  endfunction
+
+  // Read every touched word back with OR 0
+  task automatic read_back(string label);
+    int plane;
+    plane = 0;
+    foreach (check.words[w]) begin
+      void'(send(plane, OP_OR, {w, 2'b00}, 32'd0));
+      plane = (plane + 1) % PLANES;
+    end
+    drain({label, " read-back"});
+  endtask
+
+  // Compare the memory model with the checker for one line
+  function automatic void check_memory_line(logic [39:0] addr, string label);
+    int compared;
+    compared = 0;
+    for (int w = 0; w < 16; w++) begin
+      logic [37:0] word;
+      word = {addr[39:6], 4'(w)};
+      if (check.known(word)) begin
+        compared++;
+        if (u_memory.read_word({word, 2'b00}) != check.value_of(word)) begin
+          fail($sformatf("%s: memory word %010h holds %08h after write-back, expected %08h",
+                         label, {word, 2'b00}, u_memory.read_word({word, 2'b00}),
+                         check.value_of(word)));
+        end
+      end
+    end
+    if (compared == 0) begin
+      fail($sformatf("%s: no known word in line %010h", label, addr));
+    end
+  endfunction
+
+  function automatic void set_memory_defaults();
+    u_memory.fill_delay = 12;
+    u_memory.write_delay = 8;
+    u_memory.delay_spread = 0;
+    u_memory.ready_percent = 100;
+    u_memory.gap_percent = 0;
+    u_memory.interleave = 0;
+  endfunction
+
+  function automatic void set_memory_stress();
+    u_memory.fill_delay = 10;
+    u_memory.write_delay = 5;
+    u_memory.delay_spread = 60;
+    u_memory.ready_percent = 50;
+    u_memory.gap_percent = 30;
+    u_memory.interleave = 1;
+  endfunction
+
+  // Core reset at an odd point inside a cycle
+  // Requests not yet sent are dropped, and every word is read again from memory
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    check.forget_all();
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_link_up();
+    int waited;
+    waited = 0;
+    while (!(link_state[0] && link_state[PLANES-1]) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Start of every run: both resets together
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+
+    // outputs are judged once the reset has reached every register
+    repeat (6) @(negedge clk);
+    checks_on = 1;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.43);
+    rst_n = 1'b1;
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    ring_checks_on = 1;
+    wait_link_up();
+    wait_cycles(12);
+  endtask
+
+  function automatic logic [3:0] random_int_op();
+    logic [3:0] codes [10] = '{OP_ADD, OP_SMIN, OP_SMAX, OP_UMIN, OP_UMAX, OP_AND, OP_OR, OP_XOR,
+                               OP_XCHG, OP_CAS};
+    return codes[random_below(10)];
+  endfunction
+
+  function automatic logic [31:0] random_float(int exponent_low, int exponent_high);
+    logic [7:0] exponent;
+    exponent = 8'(exponent_low + random_below(exponent_high - exponent_low + 1));
+    return {1'(random32()), exponent, 23'(random32())};
+  endfunction
+
+  logic [31:0] fp_corners [18] = '{
+    32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h8000_0001, 32'h007F_FFFF, 32'h807F_FFFF,
+    32'h0080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h7F80_0000,
+    32'hFF80_0000, 32'h7FC0_0000, 32'h7F80_0001, 32'hFFC1_2345, 32'h3380_0000, 32'h0040_0000
+  };
+
+  function automatic logic [31:0] corner_operand(bit bf16);
+    logic [31:0] a;
+    logic [31:0] b;
+    a = fp_corners[random_below(18)];
+    b = fp_corners[random_below(18)];
+    if (random_below(4) == 0) begin
+      a = random_float(100, 150);
+    end
+    return bf16 ? {a[31:16], b[31:16]} : a;
+  endfunction
+
+  function automatic logic [31:0] small_operand();
+    logic [31:0] pool [8] = '{32'd0, 32'd1, 32'd2, 32'd3, 32'hFFFF_FFFF, 32'h8000_0000,
+                              32'h7FFF_FFFF, 32'd100};
+    if (random_below(2) == 0) begin
+      return pool[random_below(8)];
+    end
+    return random32();
+  endfunction
+
+  // Response counter read at a negative edge: answers in cycles before this one
+  function automatic longint answers_so_far();
+    return answered_total;
+  endfunction
+
+  // Worst latency of the answered requests with ids in [first, last]
+  function automatic int latency_of(int id);
+    return int'(check.log[id].answered - check.log[id].sent);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  // Lines with distinct indices in every bank: int lines, then fp lines
+  function automatic logic [39:0] work_address(int bank, int line, int word);
+    return line_address(bank, line, 1, word);
+  endfunction
+
+  task automatic warm_lines(int lines_per_bank, string label);
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < lines_per_bank; l++) begin
+        void'(send((b * lines_per_bank + l) % PLANES, OP_ADD, work_address(b, l, 0), 32'd1));
+      end
+    end
+    drain(label);
+  endtask
+
+  task automatic run_workload();
+    int fp_pointer [4];
+    int bank_turn [PLANES];
+    longint window_start;
+    longint window_answers;
+    longint end_cycle;
+    int figure;
+
+    $display("workload: warm 64 lines, then hits from all planes to all banks");
+    warm_lines(16, "warm-up");
+
+    end_cycle = cycle + 2800;
+    window_start = 0;
+    while (cycle < end_cycle) begin
+      @(negedge clk);
+      if (window_start == 0 && cycle >= end_cycle - 2400) begin
+        window_start = cycle;
+        window_answers = answers_so_far();
+      end
+      if (window_start != 0 && cycle == window_start + 2000) begin
+        figure = int'((answers_so_far() - window_answers) * 1000 / 2000);
+        $display("FIGURE hit_ops_per_kcycle %0d", figure);
+        if (figure < 4000) begin
+          fail($sformatf("hit throughput %0d per 1000 cycles, the specification gives 4000",
+                         figure));
+        end
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 4) begin
+          int bank;
+          bank = (p + bank_turn[p]) % 4;
+          bank_turn[p]++;
+          if (random_below(5) == 0) begin
+            int slot;
+            slot = fp_pointer[bank];
+            fp_pointer[bank] = (fp_pointer[bank] + 1) % 64;
+            void'(send(p, random_below(2) == 0 ? OP_FADD : OP_BFADD,
+                       work_address(bank, 12 + slot / 16, slot % 16), random_float(120, 130)));
+          end else begin
+            void'(send(p, random_int_op(), work_address(bank, random_below(12), random_below(16)),
+                       small_operand(), small_operand()));
+          end
+        end
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    drain("workload traffic");
+    read_back("workload");
+  endtask
+
+  task automatic run_same_address();
+    logic [39:0] addr;
+    longint window_start;
+    longint window_answers;
+    int figure;
+
+    addr = line_address(2, 9, 3, 5);
+    $display("same_address: one word, integer then floating point");
+    void'(send(0, OP_XCHG, addr, 32'd7));
+    drain("warm-up");
+
+    // integer atomics from every plane
+    window_start = cycle + 300;
+    while (cycle < window_start + 2100) begin
+      @(negedge clk);
+      if (cycle == window_start) begin
+        window_answers = answers_so_far();
+      end
+      if (cycle == window_start + 2000) begin
+        figure = int'((answers_so_far() - window_answers) * 1000 / 2000);
+        $display("FIGURE same_address_int_ops_per_kcycle %0d", figure);
+        if (figure < 1000) begin
+          fail($sformatf("one word took %0d integer atomics per 1000 cycles, specified 1000",
+                         figure));
+        end
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 2) begin
+          logic [3:0] opcode;
+          opcode = random_below(3) == 0 ? random_int_op() : OP_ADD;
+          void'(send(p, opcode, addr, random32() | 32'd1, random32()));
+        end
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    drain("integer phase");
+
+    // floating point from every plane
+    void'(send(0, OP_XCHG, addr, 32'h3F80_0000));
+    drain("fp start value");
+    window_start = cycle + 300;
+    while (cycle < window_start + 3100) begin
+      @(negedge clk);
+      if (cycle == window_start) begin
+        window_answers = answers_so_far();
+      end
+      if (cycle == window_start + 3000) begin
+        figure = int'((answers_so_far() - window_answers) * 1000 / 3000);
+        $display("FIGURE same_address_fp_ops_per_kcycle %0d", figure);
+        if (figure < 333) begin
+          fail($sformatf("one word took %0d floating-point atomics per 1000 cycles, specified 333",
+                         figure));
+        end
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 2) begin
+          void'(send(p, random_below(4) == 0 ? OP_BFADD : OP_FADD, addr, random_float(110, 128)));
+        end
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    drain("fp phase");
+
+    // both words of one 64-bit macro entry, from alternate planes
+    for (int k = 0; k < 1200; k++) begin
+      void'(send(k % PLANES, k % 5 == 0 ? OP_FADD : random_int_op(), {addr[39:3], 1'(k % 2), 2'b00},
+                 k % 5 == 0 ? random_float(120, 127) : small_operand(), small_operand(),
+                 cycle + k / 4));
+    end
+    drain("both words of one macro entry");
+    read_back("same_address");
+  endtask
+
+  task automatic run_latency();
+    int worst_int;
+    int worst_fp;
+    int lone_fails;
+    int id;
+    int first;
+    int second;
+    logic [39:0] addr;
+
+    $display("latency: isolated hits of every opcode, then close pairs on one word");
+    warm_lines(4, "warm-up");
+    worst_int = 0;
+    worst_fp = 0;
+
+    // lone hits
+    for (int code = 0; code < 16; code++) begin
+      for (int b = 0; b < 4; b++) begin
+        addr = work_address(b, code % 4, (code + b) % 16);
+        id = send((code + b) % PLANES, 4'(code), addr,
+                  is_fp(4'(code)) ? random_float(120, 130) : small_operand(), small_operand(),
+                  cycle + 1);
+        drain_quiet(40);
+        if (is_fp(4'(code))) begin
+          worst_fp = latency_of(id) > worst_fp ? latency_of(id) : worst_fp;
+        end else begin
+          worst_int = latency_of(id) > worst_int ? latency_of(id) : worst_int;
+        end
+        if (latency_of(id) != 10) begin
+          lone_fails++;
+          if (lone_fails <= 4) begin
+            fail($sformatf("lone %s hit in bank %0d answered in %0d cycles, specified 10",
+                           op_name(4'(code)), b, latency_of(id)));
+          end
+        end
+      end
+      $display("  lone %s hit: %0d cycles", op_name(4'(code)), latency_of(id));
+    end
+
+    // pairs on one word: leader, then follower d cycles later
+    for (int pair = 0; pair < 24; pair++) begin
+      logic [3:0] leader;
+      logic [3:0] follower;
+      int distance;
+      int plane_a;
+      int plane_b;
+      leader = pair % 2 == 0 ? OP_FADD : OP_BFADD;
+      case (pair / 2 % 6)
+        0: follower = OP_XCHG;
+        1: follower = OP_ADD;
+        2: follower = OP_CAS;
+        3: follower = OP_FADD;
+        4: follower = OP_BFADD;
+        default: follower = OP_SMAX;
+      endcase
+      distance = 1 + (pair / 12) + (pair % 3 == 2 && is_fp(follower) ? 1 : 0);
+      plane_a = pair % PLANES;
+      plane_b = pair % 4 == 3 ? plane_a : (pair + 3) % PLANES;
+      addr = work_address(pair % 4, 1 + pair % 3, pair % 16);
+      first = send(plane_a, leader, addr, random_float(120, 127), 0, cycle + 2);
+      second = send(plane_b, follower, addr,
+                    is_fp(follower) ? random_float(120, 127) : small_operand(), small_operand(),
+                    cycle + 2 + distance);
+      drain_quiet(50);
+      $display("  %s %0d cycle(s) behind %s on one word: %0d cycles (leader %0d)",
+               op_name(follower), distance, op_name(leader), latency_of(second),
+               latency_of(first));
+      worst_fp = latency_of(first) > worst_fp ? latency_of(first) : worst_fp;
+      if (is_fp(follower)) begin
+        worst_fp = latency_of(second) > worst_fp ? latency_of(second) : worst_fp;
+      end else begin
+        worst_int = latency_of(second) > worst_int ? latency_of(second) : worst_int;
+      end
+    end
+
+    // Three FP atomics in a row queue behind two leaders, which no limit covers,
+    // so they are shown and left out of the figure
+    for (int gap = 1; gap <= 3; gap++) begin
+      addr = work_address(3, 2, gap);
+      first = send(1, OP_FADD, addr, 32'h3F80_0000, 0, cycle + 2);
+      second = send(2, OP_FADD, addr, 32'h4000_0000, 0, cycle + 2 + gap);
+      id = send(3, OP_FADD, addr, 32'h4040_0000, 0, cycle + 2 + 2 * gap);
+      drain_quiet(60);
+      $display("  three FADD %0d apart: %0d, %0d, %0d cycles", gap, latency_of(first),
+               latency_of(second), latency_of(id));
+      worst_fp = latency_of(second) > worst_fp ? latency_of(second) : worst_fp;
+    end
+    addr = work_address(0, 3, 7);
+    first = send(4, OP_ADD, addr, 32'd5, 0, cycle + 2);
+    second = send(5, OP_XOR, addr, 32'h55, 0, cycle + 3);
+    drain_quiet(40);
+    $display("  XOR one cycle behind ADD: %0d cycles", latency_of(second));
+    worst_int = latency_of(second) > worst_int ? latency_of(second) : worst_int;
+
+    drain("latency");
+    $display("FIGURE hit_latency_int_cycles %0d", worst_int);
+    $display("FIGURE hit_latency_fp_cycles %0d", worst_fp);
+    if (worst_int > 12) begin
+      fail($sformatf("integer hit latency %0d, limit 12", worst_int));
+    end
+    if (worst_fp > 14) begin
+      fail($sformatf("floating-point hit latency %0d, limit 14", worst_fp));
+    end
+    read_back("latency");
+  endtask
+
+  // Wait for the answers without the full quiet check
+  task automatic drain_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit || !(outstanding == 0 && send_queue_empty())) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit + 2000) begin
+        fail("answers missing");
+        report_outstanding();
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit send_queue_empty();
+    for (int p = 0; p < PLANES; p++) begin
+      if (send_queue[p].size() > 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic run_misses();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] hot;
+    logic [39:0] cold;
+    int id;
+    int waited;
+    int hot_plane;
+
+    $display("misses: fills, dirty evictions, conflicts on one index");
+    u_memory.fill_delay = 30;
+
+    // one miss per bank
+    for (int b = 0; b < 4; b++) begin
+      void'(send(b, OP_ADD, line_address(b, 20 + b, 2, 3), 32'd9));
+    end
+    drain("first misses");
+
+    // dirty eviction and write-back, in every bank
+    for (int b = 0; b < 4; b++) begin
+      line_a = line_address(b, 5, 10, 0);
+      line_b = line_address(b, 5, 11, 0);
+      for (int w = 0; w < 16; w += 3) begin
+        void'(send(w % PLANES, OP_XOR, line_a + 40'(4 * w), random32()));
+      end
+      drain("line A dirty");
+      void'(send(1, OP_ADD, line_b + 40'd8, 32'd1));
+      drain("line B evicts A");
+      check_memory_line(line_a, "eviction of A");
+      void'(send(2, OP_ADD, line_a + 40'd12, 32'd1));
+      drain("line A evicts B");
+      check_memory_line(line_b, "eviction of B");
+    end
+
+    // two lines on one index, back to back
+    for (int round = 0; round < 8; round++) begin
+      line_a = line_address(round % 4, 33, 20, 0);
+      line_b = line_address(round % 4, 33, 21, 0);
+      for (int k = 0; k < 6; k++) begin
+        void'(send((round + k) % PLANES, random_int_op(), (k % 2 == 0 ? line_a : line_b) +
+                   40'(4 * random_below(16)), small_operand(), small_operand(),
+                   cycle + 1 + k * round / 2));
+      end
+      if (round % 2 == 1) begin
+        drain("conflict round");
+      end
+    end
+    drain("conflicts");
+
+    // hits while the fill lands
+    u_memory.fill_delay = 40;
+    for (int b = 0; b < 4; b++) begin
+      line_a = line_address(b, 40, 30, 0);
+      void'(send(0, OP_ADD, line_a, 32'd1, 0, cycle + 1));
+      for (int k = 20; k < 80; k++) begin
+        void'(send(k % PLANES, random_int_op(), line_a + 40'(4 * (k % 16)), small_operand(),
+                   small_operand(), cycle + 1 + k));
+      end
+      drain("hits as the fill lands");
+    end
+
+    // a hot line with a conflicting miss waiting
+    u_memory.fill_delay = 20;
+    hot = line_address(1, 50, 40, 0);
+    cold = line_address(1, 50, 41, 0);
+    void'(send(0, OP_ADD, hot, 32'd1));
+    drain("hot line warm-up");
+    id = -1;
+    waited = 0;
+    hot_plane = 0;
+    while (waited < 1500) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 30) begin
+        id = send(7, OP_ADD, cold + 40'd4, 32'd3);
+      end
+      if (id >= 0 && check.log[id].done) begin
+        break;
+      end
+      if (send_queue[hot_plane].size() == 0) begin
+        void'(send(hot_plane, OP_ADD, hot + 40'(4 * random_below(16)), 32'd1, 0, cycle + 1));
+      end
+      hot_plane = (hot_plane + 1) % 7;
+    end
+    if (id >= 0 && check.log[id].done) begin
+      $display("  conflicting miss under a hot line completed in %0d cycles", latency_of(id));
+    end else begin
+      fail("conflicting miss under a hot line did not complete in 1500 cycles");
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    drain("hot line");
+
+    // a second atomic at every offset around the fill of its line
+    u_memory.fill_delay = 15;
+    for (int offset = 0; offset < 48; offset += 1) begin
+      line_a = line_address(offset % 4, offset, 50, 0);
+      void'(send(offset % PLANES, OP_ADD, line_a, 32'd2, 0, cycle + 1));
+      void'(send((offset + 1) % PLANES, OP_XOR, line_a + 40'd4 * 40'(offset % 16), 32'h0F0F,
+                 0, cycle + 1 + offset));
+      drain_quiet(offset + 40);
+    end
+    drain("offsets around the fill");
+    read_back("misses");
+  endtask
+
+  task automatic run_replay_full();
+    $display("replay_full: misses that fill the replay queue");
+    u_memory.fill_delay = 150;
+
+    // many misses to one bank, hits to another
+    warm_lines(2, "warm-up");
+    for (int k = 0; k < 24; k++) begin
+      void'(send(k % PLANES, OP_ADD, line_address(0, 10 + k, 60, k % 16), 32'd1));
+    end
+    for (int k = 0; k < 40; k++) begin
+      void'(send(k % PLANES, OP_XOR, work_address(1, k % 2, k % 16), random32(), 0, cycle + k));
+    end
+    drain("24 misses in bank 0");
+
+    // many misses on one line
+    for (int k = 0; k < 20; k++) begin
+      void'(send(k % PLANES, random_int_op(), line_address(2, 30, 61, k % 16), small_operand(),
+                 small_operand()));
+    end
+    drain("20 misses on one line");
+
+    // the queue one short of full, then two more back to back
+    u_memory.fill_delay = 90;
+    for (int waiting = 2; waiting <= 17; waiting++) begin
+      int bank;
+      bank = waiting % 4;
+      for (int k = 0; k < waiting; k++) begin
+        void'(send(k % PLANES, OP_ADD, line_address(bank, k, 70 + waiting, 1), 32'd1));
+      end
+      void'(send(5, OP_ADD, line_address(bank, 40, 70 + waiting, 2), 32'd1, 0, cycle + 20));
+      void'(send(6, OP_ADD, line_address(bank, 41, 70 + waiting, 3), 32'd1, 0, cycle + 21));
+      drain_quiet(100);
+    end
+    drain("reservation at every fill level");
+    read_back("replay_full");
+  endtask
+
+  task automatic run_axi();
+    logic [39:0] line_e;
+    logic [39:0] line_w;
+    logic [39:0] line_v;
+    int first_errors;
+
+    $display("axi: back-pressure, reordering, interleaving and error responses");
+    set_memory_stress();
+
+    // conflicting random traffic
+    for (int k = 0; k < 1500; k++) begin
+      int bank;
+      int index;
+      bank = random_below(4);
+      index = random_below(6);
+      void'(send(random_below(PLANES), random_int_op(),
+                 line_address(bank, index, random_below(3), random_below(16)), small_operand(),
+                 small_operand(), cycle + k / 3));
+    end
+    drain("random traffic under stress");
+    $display("  %0d reads and %0d writes, up to %0d reads outstanding", u_memory.reads,
+             u_memory.writes, u_memory.max_reads_outstanding);
+
+    // two dirty lines of one index in turn, with slow write responses, so
+    // that each refill meets the write-back of its own line
+    set_memory_defaults();
+    u_memory.write_delay = 120;
+    for (int k = 0; k < 24; k++) begin
+      void'(send(k % PLANES, OP_ADD, line_address(k % 4, 52, 95 + (k / 4) % 2, k % 16),
+                 32'd1 + 32'(k), 0, cycle + 1 + 25 * (k / 4)));
+    end
+    drain("dirty lines in turn under slow write responses");
+
+    // read errors on fills
+    set_memory_defaults();
+    u_memory.fill_delay = 40;
+    line_e = line_address(3, 44, 90, 0);
+    read_error_lines.push_back(line_e[39:6]);
+    u_memory.error_read(line_e, 2'd2, 2);
+    first_errors = fill_error_answers;
+    for (int k = 0; k < 4; k++) begin
+      void'(send(k * 2, OP_ADD, line_e + 40'(4 * k), 32'd1, 0, cycle + k));
+    end
+    drain("SLVERR on the second beat of a fill");
+    if (fill_error_answers - first_errors != 4) begin
+      fail($sformatf("%0d of 4 waiting atomics got the fill error status",
+                     fill_error_answers - first_errors));
+    end
+    read_error_lines.delete();
+    void'(send(1, OP_ADD, line_e, 32'd1));
+    drain("fill after the error");
+
+    line_e = line_address(0, 45, 90, 0);
+    read_error_lines.push_back(line_e[39:6]);
+    u_memory.error_read(line_e, 2'd3, 3);
+    first_errors = fill_error_answers;
+    void'(send(3, OP_XCHG, line_e + 40'd8, 32'h1234_5678));
+    void'(send(4, OP_FADD, line_e + 40'd8, 32'h3F80_0000));
+    drain("DECERR on both beats of a fill");
+    if (fill_error_answers - first_errors != 2) begin
+      fail($sformatf("%0d of 2 waiting atomics got the fill error status",
+                     fill_error_answers - first_errors));
+    end
+    read_error_lines.delete();
+    void'(send(1, OP_ADD, line_e + 40'd8, 32'd1));
+    drain("fill after the error");
+
+    // write error on an eviction
+    line_w = line_address(2, 46, 91, 0);
+    line_v = line_address(2, 46, 92, 0);
+    void'(send(0, OP_XOR, line_w + 40'd4, 32'hFFFF_0000));
+    drain("dirty line");
+    u_memory.error_write(line_w, 2'd2);
+    write_error_lines.push_back(line_w[39:6]);
+    void'(send(1, OP_ADD, line_v, 32'd1));
+    drain("SLVERR on the write-back");
+    void'(send(2, OP_ADD, line_w + 40'd4, 32'd1));
+    drain("refill after the lost write");
+
+    if (u_memory.read_errors_sent != 2 || u_memory.write_errors_sent != 1) begin
+      fail("error responses were not all used");
+    end
+    ring_read_expect(8'h02, 32'd2, "READ_ERRORS");
+    ring_read_expect(8'h03, 32'd1, "WRITE_ERRORS");
+    ring_write_expect(8'h02, 32'd0, 0, "READ_ERRORS", 32'd2, 1);
+    ring_read_expect(8'h02, 32'd0, "READ_ERRORS after clear");
+
+    // more stress with the counters clear
+    set_memory_stress();
+    for (int k = 0; k < 600; k++) begin
+      void'(send(random_below(PLANES), random_below(8) == 0 ? OP_FADD : random_int_op(),
+                 line_address(random_below(4), random_below(3), random_below(3),
+                              random_below(16)), small_operand(), small_operand(), cycle + k / 2));
+    end
+    drain("second stress phase");
+    set_memory_defaults();
+    read_back("axi");
+  endtask
+
+  // The other planes must keep the rate they had before plane 3 held its credits
+  task automatic run_credits();
+    longint mark;
+    longint mark_others;
+    longint held_before;
+    int bank_turn [PLANES];
+    int full_rate;
+    int others_rate;
+    int held_rate;
+
+    $display("credits: plane 3 withholds response credits while the others run");
+    warm_lines(16, "warm-up");
+    for (int step = 0; step < 2600; step++) begin
+      @(negedge clk);
+
+      // all planes at full load, then plane 3 without credits
+      if (step == 300) begin
+        mark = answered_total;
+        mark_others = answered_total - answered_on_plane[3];
+      end
+      if (step == 1000) begin
+        full_rate = int'((answered_total - mark) * 1000 / 700);
+        others_rate = int'((answered_total - answered_on_plane[3] - mark_others) * 1000 / 700);
+        $display("  all planes answered %0d per 1000 cycles, planes other than 3 answered %0d",
+                 full_rate, others_rate);
+        withhold[3] = 1;
+      end
+      if (step == 1600) begin
+        mark = answered_total - answered_on_plane[3];
+        held_before = answered_on_plane[3];
+      end
+      if (step == 2599) begin
+        held_rate = int'((answered_total - answered_on_plane[3] - mark) * 1000 / 999);
+        $display("  planes other than 3 answered %0d per 1000 cycles while plane 3 was held",
+                 held_rate);
+        if (held_rate * 100 < others_rate * 95) begin
+          fail($sformatf("other planes slowed to %0d per 1000 cycles, against %0d before",
+                         held_rate, others_rate));
+        end
+        if (answered_on_plane[3] != held_before) begin
+          fail("plane 3 answered without credits");
+        end
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 4) begin
+          int bank;
+          bank = (p + bank_turn[p]) % 4;
+          bank_turn[p]++;
+          void'(send(p, random_int_op(), work_address(bank, random_below(12), random_below(16)),
+                     small_operand(), small_operand()));
+        end
+      end
+    end
+    $display("  plane 3: %0d requests waiting for response credits", outstanding_on(3));
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    wait_cycles(200);
+    withhold[3] = 0;
+    drain("credits returned");
+    read_back("credits");
+  endtask
+
+  function automatic int outstanding_on(int plane);
+    int count;
+    count = 0;
+    foreach (tag_owner[t]) begin
+      if (tag_owner[t] >= 0 && check.log[tag_owner[t]].plane == plane) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic run_core_reset();
+    int id;
+    logic [31:0] value;
+    bit error_bit;
+
+    $display("core_reset: a core reset alone in mid-traffic");
+    warm_lines(8, "warm-up");
+    ring_write_expect(8'h01, 32'hCAFE_F00D, 0, "SCRATCH");
+    ring_read_expect(8'h01, 32'hCAFE_F00D, "SCRATCH");
+
+    // traffic with hits and misses, then the reset
+    u_memory.fill_delay = 30;
+    for (int k = 0; k < 600; k++) begin
+      void'(send(k % PLANES, random_int_op(),
+                 line_address(random_below(4), random_below(12), random_below(2),
+                              random_below(16)), small_operand(), small_operand(), cycle + k / 6));
+    end
+    wait_cycles(60);
+    junk_on_link_down = 1;
+    ring_core_reset_seen = 1;
+    fork
+      begin
+        core_reset(8);
+        junk_on_link_down = 0;
+
+        // first access the link allows
+        id = send(0, OP_ADD, line_address(0, 1, 1, 0), 32'd5);
+        while (!check.log[id].issued) begin
+          @(negedge clk);
+        end
+        $display("  first request after the reset sent at cycle %0d", check.log[id].sent);
+        wait_cycles(20);
+        for (int p = 1; p < PLANES; p++) begin
+          if (request_credits[p] != REQUEST_BUFFER) begin
+            fail($sformatf("plane %0d holds %0d request credits after the link came up, expected %0d",
+                           p, request_credits[p], REQUEST_BUFFER));
+          end
+        end
+      end
+      begin
+        // a ring access while the core is in reset waits for it
+        repeat (2) @(negedge ring_clk);
+        ring_access(1'b0, 8'h01, 32'd0, value, error_bit);
+        if (value != 0 || error_bit) begin
+          fail($sformatf("SCRATCH read across the core reset gives %08h, expected reset value 0",
+                         value));
+        end else begin
+          $display("  ring read across the core reset: SCRATCH = 0");
+        end
+      end
+    join
+    drain("first access after the reset");
+    ring_core_reset_seen = 0;
+
+    // normal traffic again
+    for (int k = 0; k < 400; k++) begin
+      void'(send(k % PLANES, random_int_op(),
+                 line_address(random_below(4), random_below(12), random_below(2),
+                              random_below(16)), small_operand(), small_operand(), cycle + k / 4));
+    end
+    drain("traffic after the reset");
+    ring_read_expect(8'h01, 32'd0, "SCRATCH after the core reset");
+    read_back("core_reset");
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] value;
+    bit error_bit;
+    longint answered_before;
+    int misses [4];
+
+    $display("ring: registers, pass-through frames and a ring reset alone");
+    ring_read_expect(8'h00, 32'h0A5C_0000 | 32'(NODE), "ID");
+    ring_read_expect(8'h01, 32'd0, "SCRATCH");
+    ring_write_expect(8'h01, 32'h1234_ABCD, 0, "SCRATCH", 32'd0, 1);
+    ring_read_expect(8'h01, 32'h1234_ABCD, "SCRATCH");
+    ring_write_expect(8'h01, 32'h1234_ABCD, 0, "SCRATCH again", 32'h1234_ABCD, 1);
+    ring_read_expect(8'h02, 32'd0, "READ_ERRORS");
+    ring_read_expect(8'h03, 32'd0, "WRITE_ERRORS");
+    ring_write_expect(8'h00, 32'd0, 1, "ID");
+    ring_read_expect(8'h00, 32'h0A5C_0000 | 32'(NODE), "ID after the refused write");
+    ring_read_error(8'h08);
+    ring_read_error(8'h5A);
+    ring_read_error(8'hFF);
+    ring_write_expect(8'h09, 32'd1, 1, "unknown address 09");
+
+    // miss counters, one bank at a time
+    for (int b = 0; b < 4; b++) begin
+      ring_write_expect(8'(4 + b), 32'd0, 0, $sformatf("MISSES%0d", b));
+    end
+    for (int b = 0; b < 4; b++) begin
+      misses[b] = b + 1;
+      for (int k = 0; k < misses[b]; k++) begin
+        void'(send(k, OP_ADD, line_address(b, 10 + k, 5, 0), 32'd1));
+        drain("one miss");
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      ring_read_expect(8'(4 + b), 32'(misses[b]), $sformatf("MISSES%0d", b));
+    end
+    ring_write_expect(8'h05, 32'hFFFF, 0, "MISSES1", 32'(misses[1]), 1);
+    ring_read_expect(8'h05, 32'd0, "MISSES1 after clear");
+    ring_write_expect(8'h06, 32'd0, 0, "MISSES2", 32'(misses[2]), 1);
+    ring_read_expect(8'h06, 32'd0, "MISSES2 after clear");
+
+    // frames for other nodes mixed with register accesses
+    for (int k = 0; k < 6; k++) begin
+      ring_inject_others(7);
+      ring_read_expect(8'h00, 32'h0A5C_0000 | 32'(NODE), "ID among other frames");
+    end
+
+    // ring reset alone, with core traffic and other nodes' frames
+    for (int k = 0; k < 300; k++) begin
+      void'(send(k % PLANES, random_int_op(), work_address(k % 4, k % 6, k % 16), small_operand(),
+                 small_operand(), cycle + k / 2));
+    end
+    answered_before = answered_total;
+    ring_reset_under_traffic(8);
+    ring_read_expect(8'h01, 32'h1234_ABCD, "SCRATCH across the ring reset");
+    $display("  %0d frames for other nodes passed unchanged", ring_passed);
+    if (answered_total == answered_before) begin
+      fail("the core stopped answering during the ring reset");
+    end
+    drain("traffic across the ring reset");
+
+    // a request held by the node when its ring reset comes is forgotten
+    ring_request = ring_frame(1'b0, 8'h00, 32'd0, NODE, 1'b0);
+    ring_waiting = 1;
+    ring_taken = 0;
+    ring_answered = 0;
+    ring_inject(ring_request, 1'b1);
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (5) @(negedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #0.2;
+    ring_waiting = 0;
+    ring_access(1'b0, 8'h01, 32'd0, value, error_bit);
+    if (value != 32'h1234_ABCD || error_bit) begin
+      fail($sformatf("first ring access after a ring reset reads %08h, expected 1234abcd", value));
+    end else begin
+      $display("  first ring access after the ring reset: SCRATCH = %08h", value);
+    end
+    repeat (40) @(negedge ring_clk);
+    $display("  ring response within %0d ring cycles of the request", ring_latency_max);
+    read_back("ring");
+  endtask
+
+  // Ring reset alone while frames for other nodes and one for this node pass
+  task automatic ring_reset_under_traffic(int cycles);
+    ring_bounced = 0;
+    ring_waiting = 0;
+    @(negedge ring_clk);
+    #0.9;
+    ring_rst_n = 1'b0;
+    ring_inject_others(4);
+    repeat (4) @(negedge ring_clk);
+    ring_inject_others(2);
+    ring_inject(ring_frame(1'b0, 8'h01, 32'd0, NODE, 1'b0), 1'b1);
+    ring_inject_others(cycles);
+    repeat (cycles) @(negedge ring_clk);
+    #1.7;
+    ring_rst_n = 1'b1;
+    while (ring_queue.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    repeat (3) @(negedge ring_clk);
+    if (!ring_bounced) begin
+      fail("ring: a request for this node during its ring reset was not passed on");
+    end
+  endtask
+
+  task automatic run_random();
+    logic [39:0] words [24];
+    int count;
+
+    $display("random: mixed traffic on a small working set");
+    set_memory_stress();
+    u_memory.delay_spread = 30;
+    u_memory.ready_percent = 70;
+    count = 0;
+    for (int l = 0; l < 8; l++) begin
+      int bank;
+      int index;
+      bank = l % 3;
+      index = l < 4 ? 7 : 8 + l;
+      for (int w = 0; w < 3; w++) begin
+        words[count] = line_address(bank, index, l, 5 * w);
+        count++;
+      end
+    end
+    for (int k = 0; k < 2500; k++) begin
+      logic [3:0] opcode;
+      logic [31:0] operand;
+      int pick;
+      pick = random_below(16);
+      if (pick < 10) begin
+        opcode = random_int_op();
+        operand = small_operand();
+      end else if (pick < 12) begin
+        opcode = OP_XCHG;
+        operand = corner_operand(random_below(2) == 1);
+      end else if (pick < 14) begin
+        opcode = OP_FADD;
+        operand = corner_operand(0);
+      end else if (pick < 15) begin
+        opcode = OP_BFADD;
+        operand = corner_operand(1);
+      end else begin
+        opcode = 4'(12 + random_below(4));
+        operand = random32();
+      end
+      void'(send(random_below(PLANES), opcode, words[random_below(24)], operand, small_operand(),
+                 cycle + k + random_below(3) - k / 4));
+      if (k % 700 == 699) begin
+        drain("random block");
+      end
+    end
+    drain("random traffic");
+    set_memory_defaults();
+    read_back("random");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case files
+  // ------------------------------------------------------------------
+
+  // Drop the 0x of hexadecimal numbers, which %h does not take
+  function automatic string without_hex_prefix(string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "0" && i + 1 < text.len() && (text[i+1] == "x" || text[i+1] == "X") &&
+          (i == 0 || text[i-1] == " " || text[i-1] == "\t")) begin
+        i++;
+        continue;
+      end
+      result = {result, text.substr(i, i)};
+    end
+    return result;
+  endfunction
+
+  task automatic run_case(string path, output bit passed);
+    int file;
+    int fields;
+    int line_number;
+    int errors_before;
+    string line;
+    string command;
+    string text;
+    logic [39:0] addr;
+    logic [31:0] operand;
+    logic [31:0] compare;
+    int number;
+    int plane;
+    int code;
+
+    errors_before = errors;
+    passed = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s not found", path));
+      return;
+    end
+
+    // every case starts from a core reset and fresh memory
+    core_reset(5);
+    wait_link_up();
+    wait_cycles(12);
+    check.forget_all();
+    u_memory.clear_memory();
+    set_memory_defaults();
+    read_error_lines.delete();
+    for (int p = 0; p < PLANES; p++) begin
+      withhold[p] = 0;
+    end
+
+    line_number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      line_number++;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      end
+      line = without_hex_prefix(line);
+      command = "";
+      fields = $sscanf(line, "%s", command);
+      if (fields < 1 || command == "") begin
+        continue;
+      end
+      case (command)
+        "fill_delay": begin
+          void'($sscanf(line, "%s %d", command, number));
+          u_memory.fill_delay = number;
+        end
+        "write_delay": begin
+          void'($sscanf(line, "%s %d", command, number));
+          u_memory.write_delay = number;
+        end
+        "error_read": begin
+          void'($sscanf(line, "%s %h", command, addr));
+          u_memory.error_read(addr, 2'd2, 3);
+          read_error_lines.push_back(addr[39:6]);
+        end
+        "error_write": begin
+          void'($sscanf(line, "%s %h", command, addr));
+          u_memory.error_write(addr, 2'd2);
+          write_error_lines.push_back(addr[39:6]);
+        end
+        "req": begin
+          compare = 0;
+          fields = $sscanf(line, "%s %d %s %h %h %h", command, plane, text, addr, operand,
+                           compare);
+          if (fields != 6) begin
+            compare = 0;
+            fields = $sscanf(line, "%s %d %s %h %h", command, plane, text, addr, operand);
+          end
+          code = op_code(text);
+          if (fields < 5 || code < 0 || plane < 0 || plane >= PLANES) begin
+            fail($sformatf("%s line %0d: cannot read '%s'", path, line_number, line));
+          end else begin
+            void'(send(plane, 4'(code), addr, operand, compare, cycle));
+          end
+        end
+        "gap": begin
+          void'($sscanf(line, "%s %d", command, number));
+          wait_cycles(number);
+        end
+        "drain": begin
+          drain($sformatf("line %0d", line_number));
+          read_error_lines.delete();
+        end
+        "core_reset": begin
+          void'($sscanf(line, "%s %d", command, number));
+          core_reset(number);
+          wait_link_up();
+        end
+        "ring_reset": begin
+          logic [31:0] scratch;
+          bit error_bit;
+          void'($sscanf(line, "%s %d", command, number));
+          scratch = random32();
+          ring_write_expect(8'h01, scratch, 0, "SCRATCH");
+          ring_reset_under_traffic(number);
+          ring_read_expect(8'h01, scratch, "SCRATCH after the ring reset");
+        end
+        "hold_credits": begin
+          void'($sscanf(line, "%s %d", command, plane));
+          withhold[plane % PLANES] = 1;
+        end
+        "grant_credits": begin
+          void'($sscanf(line, "%s %d", command, plane));
+          withhold[plane % PLANES] = 0;
+        end
+        "interleave": begin
+          void'($sscanf(line, "%s %d", command, number));
+          u_memory.interleave = number != 0;
+        end
+        "delay_spread": begin
+          void'($sscanf(line, "%s %d", command, number));
+          u_memory.delay_spread = number;
+        end
+        "ready_percent": begin
+          void'($sscanf(line, "%s %d", command, number));
+          u_memory.ready_percent = number;
+        end
+        default: begin
+          fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, command));
+        end
+      endcase
+    end
+    $fclose(file);
+    drain("end of case");
+    read_error_lines.delete();
+    read_back("case");
+    passed = errors == errors_before;
+  endtask
+
+  function automatic void print_title(string path);
+    int file;
+    string line;
+    file = $fopen(path, "r");
+    if (file != 0) begin
+      void'($fgets(line, file));
+      $write("  %s", line);
+      $fclose(file);
+    end
+  endfunction
+
+  task automatic run_cases();
+    int list;
+    string line;
+    string name;
+    bit passed;
+    int total;
+    int failed;
+
+    $display("cases: every file named in tests/cases/cases.list");
+    list = $fopen("tests/cases/cases.list", "r");
+    if (list == 0) begin
+      fail("tests/cases/cases.list not found");
+      return;
+    end
+    total = 0;
+    failed = 0;
+    while (!$feof(list)) begin
+      line = "";
+      void'($fgets(line, list));
+      name = "";
+      if ($sscanf(line, "%s", name) < 1 || name == "" || name[0] == "#") begin
+        continue;
+      end
+      $display("case %s", name);
+      print_title({"tests/cases/", name, ".case"});
+      run_case({"tests/cases/", name, ".case"}, passed);
+      $display("CASE %s %s", name, passed ? "PASS" : "FAIL");
+      total++;
+      failed += passed ? 0 : 1;
+    end
+    $fclose(list);
+    $display("  %0d cases, %0d failed", total, failed);
+    if (total == 0) begin
+      fail("no case ran");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+      u_memory.seed = u_memory.seed ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    end
+    $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    power_on();
+
+    case (test_name)
+      "workload": run_workload();
+      "same_address": run_same_address();
+      "latency": run_latency();
+      "misses": run_misses();
+      "replay_full": run_replay_full();
+      "axi": run_axi();
+      "credits": run_credits();
+      "core_reset": run_core_reset();
+      "ring": run_ring();
+      "random": run_random();
+      "cases": run_cases();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    errors += check.errors + u_memory.errors;
+    $display("run %s: %0d cycles, %0d requests, %0d errors, longest chain on one word %0d",
+             test_name, cycle, check.log.size(), errors, check.longest_chain);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Build the testbench with Verilator and run every run
+#   tb/run_bench.sh [run ...]     from the project root; default: all runs
+
+set -u
+cd "$(dirname "$0")/.."
+build=build/tb/obj
+cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+runs=(workload same_address latency misses replay_full axi credits core_reset ring random cases)
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
+# every case file must be listed for the cases run
+for file in tests/cases/*.case; do
+  name=$(basename "$file" .case)
+  if ! grep -qx "$name" tests/cases/cases.list; then
+    echo "tests/cases/cases.list does not name $name"
+    exit 1
+  fi
+done
+
+echo "building the testbench in $build"
+mkdir -p "$build"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  --top-module asu_tb -Mdir "$build" -o asu_tb \
+  -f tb/bench.f -v "$cell_model" > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  grep -m 20 '%Error' "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+failed=0
+start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  log=build/tb/$run.log
+  "$build/asu_tb" +test=$run +period_ns=1.111 > "$log" 2>&1
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  [ -z "$verdict" ] && verdict="BENCH FAIL (no verdict)"
+  printf '%-14s %s\n' "$run" "$verdict"
+  grep -E '^(FIGURE|CASE) ' "$log" | sed 's/^/    /'
+  case "$verdict" in
+    "BENCH PASS") ;;
+    *) failed=$((failed + 1)); grep -m 8 '^ERROR' "$log" | sed 's/^/    /' ;;
+  esac
+done
+finish=$(date +%s.%N)
+printf '%d runs, %d failed, %.1f s\n' "${#runs[@]}" "$failed" "$(echo "$finish - $start" | bc)"
+[ $failed -eq 0 ]
