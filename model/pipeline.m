@@ -4,19 +4,21 @@ const
   REPLAY_DEPTH : 2;
   LINE_COUNT : 3;
   WORD_COUNT : 3;
-  STAGE_COUNT : 8;
+  STAGE_COUNT : 7;
   ECO_HOLD_LIMIT : 3;
 
   -- deferred-eviction hold of the ECO revision
   ECO : false;
 
-  -- A chosen eviction waits for the eight stages to drain, plus the ECO's hold.
-  EVICTION_WAIT_LIMIT : 8 + (ECO ? ECO_HOLD_LIMIT : 0);
+  -- A chosen eviction waits for the seven stages from IS to write-hold to
+  -- drain, plus the ECO's hold.
+  EVICTION_WAIT_LIMIT : 7 + (ECO ? ECO_HOLD_LIMIT : 0);
 
   -- Each switch removes one rule of the design, to reproduce its failing case.
   EX3_BYPASS : true;
   FULL_RESERVATION : true;
-  SECOND_HOLD_CYCLE : true;
+  HOLD_FORWARD : true;
+  VALID_FROM_HOLD : true;
   WAKE_IN_FLIGHT : true;
   INDEX_HOLD : true;
   WRITE_MASK : true;
@@ -24,13 +26,12 @@ const
 
   -- stages
   IS : 0;
-  MACRO : 1;
+  M : 1;
   RD : 2;
   EX1 : 3;
   EX2 : 4;
   EX3 : 5;
-  WB : 6;
-  HOLD : 7;
+  HOLD : 6;
 
   -- request choices at the input, 0 for none
   REQUEST_CHOICES : 8;
@@ -48,8 +49,8 @@ type
     word : WordId;
     fp : boolean;
     replay : boolean;
-    tag_match : boolean;
-    read : boolean;
+    hit : boolean;
+    value : boolean;
     partner : boolean;
     result : boolean;
   end;
@@ -96,6 +97,10 @@ var
 
   memory : array[LineId] of array[WordId] of boolean;
 
+  -- wake of the previous cycle
+  wake_last : boolean;
+  wake_last_line : LineId;
+
   -- progress counter
   eviction_wait : 0..EVICTION_WAIT_LIMIT+1;
 
@@ -137,17 +142,27 @@ begin
   return request;
 end;
 
-function last_stage() : StageId;
+-- Stage of the second fill operation that sets valid and wakes the line
+function valid_stage() : StageId;
 begin
-  return SECOND_HOLD_CYCLE ? HOLD : WB;
+  return VALID_FROM_HOLD ? HOLD : EX3;
+end;
+
+-- Compare word keys, which leave out the tag
+function same_word(op : Op; line : LineId; word : WordId) : boolean;
+begin
+  if op.kind != ATOMIC then
+    return false;
+  end;
+  return index_of(op.line) = index_of(line) & op.word = word;
 end;
 
 -- Check for an FP atomic one or two slots ahead
 function fp_held(line : LineId; word : WordId) : boolean;
 begin
-  for s := IS to MACRO do
-    if pipe[s].kind = ATOMIC then
-      if pipe[s].fp & pipe[s].line = line & pipe[s].word = word then
+  for s := IS to M do
+    if same_word(pipe[s], line, word) then
+      if pipe[s].fp then
         return true;
       end;
     end;
@@ -172,7 +187,7 @@ end;
 function index_busy(index : IndexId) : boolean;
 begin
   for s : StageId do
-    if s <= last_stage() & pipe[s].kind != BUBBLE then
+    if pipe[s].kind != BUBBLE then
       if index_of(pipe[s].line) = index then
         return true;
       end;
@@ -250,25 +265,41 @@ begin
   return true;
 end;
 
-function result_ready(stage : StageId; op : Op) : boolean;
+-- Check the word that a stage register holds for the line. An FP sum is
+-- final only in EX3, so EX1 and EX2 of an FP atomic hold the integer ALU's
+-- output. A match of another line at the same index is a wrong word.
+function stage_word(stage : StageId; op : Op; line : LineId) : boolean;
 begin
-  if !op.fp then
-    return true;
+  if op.fp & stage < EX3 then
+    return false;
   end;
-  return stage >= WB | (stage = EX3 & EX3_BYPASS);
+  return op.line = line & op.result;
 end;
 
--- Select the word for RD, youngest ready result first
-function forwarded(op : Op) : boolean;
+-- Form the RD value, youngest match first
+function rd_value(stages : array[StageId] of Op; op : Op) : boolean;
 begin
   for s := EX1 to HOLD do
-    if s <= last_stage() & pipe[s].kind = ATOMIC then
-      if pipe[s].line = op.line & pipe[s].word = op.word & result_ready(s, pipe[s]) then
-        return pipe[s].result;
+    if s < HOLD | HOLD_FORWARD then
+      if same_word(stages[s], op.line, op.word) then
+        return stage_word(s, stages[s], op.line);
       end;
     end;
   end;
-  return op.read;
+  return op.value;
+end;
+
+-- Bypass the ALU input from EX1, or from EX3 when EX2 holds no younger match
+function alu_value(stages : array[StageId] of Op; op : Op) : boolean;
+begin
+  if same_word(stages[EX1], op.line, op.word) then
+    return stage_word(EX1, stages[EX1], op.line);
+  end;
+  if EX3_BYPASS & same_word(stages[EX3], op.line, op.word)
+     & !same_word(stages[EX2], op.line, op.word) then
+    return stage_word(EX3, stages[EX3], op.line);
+  end;
+  return op.value;
 end;
 
 -- Mark other copies of a word out of date
@@ -282,10 +313,10 @@ begin
         if stages[s].word = word then
           if s >= EX1 then
             stages[s].result := false;
-          elsif s = MACRO then
-            stages[s].read := false;
+          elsif s = M then
+            stages[s].value := false;
           end;
-        elsif !WRITE_MASK & stages[s].word + word = 1 & s <= EX3 & s >= MACRO then
+        elsif !WRITE_MASK & stages[s].word + word = 1 & s <= EX3 & s >= M then
           stages[s].partner := false;
         end;
       end;
@@ -293,9 +324,15 @@ begin
   end;
 end;
 
+-- Check for a wake of the line in this cycle or the one before
 function wake_line(line : LineId) : boolean;
 begin
-  return pipe[last_stage()].kind = FILL_SECOND & pipe[last_stage()].line = line;
+  if pipe[valid_stage()].kind = FILL_SECOND then
+    if pipe[valid_stage()].line = line then
+      return true;
+    end;
+  end;
+  return wake_last & wake_last_line = line;
 end;
 
 procedure remove_entry(slot : 0..REPLAY_DEPTH-1);
@@ -336,7 +373,7 @@ begin
     dirty[i] := false;
     fill_pending[i] := false;
     for w : WordId do
-      macro[i][w] := true;
+      macro[i][w] := false;
     end;
   end;
   replay_count := 0;
@@ -349,6 +386,8 @@ begin
   undefine fill_queue;
   fill_ready := false;
   eco_hold_count := 0;
+  wake_last := false;
+  undefine wake_last_line;
   for l : LineId do
     for w : WordId do
       memory[l][w] := true;
@@ -364,9 +403,8 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
   ==>
   var current : array[StageId] of Op;
   var issued : Op;
-  var entering : Op;
-  var read_op : Op;
-  var hit : boolean;
+  var executing : Op;
+  var looking_up : Op;
   var slot : 0..REPLAY_DEPTH;
   var index : IndexId;
   var woke : boolean;
@@ -433,8 +471,8 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
     end;
 
     -- Wake the queued entries of a filled line
-    if current[last_stage()].kind = FILL_SECOND then
-      line := current[last_stage()].line;
+    if current[valid_stage()].kind = FILL_SECOND then
+      line := current[valid_stage()].line;
       for i := 0 to REPLAY_DEPTH - 1 do
         if i < replay_count then
           if replay[i].line = line & !replay[i].in_flight then
@@ -444,49 +482,60 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
       end;
     end;
 
-    -- Check hit and forward in RD
-    read_op := current[RD];
-    entering := read_op;
-    if read_op.kind = ATOMIC then
-      entering := bubble();
-      index := index_of(read_op.line);
-      hit := read_op.tag_match & valid[index];
-      woke := WAKE_IN_FLIGHT & wake_line(read_op.line);
-      if hit then
-        entering := read_op;
-        assert forwarded(read_op) "atomic read a stale value";
-        supersede(current, read_op.line, read_op.word);
-        entering.result := true;
-        undefine entering.read;
-        undefine entering.tag_match;
-        if read_op.replay then
-          slot := entry_of(read_op);
+    -- Execute a hit in RD, or queue a miss
+    executing := current[RD];
+    if executing.kind = ATOMIC then
+      woke := WAKE_IN_FLIGHT & wake_line(executing.line);
+      if executing.hit then
+        assert alu_value(current, executing) "atomic read a stale value";
+        supersede(current, executing.line, executing.word);
+        executing.result := true;
+        undefine executing.value;
+        undefine executing.hit;
+        if executing.replay then
+          slot := entry_of(executing);
           assert slot < REPLAY_DEPTH "replayed atomic without an entry";
           remove_entry(slot);
         end;
-      elsif read_op.replay then
+      elsif executing.replay then
         -- Only woken entries replay, and their line stays until they hit.
         error "woken replay missed";
-        slot := entry_of(read_op);
+        slot := entry_of(executing);
         assert slot < REPLAY_DEPTH "replayed atomic without an entry";
         replay[slot].in_flight := false;
         replay[slot].woken := woke;
+        executing := bubble();
       else
         assert replay_count < REPLAY_DEPTH "replay queue overflow";
-        replay[replay_count].line := read_op.line;
-        replay[replay_count].word := read_op.word;
-        replay[replay_count].fp := read_op.fp;
+        replay[replay_count].line := executing.line;
+        replay[replay_count].word := executing.word;
+        replay[replay_count].fp := executing.fp;
         replay[replay_count].woken := woke;
         replay[replay_count].in_flight := false;
         replay_count := replay_count + 1;
+        executing := bubble();
+      end;
+    end;
+
+    -- Look up valid and form the RD value in M. This follows RD, so that
+    -- the copies that the atomic in RD replaces are already out of date.
+    looking_up := current[M];
+    if looking_up.kind = ATOMIC then
+      index := index_of(looking_up.line);
+      looking_up.hit := looking_up.hit & valid[index];
+      if looking_up.hit then
+        looking_up.value := rd_value(current, looking_up);
+      else
+        undefine looking_up.value;
+        undefine looking_up.partner;
       end;
     end;
 
     -- Read the tag and macro for IS. A read on the edge of a write returns the old row.
     if current[IS].kind = ATOMIC then
       index := index_of(current[IS].line);
-      current[IS].tag_match := tag[index] = current[IS].line;
-      current[IS].read := macro[index][current[IS].word];
+      current[IS].hit := tag[index] = current[IS].line;
+      current[IS].value := macro[index][current[IS].word];
       if !WRITE_MASK & current[IS].word < 2 then
         current[IS].partner := macro[index][1 - current[IS].word];
       end;
@@ -505,6 +554,13 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
       tag[index] := current[IS].line;
       valid[index] := false;
       dirty[index] := false;
+
+      -- Mark the rows out of date, because they hold the victim's words
+      -- until the fill writes them.
+      for w : WordId do
+        macro[index][w] := false;
+      end;
+
       fill_queue[fill_count] := current[IS].line;
       fill_count := fill_count + 1;
       current[IS] := bubble();
@@ -527,11 +583,16 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
       macro[index][2] := memory[current[EX3].line][2];
     end;
 
-    -- Set valid from the last hold stage of the second fill operation
-    if current[last_stage()].kind = FILL_SECOND then
-      index := index_of(current[last_stage()].line);
+    -- Set valid and record the wake from write-hold of the second fill operation
+    if current[valid_stage()].kind = FILL_SECOND then
+      index := index_of(current[valid_stage()].line);
       valid[index] := true;
       fill_pending[index] := false;
+      wake_last := true;
+      wake_last_line := current[valid_stage()].line;
+    else
+      wake_last := false;
+      undefine wake_last_line;
     end;
 
     -- Update the fill buffer
@@ -563,12 +624,12 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
     for s := HOLD to EX2 by -1 do
       pipe[s] := current[s - 1];
     end;
-    if !SECOND_HOLD_CYCLE then
-      pipe[HOLD] := bubble();
+    if pipe[HOLD].kind = ATOMIC then
+      undefine pipe[HOLD].partner;
     end;
-    pipe[EX1] := entering;
-    pipe[RD] := current[MACRO];
-    pipe[MACRO] := current[IS];
+    pipe[EX1] := executing;
+    pipe[RD] := looking_up;
+    pipe[M] := current[IS];
     pipe[IS] := issued;
 
     -- Take the next request at the input
