@@ -198,9 +198,7 @@ module asu_tb;
     return int'(random32() % limit);
   endfunction
 
-  // ------------------------------------------------------------------
   // Fabric plane models
-  // ------------------------------------------------------------------
 
   int request_credits [PLANES] = '{default: 0};
   int response_credits [PLANES] = '{default: 0};
@@ -445,9 +443,7 @@ module asu_tb;
     plane_rsp_credit <= credit_next;
   end
 
-  // ------------------------------------------------------------------
   // Ring master model
-  // ------------------------------------------------------------------
 
   longint ring_cycle = 0;
   bit ring_checks_on = 0;
@@ -574,6 +570,10 @@ module asu_tb;
       repeat (3) @(negedge ring_clk);
     end
     ring_waiting = 0;
+    if (attempts > 0) begin
+      $display("  ring request %012h passed on unserved %0d times before it was taken", ring_request,
+               attempts);
+    end
     if (!ring_answered) begin
       fail($sformatf("ring: request %012h never taken", ring_request));
       return;
@@ -630,9 +630,7 @@ module asu_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Test helpers
-  // ------------------------------------------------------------------
 
   function automatic int send(int plane, logic [3:0] opcode, logic [39:0] addr,
                               logic [31:0] operand, logic [31:0] compare = 32'd0,
@@ -758,7 +756,6 @@ module asu_tb;
     u_memory.interleave = 1;
   endfunction
 
-  // Core reset at an odd point inside a cycle
   // Requests not yet sent are dropped, and every word is read again from memory
   task automatic core_reset(int cycles);
     @(posedge clk);
@@ -840,19 +837,17 @@ module asu_tb;
     return random32();
   endfunction
 
-  // Response counter read at a negative edge: answers in cycles before this one
+  // Answers so far, read at a falling edge
   function automatic longint answers_so_far();
     return answered_total;
   endfunction
 
-  // Worst latency of the answered requests with ids in [first, last]
+  // Cycles from the request flit at the pins to the response flit
   function automatic int latency_of(int id);
     return int'(check.log[id].answered - check.log[id].sent);
   endfunction
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   // Lines with distinct indices in every bank: int lines, then fp lines
   function automatic logic [39:0] work_address(int bank, int line, int word);
@@ -1579,9 +1574,14 @@ module asu_tb;
     repeat (5) @(negedge ring_clk);
     #1.1;
     ring_rst_n = 1'b1;
-    @(posedge ring_clk);
-    #0.2;
+    if (ring_answered) begin
+      $display("  request held at the ring reset: answered before the reset took effect");
+    end else begin
+      $display("  request held at the ring reset: forgotten");
+    end
     ring_waiting = 0;
+
+    // this request is on ring_in in the first cycle after the reset ends
     ring_access(1'b0, 8'h01, 32'd0, value, error_bit);
     if (value != 32'h1234_ABCD || error_bit) begin
       fail($sformatf("first ring access after a ring reset reads %08h, expected 1234abcd", value));
@@ -1668,9 +1668,7 @@ module asu_tb;
     read_back("random");
   endtask
 
-  // ------------------------------------------------------------------
   // Case files
-  // ------------------------------------------------------------------
 
   // Drop the 0x of hexadecimal numbers, which %h does not take
   function automatic string without_hex_prefix(string text);
@@ -1875,9 +1873,7 @@ module asu_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Main sequence
-  // ------------------------------------------------------------------
 
   initial begin
     int seed;

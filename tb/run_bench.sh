@@ -20,11 +20,14 @@ for file in tests/cases/*.case; do
   fi
 done
 
+# design and bench files as design.json lists them, with the macro models
 echo "building the testbench in $build"
 mkdir -p "$build"
+python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > build/tb/bench.f
+ls macros/*.sv >> build/tb/bench.f
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module asu_tb -Mdir "$build" -o asu_tb \
-  -f tb/bench.f -v "$cell_model" > "$build/build.log" 2>&1
+  -f build/tb/bench.f -v "$cell_model" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"

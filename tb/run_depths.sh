@@ -24,7 +24,9 @@ for depth in "${depths[@]}"; do
     echo "depth $depth: REPLAY_DEPTH default not found in rtl/bank/asu_bank.sv"
     exit 1
   fi
-  sed "s|^rtl/bank/asu_bank.sv\$|$build/asu_bank.sv|" tb/bench.f > "$build/bench.f"
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' |
+    sed "s|^rtl/bank/asu_bank.sv\$|$build/asu_bank.sv|" > "$build/bench.f"
+  ls macros/*.sv >> "$build/bench.f"
 
   echo "depth $depth: building in $build"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
