@@ -5,6 +5,7 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/top.mk
 -include model/model.mk
 
 help:
@@ -18,6 +19,28 @@ bench:
 	tb/run_bench.sh
 
 .PHONY: help bench
+
+# Checks of every landing: sign-off's function checks, the bank's flow
+# through global placement with its equivalence proof and floorplan check,
+# and sign-off's early checks of every level
+SIGNOFF_RUN = signoff run -j 8
+CI_OUT = build/signoff/ci
+
+ci: tools-present ci-function flow-ci ci-early
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff lock
+	$(SIGNOFF_RUN) signoff/asu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/asu_top-function
+	$(SIGNOFF_RUN) signoff/asu_bank.toml --only lock,design --out $(CI_OUT)/asu_bank-function
+	$(SIGNOFF_RUN) signoff/asu_ingress.toml --only lock,design --out $(CI_OUT)/asu_ingress-function
+
+ci-early: asu_bank-stitch asu_ingress-synth asu_top-synth
+	$(SIGNOFF_RUN) signoff/asu_bank.toml --early build/asu_bank/6_stitch.def --out $(CI_OUT)/asu_bank-early
+	$(SIGNOFF_RUN) signoff/asu_ingress.toml --early build/asu_ingress/synth.v --out $(CI_OUT)/asu_ingress-early
+	$(SIGNOFF_RUN) signoff/asu_top.toml --early build/asu_top/synth.v --out $(CI_OUT)/asu_top-early
+
+.PHONY: ci ci-function ci-early
 
 # The protocol models need the model checker from Debian's packages
 model-tools:

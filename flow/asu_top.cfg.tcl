@@ -15,19 +15,17 @@ set macro_libs [lmap partition $partitions { string cat $abstract_dir/${partitio
 # are stacked in it with channels between them, and the corner channel
 # under the notch opens into the south-east quarter, where bank 1 stands
 # over a routing margin and the top's own cells fill the rest.
-set utilization ""
-set utilization_tolerance 0.0
-set aspect_ratio 0.0
-set width_like ""
 set core_margin 0.54
-set outline_script flow/scripts/top_outline.tcl
-set macro_script ""
 set macro_halo 1.08
-set macro_channel 0.0
 set partition_edge 5.0
 set partition_gap 12.0
 set corner_channel 12.0
 set bank1_margin 12.0
+
+# The east side of the west column is a channel, not a margin. Bank 2's and
+# bank 3's buses come down it to the corner channel; with a 5 um margin
+# there, the first global route overflowed along bank 2's east edge.
+set column_east_channel 12.0
 
 # Partition origins step by 0.432 um in x (sites and M5 tracks) and by
 # 0.048 um in y (M4 tracks), so that their pins land on the top's tracks.
@@ -47,9 +45,7 @@ set block_orientations {
 # Pins: the plane links lie under the matching ingress pins on the south
 # edge, the AXI4 port on the notch's south-facing edge, and the ring,
 # clocks, resets and scan on the west edge at the corner channel.
-set pin_script flow/scripts/top_pins.tcl
 set pin_layers {M5 M4}
-set pin_spacing 2
 set pin_depth 0.084
 set notch_pins {axi_*}
 set west_pins {ring_in_valid ring_in_flit* ring_out_valid ring_out_flit* ring_node_id* ring_clk ring_rst_n clk rst_n scan_en scan_in* scan_out*}
@@ -60,22 +56,15 @@ set pin_regions {
 }
 
 # Timing
-# Bits 50 to 63 of each response flit are tied low inside the ingress, so
-# its timing view gives them no arc; they are passed over until the ingress
-# drives them from its output register.
+# Every output that a partition drives has an arc in its timing view, so
+# no endpoint is passed over.
 set constant_outputs {}
-for {set plane 0} {$plane < 8} {incr plane} {
-    for {set bit 50} {$bit < 64} {incr bit} {
-        lappend constant_outputs "plane_rsp_flit\[[expr {64 * $plane + $bit}]\]"
-    }
-}
 
 # Routing
 set signal_layers M2-M7
 set top_layer M7
 
 # Power grid
-set grid_script flow/scripts/grid_top.tcl
 set supply_pin_layer M9
 set partition_supply_layer M6
 

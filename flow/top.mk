@@ -69,8 +69,8 @@ $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_power_grid.tcl
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb flow/scripts/top_place.tcl
 	$(call run_top_stage,top_place,5_place)
 
-$(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_place.odb flow/scripts/scan_stitch.tcl
-	$(call run_top_stage,scan_stitch,6_stitch)
+$(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_place.odb flow/scripts/top_scan_stitch.tcl
+	$(call run_top_stage,top_scan_stitch,6_stitch)
 
 $(TOP_BUILD)/7_detail.odb: $(TOP_BUILD)/6_stitch.odb flow/scripts/detail_place.tcl flow/scripts/top_report.tcl
 	$(call run_top_stage,detail_place,7_detail)

@@ -76,10 +76,19 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # The scan ports carry nothing in functional mode and lead straight to the
 # partitions' scan pins, so they get the budget of a short wire outside.
-set_input_delay {*}$core_outside -max 200 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 200 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# Chain 21 holds the ring-domain registers and is timed on the ring clock.
+set core_scan_inputs [get_ports {scan_in[*]}]
+set core_scan_inputs [remove_from_collection $core_scan_inputs [get_ports {scan_in[21]}]]
+set core_scan_outputs [get_ports {scan_out[*]}]
+set core_scan_outputs [remove_from_collection $core_scan_outputs [get_ports {scan_out[21]}]]
+set_input_delay {*}$core_outside -max 200 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 200 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 200 [get_ports {scan_in[21]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[21]}]
+set_output_delay {*}$ring_outside -max 200 [get_ports {scan_out[21]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[21]}]
 
 # Each reset pin is asynchronous and enters only its reset synchronizer.
 # Bound the wire to the first stage, and leave its hold to the synchronizer.

@@ -57,6 +57,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Chain 21 holds the ring-domain registers and shifts on the ring clock.
+set ring_scan_inputs [get_ports {scan_in[21]}]
+set ring_scan_outputs [get_ports {scan_out[21]}]
+set scan_inputs [remove_from_collection $scan_inputs $ring_scan_inputs]
+set scan_outputs [remove_from_collection $scan_outputs $ring_scan_outputs]
 foreach ports [list $plane_inputs $axi_inputs $scan_inputs] {
     set_input_delay {*}$core_outside -max 3000 $ports
     set_input_delay {*}$core_outside -min 0 $ports
@@ -65,10 +70,14 @@ foreach ports [list $plane_outputs $axi_outputs $scan_outputs] {
     set_output_delay {*}$core_outside -max 3000 $ports
     set_output_delay {*}$core_outside -min 0 $ports
 }
-set_input_delay {*}$ring_outside -max 3000 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 3000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+foreach ports [list $ring_inputs $ring_scan_inputs] {
+    set_input_delay {*}$ring_outside -max 3000 $ports
+    set_input_delay {*}$ring_outside -min 0 $ports
+}
+foreach ports [list $ring_outputs $ring_scan_outputs] {
+    set_output_delay {*}$ring_outside -max 3000 $ports
+    set_output_delay {*}$ring_outside -min 0 $ports
+}
 
 # Each reset pin is asynchronous and enters only its reset synchronizer.
 # Bound the wire to the first stage, and leave its hold to the synchronizer.

@@ -51,7 +51,7 @@ set ingress_height [dict get $height asu_ingress]
 # channel, the north-west quarter bank2 and bank3. The die height b steps by
 # two rows and M4 tracks at once (2.16 um).
 set column [expr {max($ingress_width, $bank_width)}]
-set a [snap_up [expr {$column + 2 * $partition_edge}] $block_step_x]
+set a [snap_up [expr {$column + $partition_edge + $column_east_channel}] $block_step_x]
 set south [expr {$partition_edge + $ingress_height + $partition_gap + $bank_height + $corner_channel}]
 set north [expr {2 * $bank_height + $partition_gap + $partition_edge}]
 set b [snap_up [expr {max($south, $north)}] 2.16]
@@ -81,9 +81,9 @@ set bank0_y [snap_up [expr {$b - $corner_channel - $bank_height}] $block_step_y]
 set ingress_y [snap_up [expr {$bank0_y - $partition_gap - $ingress_height}] $block_step_y]
 set bank3_y [snap_down [expr {$bank2_y + $bank_height + $partition_gap}] $block_step_y]
 
-# Put bank1 at the west end of the south-east quarter, next to the ingress,
-# over a routing margin for its request and response buses.
-set bank1_x [snap_up [expr {$a + $partition_edge}] $block_step_x]
+# Put bank1 one channel east of the ingress, over a routing margin for its
+# request and response buses.
+set bank1_x [snap_down [expr {$ingress_x + $ingress_width + $partition_gap}] $block_step_x]
 set bank1_y [snap_up [expr {$partition_edge + $bank1_margin}] $block_step_y]
 
 set locations [dict create \
@@ -114,7 +114,12 @@ foreach {lower upper width} [list u_ingress u_bank0 $partition_gap u_bank0 u_ban
         error "the channel between $lower and $upper is wider than $width um"
     }
 }
-puts [format "Channel u_ingress to u_bank1: %.3f um" [expr {[edge u_bank1 xMin] - [edge u_ingress xMax]}]]
+set gap [expr {[edge u_bank1 xMin] - [edge u_ingress xMax]}]
+puts [format "Channel u_ingress to u_bank1: %.3f um" $gap]
+if {$gap > $partition_gap + 1e-6} {
+    error "the channel between u_ingress and u_bank1 is wider than $partition_gap um"
+}
+puts [format "Channel east of the west column: %.3f um" [expr {$a - max([edge u_bank0 xMax], [edge u_ingress xMax])}]]
 puts [format "Routing margin under u_bank1: %.3f um" [edge u_bank1 yMin]]
 
 # Cut the rows around the partitions, keeping their halos free
@@ -141,24 +146,63 @@ proc on_track {value offset pitch} {
 }
 
 # Place each plane pin straight under the ingress pin on its net
+proc plane_of {port} {
+    regexp {^(\w+)\[(\d+)\]$} $port -> bus bit
+    switch $bus {
+        plane_req_flit { expr {$bit / 128} }
+        plane_rsp_flit { expr {$bit / 64} }
+        default { set bit }
+    }
+}
+proc track_of {x} {
+    expr {round(($x - 0.012) / 0.048)}
+}
 set ingress [$block findInst u_ingress]
+set used_tracks {}
+set plane_ends {}
+set leftover {}
 set placed 0
 foreach port [matching {plane_*}] {
     set pin_x ""
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-        if {[$iterm getInst] eq $ingress} {
-            set box [$iterm getBBox]
-            set pin_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set net [[$block findBTerm $port] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $ingress} {
+                set box [$iterm getBBox]
+                set pin_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+            }
         }
     }
+    set plane [plane_of $port]
     if {$pin_x eq ""} {
-        error "$port does not reach the ingress"
+        dict lappend leftover $plane $port
+        continue
     }
     place_pin -pin_name $port -layer $vertical_layer -location [list $pin_x [expr {$pin_depth / 2}]] \
         -pin_size [list $pin_width $pin_depth]
+    dict set used_tracks [track_of $pin_x] 1
+    if {![dict exists $plane_ends $plane] || [dict get $plane_ends $plane] < [track_of $pin_x]} {
+        dict set plane_ends $plane [track_of $pin_x]
+    }
     incr placed
 }
-puts "Placed $placed plane pins on the south edge."
+puts "Placed $placed plane pins on the south edge under the ingress pins."
+
+# Put the plane bits that the ingress does not use (reserved request bits,
+# and response bits that the top ties) on free tracks after their plane's
+# last pin
+dict for {plane unused} $leftover {
+    set track [dict get $plane_ends $plane]
+    foreach port $unused {
+        while {[dict exists $used_tracks $track]} {
+            incr track
+        }
+        place_pin -pin_name $port -layer $vertical_layer -location [list [expr {0.012 + $track * 0.048}] [expr {$pin_depth / 2}]] \
+            -pin_size [list $pin_width $pin_depth]
+        dict set used_tracks $track 1
+    }
+    puts "Placed [llength $unused] unused pins of plane $plane after its last pin."
+}
 
 # Spread the AXI4 pins along the notch's south-facing edge on M5 tracks,
 # 2 um clear of the corners

@@ -34,6 +34,13 @@ set die_area [polygon_area [$block getDieAreaPolygon]]
 say "Die outline [join $die_points { }]"
 say [format "Die area %.1f um2" $die_area]
 
+# Find the inner corner of the L, under the notch
+set notch_corner [lindex [lsort -integer -index 1 [lmap point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    expr {$x > 0 && $y > 0 && $x < [[$block getDieArea] xMax] && $y < [[$block getDieArea] yMax] ? $point : [continue]}
+}]] 0]
+lassign $notch_corner notch_x notch_y
+
 # List the partitions and the channels between them
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} {
@@ -52,14 +59,10 @@ foreach {lower upper} {u_ingress u_bank0 u_bank0 u_bank2 u_bank2 u_bank3} {
     say [format "Channel %s to %s: %.3f um" $lower $upper [expr {[edge $upper yMin] - [edge $lower yMax]}]]
 }
 say [format "Channel u_ingress to u_bank1: %.3f um" [expr {[edge u_bank1 xMin] - [edge u_ingress xMax]}]]
+say [format "Channel east of bank 2: %.3f um" [expr {double($notch_x) / $micron - [edge u_bank2 xMax]}]]
 say [format "Routing margin under u_bank1: %.3f um" [edge u_bank1 yMin]]
 
 # Count the pins on each edge of the L
-set notch_corner [lindex [lsort -integer -index 1 [lmap point [[$block getDieAreaPolygon] getPoints] {
-    lassign $point x y
-    expr {$x > 0 && $y > 0 && $x < [[$block getDieArea] xMax] && $y < [[$block getDieArea] yMax] ? $point : [continue]}
-}]] 0]
-lassign $notch_corner notch_x notch_y
 set sides {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -139,6 +142,18 @@ with_output_to_variable summary {
 say [string trim $summary]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/7_detail_endpoints.rpt
 report_checks -path_delay max -path_group clk -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $build/7_detail_clk_paths.rpt
+
+# Route globally for a first look at the corner channel, without keeping
+# the routes
+set_routing_layers -signal $signal_layers
+with_output_to_variable routing {
+    global_route -verbose -allow_congestion -congestion_report_file $build/7_detail_congestion.rpt
+}
+foreach line [split $routing \n] {
+    if {[regexp {^Total\s} $line] || [string match *GRT-9011* $line]} {
+        say [string trim $line]
+    }
+}
 
 set channel [open $build/7_detail_report.txt w]
 puts $channel [join $lines \n]
