@@ -16,3 +16,6 @@ tools-present:
 	@echo "tools present: $(TOOL_COMMANDS)"
 
 .PHONY: tools-present
+
+# Four-state simulation for the project's own checks
+SIMULATE = tools/simulate.sh
