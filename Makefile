@@ -4,6 +4,7 @@ SHELL = /bin/bash
 .DEFAULT_GOAL = help
 
 include tools/tools.mk
+include scripts/checks.mk
 include flow/flow.mk
 include flow/top.mk
 -include model/model.mk

@@ -116,7 +116,10 @@ foreach port [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]] {
 # Stitch each chain from scan_in to scan_out. The scan flop has only an
 # inverted output, so every stage inverts, and no chain may end on the
 # first stage of a synchronizer.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Each scan output passes an AND gate with scan_en, so that it is 0 in
+# functional mode, as the RTL ties it, and never unknown after reset.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 foreach {index flops} $chains {
     while {[llength $flops] > 1} {
         set last [lindex $flops end]
@@ -143,7 +146,7 @@ foreach {index flops} $chains {
         set previous [$output getNet]
     }
 
-    # Free scan_out from its tie cell and drive it through a buffer
+    # Free scan_out from its tie cell and drive it through the gate
     set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
     foreach iterm [$scan_out getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -155,11 +158,12 @@ foreach {index flops} $chains {
         }
     }
     set last [lindex $flops end]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $scan_out
-    $buffer setLocation {*}[$last getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $scan_out
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
 
     # Move the scan pins along their edge to the ends of the chain
     if {$scan_edge in {top bottom}} {

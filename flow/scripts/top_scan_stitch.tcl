@@ -74,7 +74,10 @@ proc first_stage {inst} {
     return 0
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Each scan output passes an AND gate with scan_en, so that it is 0 in
+# functional mode, as the RTL ties it, and never unknown after reset.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 foreach chain $scan_chains {
     lassign $chain port index
     if {![dict exists $domains $port]} {
@@ -98,7 +101,7 @@ foreach chain $scan_chains {
     }
 
     # Move scan_out off its tie net, drop the tie cell if nothing else
-    # reads it, and drive scan_out through a buffer
+    # reads it, and drive scan_out through the gate
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tie_net [$scan_out getNet]
     set out_net [odb::dbNet_create $block "scan_out_$index"]
@@ -109,11 +112,12 @@ foreach chain $scan_chains {
         odb::dbNet_destroy $tie_net
     }
     set last [lindex $order end]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[$last getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
     puts "Chain $index on $port: [llength $order] flops, from [[lindex $order 0] getName] to [$last getName]."
 }
 global_connect
