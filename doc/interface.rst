@@ -199,10 +199,13 @@ as it likes, and may have at most 63 credits granted and not yet used. Responses
 more of that plane's requests to a bank once 10 of them are outstanding there, while
 the other planes go on at full rate.
 
-Latency. With no other traffic, a request whose flit is at the pins in cycle 0 gives
-its response flit at the pins in cycle 10 when it hits. An integer atomic issued one
-or two cycles behind a floating-point atomic to the same word waits, and answers in
-12 cycles at most. A floating-point atomic answers in 14 cycles at most when it hits.
+Latency is counted at the pins, from the cycle in which ``plane_req_valid[p]`` is high
+with the request (cycle 0) to the cycle in which ``plane_rsp_valid[p]`` is high with
+its response. With no other traffic, a hit answers in cycle 10. An integer atomic
+issued one or two cycles behind a floating-point atomic to the same word waits, and
+answers in 12 cycles at most. A floating-point atomic that hits answers in 14 cycles at
+most while no more than two other floating-point atomics to its word are ahead of it;
+each further one adds three cycles.
 
 Throughput. With every request hitting and spread over the four banks, the block
 completes four atomics per cycle. One word sustains one integer atomic per cycle, or

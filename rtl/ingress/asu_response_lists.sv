@@ -14,6 +14,7 @@ module asu_response_lists #(
   input  logic [LIST_W-1:0]            push_list,
   input  logic [WIDTH-1:0]             push_data,
   input  logic [LISTS-1:0]             pop,
+  input  logic [LISTS-1:0]             bypass,
   output logic [LISTS-1:0]             ready,
   output logic [LISTS-1:0][WIDTH-1:0]  head_data
 );
@@ -29,6 +30,7 @@ module asu_response_lists #(
 
   logic [ENTRIES-1:0]                 write;
   logic                               accepted;
+  logic                               passed;
   logic [POSITION_W-1:0]              arrival_position;
   logic [ENTRIES-1:0]                 at_head;
   logic [ENTRIES-1:0]                 advance;
@@ -45,6 +47,11 @@ module asu_response_lists #(
   end
 
   assign accepted = push & ~&valid_q;
+
+  // Leave the entry free when the plane takes the arrival straight from
+  // the input register. The entry is written all the same, because the
+  // grant comes too late for the clock gate.
+  assign passed = |(pop & bypass);
 
   // Place the arrival behind the entries that stay in its list
   always_comb begin
@@ -108,7 +115,7 @@ module asu_response_lists #(
       if (!rst_n) begin
         valid_q[e] <= 1'b0;
       end else if (write[e]) begin
-        valid_q[e] <= 1'b1;
+        valid_q[e] <= ~passed;
       end else if (at_head[e] & advance[e]) begin
         valid_q[e] <= 1'b0;
       end
@@ -126,7 +133,8 @@ module asu_response_lists #(
     end
   end
 
-  // Count the entries of every list
+  // Count the entries of every list. A response passed straight through
+  // counts as an arrival and a pop together, so its list stays empty.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LISTS; l++) begin
       logic arrive;

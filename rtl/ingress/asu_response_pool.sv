@@ -20,19 +20,27 @@ module asu_response_pool
   localparam int PENDING_W = $clog2(ENTRIES + 1);
 
   logic                  valid_q;
+  logic [PLANES-1:0]     arrival_q;
   logic [BANK_RSP_W-1:0] data_q;
+  logic [PLANES-1:0]     occupied;
+  logic [PLANES-1:0]     bypass;
+  logic [PLANES-1:0][RESPONSE_W-1:0] list_head;
   logic [PLANES-1:0]     freed_q;
   logic [PENDING_W-1:0]  freed;
   logic [PENDING_W-1:0]  pending_q;
   logic                  send;
   logic                  credit_q;
 
-  // Capture the response at the bank edge
+  // Capture the response at the bank edge, with its plane decoded
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
+      arrival_q <= '0;
     end else begin
       valid_q <= rsp_valid;
+      for (int p = 0; p < PLANES; p++) begin
+        arrival_q[p] <= rsp_valid & (rsp_data[BANK_RSP_PLANE_LSB +: PLANE_W] == PLANE_W'(p));
+      end
     end
   end
 
@@ -56,11 +64,25 @@ module asu_response_pool
     .push_list(data_q[BANK_RSP_PLANE_LSB +: PLANE_W]),
     .push_data(data_q[RESPONSE_W-1:0]),
     .pop(pop),
-    .ready(list_ready),
-    .head_data(head_response)
+    .bypass(bypass),
+    .ready(occupied),
+    .head_data(list_head)
   );
 
-  // Register the freed entries to keep the count off the arbitration path
+  // Offer an arrival straight to its plane when that plane's list is
+  // empty. It is stored as well, and kept only if the plane does not
+  // take it in this cycle.
+  assign bypass = arrival_q & ~occupied;
+  assign list_ready = occupied | arrival_q;
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      head_response[p] = list_head[p] | ({RESPONSE_W{bypass[p]}} & data_q[RESPONSE_W-1:0]);
+    end
+  end
+
+  // Register the responses sent, from the list or straight through, to
+  // keep the credit count off the arbitration path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freed_q <= '0;
