@@ -5,11 +5,17 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and recomputed its
 budgets, and reported faults R1 to R15, each with a failing case. A second review,
 of the rules that the specification and the models added, found six more cases, S1
-to S6. The plan and the specification were changed for every finding.
+to S6. The testbench found T1. The plan and the specification were changed for every
+finding.
 
-Each row names what covers it: a run of the testbench, a case file in
-``tests/cases``, a property of one of the two models in ``model/``, or a run of the
-flow. None of them has been run yet, so no row is closed.
+Each row names what covers it: runs of the testbench, case files in ``tests/cases``
+(replayed by the testbench's ``cases`` run), properties of the two models in
+``model/``, and runs of the flow. Every testbench run named here passes on the RTL
+with the pool bypass of T1, and the ``cases`` run passes all 25 case files. Every
+model property named here holds in ``make model``, and each counterexample run named
+here fails with the expected error. A row is closed when all that covers it has
+passed. R10 waits for the ECO's own test, R11 for the top's full routing and R15 for
+the bank's routed run.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +32,9 @@ flow. None of them has been run yet, so no row is closed.
        cycle after that, when only an EX1 bypass existed, so B adds to the stale word.
      - serious
      - ALU bypass from EX3.
-     - ``model/pipeline.m``, one serial order per word. Run ``same_address``, FP
-       atomics back to back on one word.
+     - Runs ``same_address`` and ``latency``. Cases ``r1_fp_behind_fp`` and
+       ``model_pipeline_ex3_bypass``. ``pipeline.m``, "atomic read a stale value",
+       which ``pipeline_no_ex3_bypass`` breaks.
    * - R2
      - One replay entry is free and nothing is in flight. A issues, and B issues a
        cycle later because it counts one atomic in flight against one free entry.
@@ -35,8 +42,10 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - A new request issues only if the free entries number at least the new atomics
        in IS, the macro stage and RD plus itself.
-     - ``model/pipeline.m`` at a replay depth of 2, no miss without an entry. Run
-       ``replay_full`` at ``REPLAY_DEPTH`` 4.
+     - Run ``replay_full``, also at ``REPLAY_DEPTH`` 4 and 8. Cases
+       ``r2_replay_reservation`` and ``model_pipeline_replay_reservation``.
+       ``pipeline.m``, "replay queue overflow", which ``pipeline_no_reservation``
+       breaks.
    * - R3
      - An eviction in one slot needs two row reads from a one-read-port macro, and a
        read and a write of the one-port tag macro.
@@ -44,8 +53,8 @@ flow. None of them has been run yet, so no row is closed.
      - The eviction is two operations in consecutive slots. The first reads the tag
        and row 0, the second writes the new tag, clears valid and dirty and reads
        row 1.
-     - ``model/pipeline.m``, one serial order per word. Run ``misses``, with
-       evictions of dirty lines.
+     - Run ``misses``, with dirty evictions checked in memory. Case
+       ``r3_eviction_two_rows``. ``pipeline.m``, "atomic read a stale value".
    * - R4
      - An atomic issued five cycles after the second fill operation has its read
        captured on the edge that writes row 1, so it gets the old row. Valid was
@@ -53,8 +62,9 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - Valid is set, and the line's entries woken, from the write-hold stage of the
        second fill operation.
-     - ``model/pipeline.m``, one serial order per word. Run ``misses``, with hits
-       sent to a line as its fill lands.
+     - Run ``misses``, with hits at every offset around a fill. Case
+       ``r4_hit_as_fill_lands``. ``pipeline.m``, "atomic read a stale value", which
+       ``pipeline_early_valid`` breaks.
    * - R5
      - Line N's fill is outstanding at index i when a miss to line V at the same
        index gets its own eviction and fill. N's data returns first and is installed
@@ -62,9 +72,9 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - A fill-pending bit per index. The miss unit skips entries whose index has a
        fill pending.
-     - ``model/messages.m``, "one fill per index", with the switch
-       ``FILL_PENDING_PER_INDEX`` to show the failure. Run ``misses`` with two lines
-       on one index.
+     - Run ``misses``, with two lines on one index. Cases ``r5_two_fills_one_index``
+       and ``model_messages_fill_pending``. ``messages.m``, "one fill per index",
+       which ``messages_no_fill_pending`` breaks.
    * - R6
      - Flits that arrive while the core is in reset are dropped and their credits
        never come back. The response credit count restarts full while the fabric
@@ -74,16 +84,16 @@ flow. None of them has been run yet, so no row is closed.
      - ``plane_link_up`` per plane, low in reset, after which the ingress returns its
        credits and the transmitter starts with none. ``rst_n`` also resets the HBM
        controller's AXI4 port. Dirty lines are lost, as the specification states.
-     - Run ``core_reset``, a reset in mid-traffic and an access in the first cycle
-       after it ends.
+     - Run ``core_reset``, a reset in mid-traffic and a request in the first cycle
+       the link allows. Case ``r6_core_reset``.
    * - R7
      - A ring frame for instance 5 passes instance 2 while instance 2's ring domain
        is in reset, and is lost.
      - serious
      - The ring's pass-through register has no reset. Only the node's own logic is
        reset.
-     - Run ``ring``, a ring reset in mid-traffic with frames for another node, and
-       an access in the first cycle after it ends.
+     - Run ``ring``, a ring reset in mid-traffic with frames for other nodes and an
+       access in the first cycle after it ends. Case ``r7_ring_reset``.
    * - R8
      - Two misses from one plane hold that plane's only response credit in bank 0.
        The plane's next request blocks bank 0's input queue, and the shared request
@@ -93,8 +103,8 @@ flow. None of them has been run yet, so no row is closed.
      - One response credit count per bank against a shared pool of 20, with a list
        and a cap per plane. A miss returns its credit when it enters the replay
        queue, and a woken replay takes one before it issues.
-     - Run ``workload``, four hits per cycle. Run ``credits``, one plane withholding
-       response credits.
+     - Run ``workload``, 4,000 atomics per 1,000 cycles. Run ``credits``, one plane
+       withholding response credits. Case ``r8_withheld_credits``.
    * - R9
      - A fill with DECERR either installs invented data as valid or refetches
        forever and fills the replay queue. A write with SLVERR releases the
@@ -102,7 +112,9 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - An errored fill sets neither valid nor dirty, and its atomics return status
        1 and write nothing. Write errors are counted in ``WRITE_ERRORS``.
-     - Run ``axi``, with error responses on fills and on write-backs.
+     - Run ``axi``, with error responses on fills and write-backs. Case
+       ``r9_error_responses``. ``messages.m``, "every atomic retires", with read and
+       write errors.
    * - R10
      - With the deferred-eviction ECO, a hot line X keeps being targeted while the
        oldest replay entry waits to evict it. Later misses get no fills, the replay
@@ -110,35 +122,40 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - The ECO's hold is released when the replay queue is full, and after at most
        three cycles in a row.
-     - ``model/pipeline.m`` with the ECO's hold, every atomic retires. The ECO's
-       hot-spot testbench run comes with the ECO.
+     - ``pipeline.m`` in the ``pipeline_eco`` run, "eviction waits too long" and
+       "replay queue drains", which ``pipeline_eco_no_release`` breaks. Case
+       ``model_pipeline_eco_release`` passes on the base revision. The ECO's own
+       testbench run comes with the ECO.
    * - R11
      - Two banks' 256-bit fill and eviction buses are about 1,180 wires, and a 12 um
        channel mouth has 748 horizontal tracks on M2, M4 and M6.
      - serious
      - 64-bit transfers between each bank and the AXI unit, line buffers on both
        sides, and a corner channel that opens its full height to the south-east.
-     - Global-route congestion of the top at the first full pass.
+     - The top's global route at placement has no overflow. The tightest spot is at
+       115% of what detailed routing can fill, where the corner channel opens to the
+       east. The top's full routing is not done yet.
    * - R12
      - At 0.36 um2 per scan flop, the ingress's 6,500 flops alone need more than the
        2,200 um2 planned for all its cells, and the bank is at 59%, not 52%.
      - serious
-     - Outlines sized from the flop count (ingress 140 x 52 um, bank 140 x 53 um),
-       and derived again after the first synthesis.
-     - Floorplan check of utilization at each level.
+     - Outlines derived from the synthesized cell areas, with every flop counted as
+       the scan flop that replaces it.
+     - Floorplan check, which passes for the bank (0.518) and the ingress (0.500).
    * - R13
      - An exchange one cycle behind an FP add to the same word waits two cycles at
        issue and answers in 13 cycles, against a limit of 12.
      - serious
-     - Allocation, bank credit and crossbar in one stage, so a lone hit takes 10
-       cycles and this case 12.
-     - Run ``latency``, with this pattern among its cases.
+     - Allocation, bank credit and crossbar in one stage, and the pool bypass of T1,
+       so a lone hit takes 10 cycles and this case 12.
+     - Run ``latency``, 12 cycles for this case. Case ``r13_exchange_behind_fadd``.
    * - R14
      - Three response entries per bank and plane would take 6,144 flops in the
        ingress.
      - serious
      - The shared pool of R8.
-     - Trial synthesis cell count of the ingress.
+     - Ingress synthesis, 60,787 cells and 15,637 flops, of which the pools hold
+       4,000.
    * - R15
      - Each macro input needs about 58 ps of hold at the fast corner and a flop
        gives about 40, so about 1,200 hold buffers would land at the macros'
@@ -146,7 +163,8 @@ flow. None of them has been run yet, so no row is closed.
      - minor
      - The macros' clock pins take an earlier tap, or the buffers are budgeted in
        the bank's floorplan.
-     - Hold slack at the fast corner of the bank's first routed run.
+     - Hold slack at the fast corner of the bank's routed run. The run is in
+       progress, and the row is not yet judged.
    * - S1
      - An atomic issued a cycle or two before the second fill operation's
        write-hold stage misses at RD, but enters the replay queue after the wake.
@@ -155,8 +173,9 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - A miss that has not yet entered the replay queue when its line is woken
        enters it already woken.
-     - ``model/pipeline.m``, every atomic retires. Case file
-       ``tests/cases/wake_at_valid.case``.
+     - Run ``misses``. Cases ``wake_at_valid`` and
+       ``model_pipeline_wake_in_flight``. ``pipeline.m``, "replay entry missed its
+       wake", which ``pipeline_no_wake_in_flight`` breaks.
    * - S2
      - Bank 0's beat 0, bank 2's beat 0 and bank 0's beat 1 arrive in that order,
        which AXI4 allows for different IDs. A shared buffer that gathers a whole line
@@ -165,7 +184,7 @@ flow. None of them has been run yet, so no row is closed.
      - The AXI unit turns each 256-bit beat into four 64-bit transfers to the bank
        named by RID. Lines are gathered in the banks' own fill buffers.
      - Run ``axi``, with read data of different IDs interleaved beat by beat. Case
-       file ``tests/cases/interleaved_reads.case``.
+       ``interleaved_reads``.
    * - S3
      - Dirty line X is evicted and waits in the bank's eviction buffer for a grant.
        An atomic to X misses again and evicts a clean line, and X's fill request
@@ -175,9 +194,10 @@ flow. None of them has been run yet, so no row is closed.
      - The bank holds a fill request whose line is still in its own eviction buffer
        until the eight transfers have gone. The AXI unit holds a read of a line
        while a write of it is in its buffer or waits for its response.
-     - ``model/messages.m``, "memory and cache hold the latest value", with the
-       switches ``BANK_FILL_HOLD`` and ``AXI_READ_HOLD`` to show the failure. Case
-       file ``tests/cases/fill_after_eviction.case``.
+     - Cases ``fill_after_eviction``, ``model_messages_bank_fill_hold`` and
+       ``model_messages_axi_read_hold``. ``messages.m``, "memory and cache hold the
+       latest value" and "fill read a stale line", which ``messages_no_bank_hold``
+       and ``messages_no_axi_hold`` break.
    * - S4
      - Line X is hit every few cycles. A miss to line Y at the same index needs a
        window of about seven cycles with no operation to that index in the
@@ -187,8 +207,9 @@ flow. None of them has been run yet, so no row is closed.
      - Once the miss unit has chosen an eviction for an index, new requests to that
        index are held until both eviction operations have issued. Woken replays may
        go first.
-     - ``model/pipeline.m``, every atomic retires, with a source that sends to X
-       every cycle. Case file ``tests/cases/hot_line.case``.
+     - Run ``misses``, a hot line with a waiting miss. Cases ``hot_line`` and
+       ``model_pipeline_index_hold``. ``pipeline.m``, "eviction waits too long",
+       which ``pipeline_no_index_hold`` breaks.
    * - S5
      - Atomics to word 0 and word 1 of one 64-bit macro entry issue a cycle apart. A
        write of the whole entry lets the second write back the word that it read
@@ -198,8 +219,9 @@ flow. None of them has been run yet, so no row is closed.
      - serious
      - The data macro has a 64-bit write mask and each atomic writes only its own
        32-bit word. Forwarding matches on the word.
-     - Run ``same_address``, with atomics to both words of one entry. Case file
-       ``tests/cases/adjacent_words.case``.
+     - Run ``same_address``. Cases ``adjacent_words`` and
+       ``model_pipeline_write_mask``. ``pipeline.m``, "atomic read a stale value",
+       which ``pipeline_no_write_mask`` breaks.
    * - S6
      - The bank holds one credit count of 20 against its pool and cannot tell
        planes apart. If plane 3 withholds fabric credits, its responses fill bank
@@ -210,6 +232,15 @@ flow. None of them has been run yet, so no row is closed.
        It counts each plane's requests per bank from the grant until the response
        leaves the pool.
      - Run ``credits``, one plane withholding response credits while the others
-       run at full rate.
-
-Every case file also runs in the testbench's ``cases`` run.
+       run at full rate. Case ``r8_withheld_credits``.
+   * - T1
+     - Counted at the pins, a lone hit answers in 11 cycles, not 10, because every
+       response spends a cycle in the pool before its plane's arbiter sees it. An
+       integer atomic one cycle behind an FP atomic to the same word then answers
+       in 13, against a limit of 12.
+     - serious
+     - A response whose plane list in its bank's pool is empty passes the pool in
+       the cycle after it arrives, from the response input register straight into
+       the plane output register.
+     - Run ``latency``, lone hits 10 cycles, ``hit_latency_int_cycles`` 12 and
+       ``hit_latency_fp_cycles`` 12.

@@ -10,18 +10,20 @@ receives.
 Hand-off views
 --------------
 
-The Makefile builds every view below for both revisions, the base revision and the
-one with the deferred-eviction ECO. The ECO changes only the bank partition, so the
-ECO revision differs from the base in the bank's views and in every top-level view
-that contains the bank.
+The Makefile is to build every view below for both revisions, the base revision and
+the one with the deferred-eviction ECO. The ECO changes only the bank partition, so
+the ECO revision differs from the base in the bank's views and in every top-level view
+that contains the bank. The flow runs every level through placement and builds the
+partitions' abstracts that the top needs. The routed views and the ECO revision are
+not built yet.
 
 ==========  ==========================================  ====================================
 View        ``asu_top``                                 ``asu_bank``, ``asu_ingress``
 ==========  ==========================================  ====================================
 GDS         merged layout with the partitions and       routed layout
             macros
-LEF         abstract, pins on the outline edges,        abstract, signal pins up to M6
-            power pins on M9
+LEF         abstract, signal pins on M4 and M5 at the   abstract, signal pins on M4 and
+            outline edges, power pins on M9             M5, power pins on M6
 Liberty     timing model at the slow corner (SS,        timing model at the same corners,
             0.63 V, 100 C) and the fast corner          for sign-off of the top
 Netlist     routed Verilog, partitions as cells         routed Verilog
@@ -32,13 +34,37 @@ SDC         ``func`` and ``shift`` modes                ``func`` and ``shift`` m
 For chip integration you need only the ``asu_top`` views. The partitions' views are
 delivered for flat timing and for any later ECO.
 
+Outline and pins
+----------------
+
+``asu_top`` is an L, a rectangle of 342.144 x 479.52 um less a notch of 171.072 x
+239.76 um at its north-east corner. Place the HBM controller in the notch, beside its
+PHY. The outline is derived from the partitions' sizes, as the specification's
+floorplan section shows. These figures come from the top's placement run. When the
+top is next derived from the ingress of this revision, the block grows to 342.144 x
+483.84 um and the notch to 171.072 x 241.92 um, and the AXI4 pins move 2.16 um north.
+
+=====================  ====================================================================
+Edge                   Ports
+=====================  ====================================================================
+south                  ``plane_*``, plane 0 to 7 from west to east, on M5 between x 5.2 and
+                       about 159 um
+notch, facing south    ``axi_*``, on M5 at y = 239.76 um, from x 173.1 to 340.1 um
+west                   ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``,
+                       ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, on M4 near
+                       y = 234 um
+=====================  ====================================================================
+
+Request flit bits [127:122] of every plane are not read, and response flit bits
+[63:50] are driven with zero.
+
 Clocks and resets
 -----------------
 
 ==============  ========================================================================
 Signal          Requirement
 ==============  ========================================================================
-``clk``         900 MHz in ``func``, 100 MHz in ``shift``. The block was timed with 35 ps
+``clk``         900 MHz in ``func``, 100 MHz in ``shift``. The block is timed with 35 ps
                 of setup and 8 ps of hold uncertainty and 5% OCV.
 ``ring_clk``    250 MHz in ``func``, asynchronous to ``clk``, 100 MHz in ``shift``
 ``rst_n``       asynchronous, active low, at least 4 ``clk`` cycles long
@@ -48,9 +74,10 @@ Signal          Requirement
 ``rst_n`` is also the reset of the AXI4 interface. Drive the HBM controller's AXI4
 port reset from the same net, because a reset of either side alone abandons
 transfers in flight that the other side still expects. Each reset is synchronized
-inside the block, so it takes effect two to three edges after the pin changes. A
-reset of one domain alone is allowed at any time, and its effect is described in the
-interface guide.
+inside the block. ``rst_n`` takes effect three to four edges after the pin changes,
+because each partition registers it once more at its pin, and ``ring_rst_n`` two to
+three edges after. A reset of one domain alone is allowed at any time, and its effect
+is described in the interface guide.
 
 The external delays at the ports, measured from the clock edge, must stay within the
 block's budgets.
@@ -89,7 +116,7 @@ each link comes up as follows.
 
 1. ``plane_link_up[p]`` is low while the core is in reset. The fabric sends nothing on
    the plane and clears its credit count for the link.
-2. ``plane_link_up[p]`` rises within 4 cycles after the reset ends.
+2. ``plane_link_up[p]`` rises within 6 cycles after the reset ends.
 3. The ingress returns eight request credits, one pulse per cycle. The fabric may send
    one request flit for each credit it holds.
 4. The transmitter starts with no response credits. The fabric grants them with
@@ -111,8 +138,8 @@ pins comes on top and must be budgeted by chip integration.
 
 The macros' power is estimated at 1.5 mW per 128 x 64 data macro and 0.4 mW per 64 x
 28 tag macro, 25.6 mW for the block's 20 macros at full load. These are estimates,
-because the macro models carry no power. The cell power comes from the testbench's
-workload run, which has not been run yet.
+because the macro models carry no power. The cell power is to come from the activity
+of the testbench's workload run. No power or IR-drop analysis has been run yet.
 
 Scan
 ----
@@ -120,7 +147,17 @@ Scan
 The block has 22 scan chains, listed in the interface guide. In ``shift`` mode, hold
 ``scan_en`` high and run both clocks at 100 MHz. ``scan_en`` is also the test enable
 of every clock gate, so all gates are open during shift. Each scan cell inverts, so a
-chain's output is its input inverted once for every flop that it passes. The chains
-are not balanced. The longest are the ingress's four, at about 3,900 flops each by
-the present storage count, which take 39 us to load. The top-level chains of the two
-clock domains are separate, so a pattern needs both clocks.
+chain's output is its input inverted once for every flop that it passes. Every
+``scan_out`` bit is gated with ``scan_en`` and reads 0 in functional mode.
+
+=================  =====  ===============  ====================
+Chains             Count  Flops per chain  Load time at 100 MHz
+=================  =====  ===============  ====================
+banks              16     1,556 to 1,557   15.6 us
+ingress            4      3,909 to 3,910   39.1 us
+top, ``clk``       1      1,906            19.1 us
+top, ``ring_clk``  1      133              1.3 us
+=================  =====  ===============  ====================
+
+The chains are not balanced, so a full load takes 39.1 us. The top-level chains of
+the two clock domains are separate, so a pattern needs both clocks.

@@ -410,8 +410,12 @@ Bits         Response word (53 bits, bank to ingress)
 ``asu_ingress``
 ~~~~~~~~~~~~~~~
 
-The ``plane_*`` ports are those of the top, connected straight to its pins. For each
-bank ``b`` (0 to 3), slices are taken as for planes.
+The ``plane_*`` ports are those of the top, connected straight to its pins, except
+that the flits carry only their used bits: ``plane_req_flit`` is 976 bits, bits
+[121:0] of each request flit, and ``plane_rsp_flit`` is 400 bits, bits [49:0] of each
+response flit, 122 and 50 bits per plane. The top leaves request bits [127:122]
+unread and drives response bits [63:50] to zero. For each bank ``b`` (0 to 3),
+slices are taken as for planes.
 
 =======================  =====  =====  =====================================================
 Port                     Dir    Width  Description

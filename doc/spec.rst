@@ -31,7 +31,8 @@ ingress   plane receiver (x8)          input register at the pins, bank hash, 8-
 ingress   request allocator (x4)       least-recently-served matrix arbiter per bank,
                                        bank credit and 8x4 crossbar in one stage
 ingress   response pool (x4)           20 entries per bank, one list per plane, cap of
-                                       10 per plane enforced at request allocation
+                                       10 per plane enforced at request allocation,
+                                       bypass for a plane whose list is empty
 ingress   plane transmitter (x8)       response arbiter with the fabric credit, 4x8
                                        crossbar, output register at the pins
 bank      input queue                  8 entries, one credit each to the ingress
@@ -42,7 +43,7 @@ bank      data array                   four 128 x 64 data macros, row and word s
 bank      forwarding network           same-word bypass into RD and the ALU input
 bank      integer ALU                  one stage
 bank      FP adder                     FP32 and BF16x2 add in three stages
-bank      replay queue                 ``REPLAY_DEPTH`` missed atomics (8 planned)
+bank      replay queue                 ``REPLAY_DEPTH`` missed atomics (16)
 bank      miss unit                    victim choice, eviction and fill operations,
                                        fill-pending bit per index, one-line eviction
                                        and fill buffers, 64-bit transfers
@@ -56,11 +57,12 @@ top       reset synchronizers          one per clock domain
 A request flit is captured at the pins, written into its plane's request buffer in
 the queue of its bank, and granted by that bank's arbiter when the bank has an input
 queue credit. The bank executes it and sends a 53-bit response word back to the
-ingress, which puts it in the plane's list of the bank's response pool. The plane's
-transmitter sends it when the fabric has granted a response credit. A miss leaves the
-pipeline for the replay queue. The miss unit evicts the victim line, the AXI unit
-reads the new line, and the line enters the pipeline as two fill operations that wake
-the waiting atomics.
+ingress. If the plane's list in that bank's pool is empty, the plane's arbiter can
+take the response straight from the response input register. Otherwise it joins the
+list and waits its turn. The plane's transmitter sends it when the fabric has granted
+a response credit. A miss leaves the pipeline for the replay queue. The miss unit
+evicts the victim line, the AXI unit reads the new line, and the line enters the
+pipeline as two fill operations that wake the waiting atomics.
 
 Addresses and lines
 -------------------
@@ -133,7 +135,9 @@ beside the data macros' read outputs.
 Forwarding compares the word address, not the 64-bit macro entry. The data macro has
 a 64-bit write mask and an atomic writes only its own 32-bit word. Two atomics to the
 two words of one macro entry are therefore independent, and neither forwards into
-the other.
+the other. The compared key is address bits [11:2], without the tag. Two lines of one
+index never share the pipeline, because an eviction waits for the index to drain and
+new requests to that index are held, so no tag compare is needed.
 
 Issue rules
 ~~~~~~~~~~~
@@ -218,13 +222,21 @@ Protocol models
 
 Two Murphi models check the rules above at the smallest size at which requests
 collide. ``model/messages.m`` covers the bank, the replay queue, the miss unit and the
-AXI unit as messages, with three atomics, three lines on two indices, a replay queue
-of two, two fill request credits and a write queue of two. It checks that no index
-has two fills, that no line has two copies, that memory and cache hold the latest
-value and that every atomic retires. Switches remove the fill-pending bit, the bank's
-fill hold and the AXI unit's read hold one at a time, to reproduce their failing
-cases. ``model/pipeline.m`` covers the bank pipeline cycle by cycle with the stalls
-and bypasses of this section. ``make model`` runs both. Neither has been run yet.
+AXI unit as messages, with four atomics, three lines on two indices, a replay queue of
+two, two fill request credits and two outstanding writes. It checks that no index has
+two fills, that no line has two copies, that memory and cache hold the latest value
+and that every atomic retires. ``model/pipeline.m`` covers the bank pipeline cycle by
+cycle with the stalls and bypasses of this section, the single write-hold register
+included. It checks that every hit reads the newest value of its word, that the
+replay queue never overflows, that no entry misses its wake, that a chosen eviction
+issues within 7 cycles (10 with the ECO) and that the replay queue drains.
+
+``make model`` runs three design configurations (``messages``, ``pipeline`` and
+``pipeline_eco``), which pass, and eleven runs that each remove one rule of this
+section and fail with the expected error. Each of those failures is a case file that
+the testbench replays. What the models leave out and the rules that they forced are
+listed in "Protocol models", sections "What the models leave out" and
+"Decisions the models forced".
 
 Ingress
 -------
@@ -239,6 +251,10 @@ can be granted by several banks in one cycle. Each freed entry returns one credi
 pulse to the fabric. Entries freed together are counted and returned one pulse per
 cycle. While ``plane_link_up`` is low, flits are ignored and the eight credits are
 held back.
+
+The ingress's plane ports carry only the flit bits that are used, 122 of each request
+flit and 50 of each response flit. The top leaves request bits [127:122] unread and
+drives response bits [63:50] with zero at its own ports.
 
 Request allocation
 ~~~~~~~~~~~~~~~~~~
@@ -264,6 +280,14 @@ whose count has reached 10. A plane's list therefore never holds more than 10
 entries. Each plane transmitter has a least-recently-served arbiter over the four
 banks' lists for that plane. It sends a response only with a fabric credit. Entries
 freed in one cycle return their bank credits one pulse per cycle.
+
+A response that arrives while its plane's list in that pool is empty is offered to
+the plane's arbiter straight from the response input register. If the arbiter takes
+it, the response reaches the plane output register on the next edge and its pool
+entry stays free. The entry is written in any case, because the grant comes too late
+for the entry's clock gate, and it is kept only when the arbiter does not take the
+response in that cycle. A list is never passed while it holds entries, so the
+responses of one bank and plane leave in the order in which they arrived.
 
 The cap keeps the other planes at full rate while one plane per bank withholds its
 fabric credits. If two planes withhold credits and each has 10 responses waiting in
@@ -328,7 +352,8 @@ fill operations or an eviction or applies the FP same-word hold.
 Response pool, 20 per bank, and cap, 10 per plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank spends a response credit at IS (edge 4 of the latency table).
+The bank spends a response credit at IS (edge 4 of the latency table below). For a
+response that passes the pool, the credit comes back as follows.
 
 =====  ================================================================
 Edge   Step
@@ -336,19 +361,20 @@ Edge   Step
 4      IS takes the credit
 7      response register at the bank edge
 8      response input register in the ingress
-9      pool entry, response allocation
-10     the response leaves the pool for the plane output register
-11     the freed entry is counted
-12     credit pulse at the ingress edge
-13     bank captures the credit
-14     first issue that can spend it
+9      plane output register, and the pool entry is free
+10     the freed entry is counted
+11     credit pulse at the ingress edge
+12     bank captures the credit
+13     first issue that can spend it
 =====  ================================================================
 
-A bank therefore needs 10 credits to issue every cycle. A plane counts a request from
-its grant at edge 2 until its response leaves at edge 10, so 8 outstanding requests
-keep one plane at one request per cycle to one bank, and the cap of 10 leaves 2 for
-the issue stage's short holds. The pool is the cap plus the loop, 10 + 10 = 20, so one
-plane held at its cap still leaves the bank a full loop of credits.
+A bank therefore needs 9 credits to issue every cycle while its responses pass the
+pool, and 10 when each response waits one cycle in the pool. A plane counts a request
+from its grant at edge 2 until its response leaves at edge 9, so 7 outstanding
+requests keep one plane at one request per cycle to one bank, and the cap of 10
+leaves 3 for the issue stage's short holds. The pool is the cap plus the longer loop,
+10 + 10 = 20, so one plane held at its cap still leaves the bank a full loop of
+credits.
 
 Fill request credits, 2 per bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,11 +387,32 @@ send two misses back to back. The bank's one-line fill buffer, busy for about 18
 cycles per line from the first transfer to ``fill_credit``, limits the fill rate long
 before the request credits do.
 
+Replay queue, 16 per bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``REPLAY_DEPTH`` moves the bank's size more than any other parameter, and hit
+throughput does not depend on it. Depths of 4 to 16 are accepted, and the depth is
+the one that brings the bank nearest its estimate of 22,000 cells. The bank's first
+synthesis was tried at three depths.
+
+=====================  ======  ======  ======
+``REPLAY_DEPTH``       4       8       16
+=====================  ======  ======  ======
+bank cells             11,762  13,389  16,567
+=====================  ======  ======  ======
+
+The depth is 16. Even at 16 the bank stays below its estimate, with 16,732 cells in
+the synthesis of this revision, 76% of the 22,000 planned. No logic was added to
+reach the estimate, and no function was left out to save area. The testbench's
+``replay_full``, ``misses``, ``random`` and ``cases`` runs pass at depths 4, 8 and 16.
+
 Latency of a hit
 ~~~~~~~~~~~~~~~~
 
-Every boundary between partitions is registered on both sides and gets one full cycle
-of top-level wire. The edges of a lone hit, counted from the plane input register:
+Latency is counted at the pins as the interface guide defines it. Every boundary
+between partitions is registered on both sides and gets one full cycle of top-level
+wire. Edge ``n`` ends cycle ``n``, and a register loaded on edge ``n`` drives the pins
+in cycle ``n + 1``. The request flit is at the pins in cycle 0.
 
 =====  ===============================================================================
 Edge   Register
@@ -379,27 +426,42 @@ Edge   Register
 6      RD
 7      EX1 and the response register at the bank edge
 8      response input register in the ingress, after one cycle of top-level wire
-9      response allocation and fabric credit
-10     plane output register, driving the pins
+9      plane output register, after the plane's arbiter and the fabric credit, with
+       the pool passed because the plane's list is empty
 =====  ===============================================================================
 
-=========================================================  ======  =====
-Case                                                       Cycles  Limit
-=========================================================  ======  =====
-lone hit, integer                                          10      12
-lone hit, FP                                               10      14
-integer atomic two cycles behind an FP atomic, same word   11      12
-integer atomic one cycle behind an FP atomic, same word    12      12
-FP atomic two cycles behind an FP atomic, same word        11      14
-FP atomic one cycle behind an FP atomic, same word         12      14
-third of three FP atomics to one word, one per cycle       14      14
-=========================================================  ======  =====
+A lone hit is therefore at the pins in cycle 10. A response that finds its plane's
+list occupied, or no fabric credit, waits in the pool and leaves later. The testbench's
+``latency`` run measures the cases below, each with the planes otherwise idle.
+
+=========================================================  =======  ========  =====
+Case                                                       Derived  Measured  Limit
+=========================================================  =======  ========  =====
+lone hit, integer                                          10       10        12
+lone hit, FP                                               10       10        14
+integer atomic two cycles behind an FP atomic, same word   11       11        12
+integer atomic one cycle behind an FP atomic, same word    12       12        12
+FP atomic two cycles behind an FP atomic, same word        11       11        14
+FP atomic one cycle behind an FP atomic, same word         12       12        14
+third of three FP atomics to one word, one per cycle       14       14        14
+=========================================================  =======  ========  =====
+
+The run reports ``hit_latency_int_cycles`` 12 and ``hit_latency_fp_cycles`` 12, the
+worst of its lone hits and pairs, and 10 cycles for a lone hit of each of the 16
+opcodes. It shows the three FP atomics apart from these figures.
 
 The old value is final at EX1 for every opcode, so FP and integer hits answer alike
 unless the FP same-word hold delays them. Each held atomic also delays the requests
-behind it in its bank's input queue. The latency limits apply to these cases.
-An atomic of any kind queued behind two held FP atomics to one word answers in 14,
-and a longer burst to one word queues further.
+behind it in its bank's input queue. An atomic of any kind queued behind two held FP
+atomics to one word answers in 14, and a longer burst to one word queues further.
+
+Throughput
+~~~~~~~~~~
+
+The testbench measures the rates of the interface guide. Its ``workload`` run, with
+hits from every plane spread over the four banks, completes 4,000 atomics per 1,000
+cycles. Its ``same_address`` run completes 1,000 integer atomics, or 333 FP atomics,
+per 1,000 cycles on one word.
 
 Clocks, resets and test
 -----------------------
@@ -432,113 +494,154 @@ this node until then.
 
 Scan replaces every flop at every level. The chains are those of the interface guide
 (four per bank, four in the ingress, and at the top one per clock domain). Each chain
-inverts, because the library's scan flops have only an inverted output. Clock gates
+inverts, because the library's scan flops have only an inverted output. Every scan
+output passes an AND gate with ``scan_en``, so it is 0 in functional mode. Clock gates
 are instantiated through the clock gate wrapper on every register group with an
-enable, and their test enable is ``scan_en``, so every gate is open during shift. The
-longest chains are the ingress's. With the first estimates they hold about 1,600 flops
-each, and with the storage inventory below about 3,900, which takes 39 us to load at
-100 MHz.
+enable, and their test enable is ``scan_en``, so every gate is open during shift.
+
+==========  ======  ===============  =====================
+Level       Chains  Flops per chain  Load time at 100 MHz
+==========  ======  ===============  =====================
+bank        4       1,556 to 1,557   15.6 us
+ingress     4       3,909 to 3,910   39.1 us
+top, clk    1       1,906            19.1 us
+top, ring   1       133              1.3 us
+==========  ======  ===============  =====================
+
+The ring-domain chain is clocked by ``ring_clk`` in shift mode and timed on it.
 
 Floorplan
 ---------
 
-Outlines
-~~~~~~~~
+Synthesis
+~~~~~~~~~
 
-A partition's core area is its standard-cell area plus its macro area, divided by
-its starting utilization ``U``. With ``F`` scan flops of about 0.36 um2 and ``N - F``
-other cells of about 0.08 um2:
+The outlines are derived from the synthesized netlists at the slow corner. The bank's
+first synthesis had a replay depth of 8.
 
-``area = (0.36 F + 0.08 (N - F) + macros) / U``
+===============  ========  ===============  ======  ======  ===========  =======  ====
+Level            Estimate  First synthesis  Cells   Flops   Area um2     Macros   SLVT
+                 cells     cells / flops                    with macros  um2
+===============  ========  ===============  ======  ======  ===========  =======  ====
+``asu_bank``     22,000    13,267 / 4,822   16,732  6,225   4,133.0      1,175.9  3.9%
+``asu_ingress``  22,000    60,308 / 15,604  60,787  15,637  10,362.8     none     2.4%
+top own logic    9,000     6,292 / 2,039    6,339   2,039   993.8        none     0.1%
+===============  ========  ===============  ======  ======  ===========  =======  ====
 
-Every partition is 140 um wide, the width of the west column, and its height is the
-core area over 140, to the nearest micron. The counts below are first estimates. The
-first synthesis replaces ``N`` and ``F``, and the outlines and the L are derived again
-from this formula.
+The bank is below its estimate, as the replay queue section explains. The ingress is
+2.8 times its estimate in cells and 2.4 times its estimate of 6,500 flops. The buffer
+sizes of the interface set its flops. The request buffers hold 8 planes x 8 entries x
+122 bits (7,808 flops) and the response pools 4 banks x 20 entries x 50 bits (4,000
+flops), which with the pin and boundary registers make up most of the 15,637. Its
+logic is mostly the read crossbars of those buffers, because every request buffer is
+read at four queue heads at once, one per bank, and every pool at eight list heads at
+once, one per plane. The bank's storage accounts for its flops in the same way: the
+input queue (8 x 125), the replay queue (16 x 129) and the fill and eviction buffers
+(2 x 512) hold 4,088 of the 6,225.
 
-===============  ======  ======  =========  ==========  =====  ========  ===================
-Level            N       F       Cells um2  Macros um2  U      Core um2  Outline
-===============  ======  ======  =========  ==========  =====  ========  ===================
-``asu_bank``     22,000  3,200   2,656      1,211       52%    7,437     140 x 53 um (52.1%)
-``asu_ingress``  22,000  6,500   3,580      none        50%    7,160     140 x 52 um (49.2%)
-top own logic    9,000   1,500   1,140      none
-===============  ======  ======  =========  ==========  =====  ========  ===================
+Partition outlines
+~~~~~~~~~~~~~~~~~~
 
-The bank's macros are four data macros of 8.36 x 33.6 um (1,124 um2) and one tag
-macro of 14.63 x 6 um (88 um2).
+A partition's core area is the area of its cells and macros divided by its starting
+utilization ``U``. Each flop is counted at the area of the scan flop that replaces it
+(0.3645 um2 against 0.2916 um2 for the x1 flop), and each macro at its footprint.
 
-The storage that this guide specifies already needs more flops than these estimates.
+===============  ==========  ===========  =======  ====  ========  ================  ========
+Level            Scan flops  Other cells  Macros   U     Core um2  Core              Actual U
+                 um2         um2          um2
+===============  ==========  ===========  =======  ====  ========  ================  ========
+``asu_bank``     2,269.2     1,141.6      1,211.4  0.52  8,889     153.0 x 58.3 um   0.518
+``asu_ingress``  5,699.7     5,803.0      none     0.50  23,005    153.0 x 150.4 um  0.500
+===============  ==========  ===========  =======  ====  ========  ================  ========
 
-=======  ==============================================================  ======
-Level    Storage                                                         Flops
-=======  ==============================================================  ======
-ingress  request buffers 8 x 8 x 122 bits, pools 4 x 20 x 50 bits, pin   15,500
-         and boundary registers, queue state and counters
-bank     input queue 8 x 125, replay queue 8 x 129, fill and eviction     4,300
-         buffers 2 x 512, pipeline registers, flags and counters
-=======  ==============================================================  ======
+The other cells average 0.109 um2 in the bank and 0.129 um2 in the ingress, well above
+the 0.08 um2 of the first estimate, while the scan flop is close to its estimate of
+0.36 um2.
 
-With these counts and the same numbers of other cells, the ingress needs about 140 x
-98 um and the bank about 140 x 59 um, and ``b`` below grows from 134 to about 186 um.
-The first synthesis decides.
+The bank has its request and response ports on one long edge, facing the ingress, and
+its fill and eviction ports on the other, facing the AXI unit. Its core is therefore
+about 2.6 times as wide as it is high (height over width 0.38). The ingress takes the
+bank's width, so that the two form the west column of the top, and its height
+follows from its area. Widths are rounded up to whole sites (0.054 um) and heights to
+whole rows (0.27 um). Each outline adds a 0.54 um margin on every side, so the bank is
+154.062 x 59.40 um and the ingress 154.062 x 151.47 um.
+
+The bank's four data macros stand in two pairs, each pair facing the row logic
+between them. The outer two are at the west and east core edges and the inner two
+back to back at the centre line, all at mid-height. The tag macro is under the inner
+pair with its pins towards the issue and read stages. Every macro has a 2 um halo
+free of cells.
 
 Top outline
 ~~~~~~~~~~~
 
 The top is an L of ``2a`` by ``2b`` with its north-east quarter notched for the HBM
-controller. The west column is the partition width plus a 5 um margin on each side,
-so ``a = 140 + 2 x 5 = 150 um``. The south half holds the ingress, bank0 and the
-corner channel, so ``b = 5 + 52 + 12 + 53 + 12 = 134 um``. The outline is 300 x 268 um
-with a 150 x 134 um notch.
+controller. The west column holds the ingress, bank0, bank2 and bank3, and its width
+is the widest partition outline plus a 5 um margin on the west and a 12 um channel on
+the east. Bank2's and bank3's buses come down that channel to the corner channel, and
+a 5 um margin there overflows in global routing along bank2's east edge. The south
+half holds, from the bottom, a 5 um margin, the ingress, a
+12 um channel, bank0 and the 12 um corner channel.
+
+``a = 154.062 + 5 + 12 = 171.062 um``, rounded up to 0.432 um (sites and M5 tracks),
+gives 171.072 um.
+
+``b = 5 + 150.39 + 12 + 59.40 + 12 = 238.79 um``, rounded up to 2.16 um (two rows and
+M4 tracks), gives 239.76 um.
+
+The die is 342.144 x 479.52 um with a notch of 171.072 x 239.76 um. The ingress
+outline in ``b`` is 150.39 um, the one that the top's placement run used. The ingress
+of this revision, with the pool bypass, is 151.47 um high, which makes ``b`` 239.87 um
+before rounding and 241.92 um after it, so the top's outline grows by 2.16 um in each
+half when it is derived again.
 
 ::
 
-          x=0           x=150                      x=300
-   y=268  +-------------+
-          | spare       |
-   y=252  +-------------+
-          | bank3 (MX)  |       notch: HBM controller
-   y=199  +-------------+
-          | bank2 (MX)  |
-   y=134  +-------------+--------------------------+  AXI4 pins
-          | ring   corner channel                  |
-   y=122  +-------------+   AXI unit, repeaters    |
-          | bank0       |                          |
-   y=69   +-------------+--------------------------+  y=70
-          | ingress     |   bank1                  |
-          |             +--------------------------+  y=17
-   y=5    |             |   routing margin         |
-   y=0    +-------------+--------------------------+
-            plane pins 0 to 7, west to east
+            x=0                    159.2   171.1                           342.1
+   y=479.5  +------------------------------+
+            |   unused, 109 um             |
+   y=370.5  |  +----------------------+    |
+            |  | bank3 (MX)           |    |   notch: HBM controller
+   y=311.1  |  +----------------------+    |
+   y=299.2  |  +----------------------+    |
+            |  | bank2 (MX)           |    |
+   y=239.8  |  +----------------------+    +------------------------------------+ AXI4 pins
+            |   ring   corner channel                  AXI unit                 |
+   y=227.8  |  +----------------------+                                         |
+            |  | bank0                |                                         |
+   y=168.4  |  +----------------------+                                         |
+   y=156.4  |  +----------------------+                                         |
+            |  | ingress              |                                         |
+   y=76.4   |  |                      |    +------------------------------+     |
+            |  |                      |    | bank1                        |     |
+   y=17.0   |  |                      |    +------------------------------+     |
+            |  |                      |      routing margin                     |
+   y=6.0    |  +----------------------+                                         |
+   y=0      +-------------------------------------------------------------------+
+                plane pins 0 to 7, west to east
 
-The drawing leaves out the 12 um channels between bank2 and bank3 and between the
-ingress and bank0, and the 5 um margins.
+===========  ==================  ==================  ===========  ==============================
+Partition    x (um)              y (um)              Orientation  Ports
+===========  ==================  ==================  ===========  ==============================
+u_ingress    5.184 to 159.246    6.000 to 156.390    R0           planes south, banks north and
+                                                                  east
+u_bank0      5.184 to 159.246    168.384 to 227.784  R0           requests south, fills north
+u_bank2      5.184 to 159.246    239.760 to 299.160  MX           fills south, requests north
+u_bank3      5.184 to 159.246    311.136 to 370.536  MX           fills south, requests north
+u_bank1      171.072 to 325.134  17.040 to 76.440    R0           requests south, fills north
+===========  ==================  ==================  ===========  ==============================
 
-=========  ==========  ==========  ===========  ================================
-Block      x (um)      y (um)      Orientation  Ports
-=========  ==========  ==========  ===========  ================================
-ingress    5 to 145    5 to 57     R0           planes south, banks north
-bank0      5 to 145    69 to 122   R0           requests south, fills north
-bank2      5 to 145    134 to 187  MX           fills south, requests north
-bank3      5 to 145    199 to 252  MX           fills south, requests north
-bank1      155 to 295  17 to 70    R0           requests south, fills north
-AXI unit   150 to 300  70 to 134                AXI4 pins north
-ring node  0 to 30     122 to 134               ring pins west
-=========  ==========  ==========  ===========  ================================
+The channels between partitions measure 11.8 to 12.0 um, and bank1 stands over a
+17 um routing margin that carries its request and response buses from the ingress's
+east edge. Bank2 and bank3 are mirrored so that their fill and eviction ports face
+south, towards the corner channel. The AXI unit is placed in the south-east quarter
+under the notch edge and its pins, and the ring node and registers at the west end of
+the corner channel, so the ring handshake stays local and only the miss and error
+pulses run along the channel. Cells, taps and partitions fill 50.4% of the L.
 
-Partition outlines are rectangles. The bank master has its request and response port
-on one long edge and its fill and eviction port on the opposite one. Bank2 and bank3
-are mirrored so that their fill and eviction ports face south, towards the corner
-channel. A bus that has to cross a bank does so vertically on M7, which the
-partitions leave to the top. Bank2's and bank3's request buses cross bank0 (and
-bank2) this way, and bank3's fill and eviction bus crosses bank2. Bank1's request and
-response buses run from the ingress's east edge through the 12 um routing margin
-under bank1. The strip north of bank3 is spare and takes the growth that the first
-synthesis brings.
-
-The registers sit with the ring node at the west end of the corner channel, while
-the AXI unit is in the south-east. The ring handshake then stays local, and only the
-six miss and error pulses run along the channel.
+About 109 um of the north-west quarter above bank3 is unused. This follows from the
+size of the ingress. Its height sets ``b``, and the notch of one quarter makes the
+west half ``2b`` high, while bank2, bank3 and their channel need only 131 um of it.
 
 Pins
 ~~~~
@@ -546,58 +649,81 @@ Pins
 ===========  ==========================================================================
 Edge         Ports
 ===========  ==========================================================================
-south        ``plane_*``, 1,576 pins over the ingress (x 5 to 145), plane 0 to 7 from
-             west to east, on M5 and M7
-notch        ``axi_*``, 674 pins on the notch's south-facing edge (y 134, x 150 to 300)
-west         ``ring_*``, ``ring_clk``, ``ring_rst_n`` and ``ring_node_id`` at the corner
-             channel, with ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and
-             ``scan_out`` beside them
+south        ``plane_*``, 1,576 pins on M5 under the ingress (x 5.2 to 159.2 um), plane
+             0 to 7 from west to east. 1,416 stand straight under the ingress pin of
+             their net. The 20 unused bits of each plane (request bits [127:122] and
+             response bits [63:50]) follow their plane's last pin.
+notch        ``axi_*``, 674 pins on M5 on the notch's south-facing edge (y 239.76 um,
+             x 173.1 to 340.1 um)
+west         ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``,
+             ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, 150 pins on M4 at a
+             0.096 um pitch, centred on the corner channel
 ===========  ==========================================================================
 
-Each plane takes about 17.5 um of the south edge for its 197 pins. Every second M5
-track and every second M7 track give 1,458 + 1,093 = 2,551 places for 1,576 pins. The
-partitions' pins follow the top's.
+The partitions' pins are on M4 and M5. The ingress gives each plane one eighth of
+its south edge, about 19.3 um or 400 M5 tracks, for its 177 pins. Its north edge
+carries the buses of bank2, bank0 and bank3 from west to east. The lower part of its
+east edge carries the bus of bank1, with the clock, reset and scan pins above it. A bank has its request, response, clock, reset and
+scan pins along its south edge and its fill, eviction and miss pins along its north
+edge, each over the middle 90% of the edge.
 
 Channels and wires
 ~~~~~~~~~~~~~~~~~~
 
-Channels between partitions are 12 um wide. A 12 um channel has about 748 horizontal
-tracks: 311 on M2 (seven tracks in each 0.27 um row), 250 on M4 (0.048 um pitch) and
-187 on M6 (0.064 um pitch). Each bank's fill and eviction bus has 64 fill data wires,
-64 eviction data wires, two line addresses of 34 and 9 control wires, about 205 in
-all. The three buses of bank0, bank2 and bank3 would put 615 wires (82%) through the
-corner channel's mouth at x = 150 um. Bank0's fill and eviction pins therefore sit at
-the east end of its north edge, and its bus leaves through the 5 um margin east of
-bank0, which leaves 410 wires (55%) in the mouth. Bank2's and bank3's pins also sit at
-the east ends of their south edges. The first global route of the top checks this
-corner.
+A 12 um channel has about 748 horizontal tracks: 311 on M2 (seven tracks in each
+0.27 um row), 250 on M4 (0.048 um pitch) and 187 on M6 (0.064 um pitch). Each bank's
+fill and eviction bus has 64 fill data wires, 64 eviction data wires, two line
+addresses of 34 and 9 control wires, about 205 in all. The buses of bank0, bank2 and
+bank3 meet in the corner channel where it opens to the east at bank0's north-east
+corner, 615 wires on 82% of its 748 tracks. Bank1's bus runs north to the AXI unit
+through the south-east quarter.
 
-The vertical buses use M7 over the partitions, with 2,187 tracks across 140 um. Over
-bank0 they carry bank2's and bank3's request and response buses (2 x 182 wires), and
-over bank2 bank3's request and response bus and its fill and eviction bus (387 wires).
-Their repeaters sit in the channels.
+The request and response buses (182 wires each) of bank2 and bank3 leave the ingress's
+north edge. A bus that has to cross a partition does so on M7, which the partitions
+leave to the top, and the 154 um width of a partition gives about 2,400 M7 tracks.
+The repeaters of these buses sit in the channels.
+
+The global route at the top's placement has no overflow. Its tightest spot is at 115%
+of what detailed routing can fill, at x 156 um, y 228 um, where the corner channel
+opens to the east. The top has not been routed in full yet.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Each level has been placed at the slow corner with ideal clocks.
+
+===============  ==============================================  =======
+Level            Run                                             WNS
+===============  ==============================================  =======
+``asu_bank``     placement                                       +76 ps
+``asu_ingress``  placement, with the pool bypass                 +12 ps
+``asu_top``      placement, scan chain 21 timed on ``ring_clk``  +182 ps
+===============  ==============================================  =======
+
+The floorplan check holds the bank and the ingress to their utilization, halos, macro
+orientation, pin sides, chains and routing layers, and passes for both.
 
 Clocking
 ~~~~~~~~
 
-``clk`` enters on the west edge at the corner channel. The top's tree runs along the
-corner channel and the channels between partitions to each partition's clock pin,
-placed at the middle of the partition's edge that faces the nearest channel, and to
-the top's own flops at both ends of the corner channel. Insertion delays are matched
-so that the leaf clocks of different partitions agree within about 40 ps. A boundary
-path starts at a flop with about 40 ps of clock-to-output at the fast corner and
-crosses top-level wire, so 40 ps of skew needs no hold buffers at the boundary.
-``ring_clk`` has a small tree local to the ring node.
+``clk`` enters on the west edge at the corner channel. The top's tree is to run along
+the corner channel and the channels between partitions to each partition's clock pin
+and to the top's own flops, with insertion delays matched so that the leaf clocks of
+different partitions agree within about 40 ps. A boundary path starts at a flop with
+about 40 ps of clock-to-output at the fast corner and crosses top-level wire, so 40 ps
+of skew needs no hold buffers at the boundary. ``ring_clk`` has a small tree local to
+the ring node. The top's tree is not built yet. Within a partition, the tree keeps
+the port registers within 30 ps of the mean arrival.
 
 The data macros need about 58 ps of hold at their inputs at the fast corner, and a
 flop gives about 40 ps. With 8 ps of hold uncertainty, each input path is about 26 ps
 short, before OCV. A bank has 612 macro inputs (144 per data macro and 36 on the tag
-macro). The macros' clock pins therefore take an earlier tap of the bank's tree, about
-30 ps ahead of the flops that drive them. This costs 30 ps on the short paths from the
-issue and EX3 registers into the macros and gives 30 ps to the read paths out of
-them. Where the tap cannot be had, about 1,200 hold buffers, two per input, are
-budgeted at the macros' pin edges. The hold slack at the fast corner of the bank's
-first routed run decides.
+macro). The bank's tree therefore gives each macro clock pin a leaf buffer of its own,
+balanced with the flops, and then moves that buffer one level up at a larger size,
+which clocks the macros 40 to 60 ps ahead of the flops that drive them. The paths
+from the issue and EX3 registers into the macros lose that much setup time, and the
+read paths out of the macros gain it. Delay cells at the macro inputs repair what hold
+slack remains. The hold slack at the fast corner of the bank's routed run decides.
 
 Power
 ~~~~~
@@ -607,7 +733,7 @@ at the top. The two drops add, because a partition's cells hang off its power pi
 which hang off the top grid. The partition's analysis assumes an ideal supply at its
 pins, and the top's analysis treats each partition as a current sink at those pins.
 At 0.63 V this is 6.3 mV in a partition and 12.6 mV at the top. The top takes the
-larger share because its grid carries every partition's current over up to 300 um.
+larger share because its grid carries every partition's current across the L.
 
 ================================  =========  ============
 Source                            Power      Current at
@@ -620,9 +746,14 @@ macros of four banks              25.6 mW    40.6 mA
 ================================  =========  ============
 
 These macro figures are estimates, because the macro models carry no power. The cell
-power comes from the activity of the testbench's workload run. The partitions' grids
-use M1 rails with M5 and M6 stripes, which reach the macros' M4 power pins. The top's
-grid is a mesh on M8 and M9 with M7 straps down to the partitions' M6 stripes.
+power is to come from the activity of the testbench's ``workload`` run. No IR-drop
+analysis has been run yet.
+
+The partitions' grids use M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch,
+which reach the macros' M4 power pins, and have their supply pins on the M6 straps.
+The top's grid has the same rails and straps for its own cells, M7 straps at a
+10.8 um pitch across the whole L that join the partitions' M6 pins, and a mesh of M8
+and M9 at a 21.6 um pitch, with the supply pins on M9.
 
 Layers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,3 +761,4 @@ Layers and threshold voltages
 Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9 carry only
 power. SLVT cells may make up at most 25% of the cells at each level, and LVT is
 unrestricted. The integer and FP loops beside the macros are the expected SLVT users.
+The synthesis table above gives the SLVT share of each level.
