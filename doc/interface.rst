@@ -220,6 +220,10 @@ before any later read of the same line is issued. Reads and writes are otherwise
 issued independently, and read data of different IDs may interleave beat by beat.
 Responses of one ID must return in order, as AXI4 requires.
 
+A line becomes dirty when an atomic with a known opcode (0 to 11) executes on it,
+whether or not the value changes. A line that only atomics with an unknown opcode
+have touched since its fill stays clean, and a clean line is never written back.
+
 - A read whose beats carry SLVERR or DECERR installs nothing. Every atomic that waited
   for that line returns status 1 with old value 0, and writes nothing. Register
   ``READ_ERRORS`` counts such reads.
