@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack is at
+the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold, in ps,
+with 5% OCV and the specification's uncertainty. Placement-stage timing uses ideal
+clocks. A record of each run is in the file named in the last column.
+
+=====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
+Run    Commit    Level        Stage reached   WNS     TNS    Hold   Overflow  DRC    Area um2    Record
+=====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
+R01    e93c75e   asu_bank     synthesis       --      --     --     --        --     3,461       ``01_first_synthesis.rst``
+R01    2f685a4   asu_ingress  synthesis       --      --     --     --        --     10,277      ``01_first_synthesis.rst``
+R01    f6b8dbd   asu_top      synthesis       --      --     --     --        --     970         ``01_first_synthesis.rst``
+R02    ce0726a   asu_bank     synthesis       --      --     --     --        --     4,133       ``02_replay_depth.rst``
+R03    36007dc   asu_bank     placement       +76     0      --     --        --     4,133       ``03_partition_placement.rst``
+R03    36007dc   asu_ingress  placement       +33     0      --     --        --     10,277      ``03_partition_placement.rst``
+R04    260e439   asu_top      placement       -269    -516   --     0         --     1,899       ``04_top_placement.rst``
+R05    e200d77   (bench)      RTL             --      --     --     --        --     --          ``05_hit_latency.rst``
+R06    e200d77   asu_ingress  placement       +12     0      --     --        --     10,363      ``05_hit_latency.rst``
+R07    e200d77   asu_bank     routed, GDS     +19     0      +3.8   0         0      4,006       ``06_bank_signoff.rst``
+R08    e200d77   asu_ingress  routed, GDS     +9.3    0      +8.5   0         0      13,515      ``07_ingress_route.rst``
+=====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
+
+Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
+area is that of its own cells. WNS of R07 is sign-off's (extracted parasitics); R08's
+is the router's own report after routing.
