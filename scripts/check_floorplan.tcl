@@ -202,7 +202,7 @@ foreach chain $scan_chains {
             set master [[$iterm getInst] getMaster]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 set next [[$iterm getInst] findITerm QN]
-            } elseif {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [$master getName]]} {
+            } elseif {[[$iterm getMTerm] getName] eq "A" && [string match scan_out_gate_* [[$iterm getInst] getName]]} {
                 set next [[$iterm getInst] findITerm Y]
             }
         }
