@@ -40,10 +40,25 @@ check-vt:
 	$(need_level)
 	python3 scripts/check_vt.py $(LEVEL) --limit $(SLVT_LIMIT_PCT)
 
+# Checks across the hierarchy. The flat sessions run in the router, and
+# the clock tree check reads the functional ones.
+check-flat-timing:
+	ROUTER="$(ROUTER)" python3 scripts/check_flat_timing.py
+
+check-clock-tree:
+	ROUTER="$(ROUTER)" python3 scripts/check_clock_tree.py
+
+check-utilization:
+	python3 scripts/check_utilization.py
+
+check-ir:
+	python3 scripts/check_ir.py
+
 # Every check of every level, listing the misses at the end
 CHECK_RUNS = $(foreach level,$(CHECK_LEVELS),check-scan/$(level)) check-xreset/asu_top \
              $(foreach level,$(CHECK_LEVELS),check-xreset-netlist/$(level)) \
              $(foreach level,$(CHECK_LEVELS),check-vt/$(level))
+CHECK_RUNS += check-flat-timing/asu_top check-clock-tree/asu_top check-utilization/asu_top check-ir/asu_top
 checks:
 	@failed=""; \
 	for run in $(CHECK_RUNS); do \
@@ -70,5 +85,29 @@ check-bad-vt:
 
 check-bad: check-bad-scan check-bad-xreset check-bad-vt
 
+# The bank's parasitics four times heavier, which flat timing must show
+check-bad-flat-timing:
+	python3 tests/checks/scale_spef.py build/asu_bank/final.spef $(CHECK_BAD)/asu_bank_heavy.spef 4
+	$(call expect_miss,ROUTER="$(ROUTER)" python3 scripts/check_flat_timing.py --modes func --partition-spef asu_bank=$(CHECK_BAD)/asu_bank_heavy.spef --out $(CHECK_BAD)/flat_heavy_bank)
+
+# Six buffers ahead of bank 2's clock pin
+check-bad-clock-tree:
+	python3 tests/checks/delay_partition_clock.py build/asu_top/final.v $(CHECK_BAD)/asu_top_late_bank2.v u_bank2 6
+	$(call expect_miss,ROUTER="$(ROUTER)" python3 scripts/check_clock_tree.py --top-netlist $(CHECK_BAD)/asu_top_late_bank2.v --out $(CHECK_BAD)/flat_late_bank2)
+
+# Bank 1 moved 2.16 um east, which widens its channel to the ingress
+check-bad-utilization:
+	python3 tests/checks/move_partition.py build/asu_top/3_scan.def $(CHECK_BAD)/asu_top_wide_channel.def u_bank1 2.16
+	$(call expect_miss,python3 scripts/check_utilization.py --floorplan asu_top=$(CHECK_BAD)/asu_top_wide_channel.def)
+
+# Reports of every level whose top and bank drops add to over 3%
+check-bad-ir:
+	python3 tests/checks/make_ir_reports.py $(CHECK_BAD)/ir_reports
+	$(call expect_miss,python3 scripts/check_ir.py --reports $(CHECK_BAD)/ir_reports)
+
+check-bad: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir
+
 .PHONY: check-scan check-xreset check-xreset-netlist check-vt checks
 .PHONY: check-bad-scan check-bad-xreset check-bad-vt check-bad
+.PHONY: check-flat-timing check-clock-tree check-utilization check-ir
+.PHONY: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir
