@@ -36,8 +36,8 @@ ci-function:
 	$(SIGNOFF_RUN) signoff/asu_bank.toml --only lock,design --out $(CI_OUT)/asu_bank-function
 	$(SIGNOFF_RUN) signoff/asu_ingress.toml --only lock,design --out $(CI_OUT)/asu_ingress-function
 
-ci-early: asu_bank-stitch asu_ingress-synth asu_top-synth
-	$(SIGNOFF_RUN) signoff/asu_bank.toml --early build/asu_bank/6_stitch.def --out $(CI_OUT)/asu_bank-early
+ci-early: asu_bank-detail asu_ingress-synth asu_top-synth
+	$(SIGNOFF_RUN) signoff/asu_bank.toml --early build/asu_bank/7_detail.def --out $(CI_OUT)/asu_bank-early
 	$(SIGNOFF_RUN) signoff/asu_ingress.toml --early build/asu_ingress/synth.v --out $(CI_OUT)/asu_ingress-early
 	$(SIGNOFF_RUN) signoff/asu_top.toml --early build/asu_top/synth.v --out $(CI_OUT)/asu_top-early
 
