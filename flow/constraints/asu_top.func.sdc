@@ -78,9 +78,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # partitions' scan pins, so they get the budget of a short wire outside.
 # Chain 21 holds the ring-domain registers and is timed on the ring clock.
 set core_scan_inputs [get_ports {scan_in[*]}]
-set core_scan_inputs [remove_from_collection $core_scan_inputs [get_ports {scan_in[21]}]]
+set core_scan_inputs [delete_from_list $core_scan_inputs [get_ports {scan_in[21]}]]
 set core_scan_outputs [get_ports {scan_out[*]}]
-set core_scan_outputs [remove_from_collection $core_scan_outputs [get_ports {scan_out[21]}]]
+set core_scan_outputs [delete_from_list $core_scan_outputs [get_ports {scan_out[21]}]]
 set_input_delay {*}$core_outside -max 200 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 200 $core_scan_outputs

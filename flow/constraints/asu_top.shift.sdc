@@ -60,8 +60,8 @@ set ring_outside [at_mean_arrival ring_clk]
 # Chain 21 holds the ring-domain registers and shifts on the ring clock.
 set ring_scan_inputs [get_ports {scan_in[21]}]
 set ring_scan_outputs [get_ports {scan_out[21]}]
-set scan_inputs [remove_from_collection $scan_inputs $ring_scan_inputs]
-set scan_outputs [remove_from_collection $scan_outputs $ring_scan_outputs]
+set scan_inputs [delete_from_list $scan_inputs $ring_scan_inputs]
+set scan_outputs [delete_from_list $scan_outputs $ring_scan_outputs]
 foreach ports [list $plane_inputs $axi_inputs $scan_inputs] {
     set_input_delay {*}$core_outside -max 3000 $ports
     set_input_delay {*}$core_outside -min 0 $ports
