@@ -46,3 +46,57 @@ set place_density 0.62
 # Scan chains: clock port and scan port index of each chain.
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3}}
 set scan_no_tail {*meta_q*}
+
+# ---------------------------------------------------------------------------
+# Back end: clock tree, routing, finishing and views
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree's trunks are routed. The
+# skew limit keeps the port registers within 30 ps of the mean arrival.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# SRAM clock pins by master. The tree gives each a leaf buffer of its own,
+# balanced with the registers. That buffer is then moved up one level, at
+# a larger size, which clocks the macro 40 to 70 ps ahead of the
+# registers' mean at the slow corner and gives its inputs the hold time
+# they need.
+set macro_clock_pins {
+    fakeregfile_128x64 {rclk wclk}
+    fakeram7_64x28 {clk}
+}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Delay cell ahead of a clock gate whose enable comes late
+set clock_gate_delay_buffer BUFx4_ASAP7_75t_L
+
+# Port buffers and the buffer tree of scan_en
+set port_buffer BUFx4_ASAP7_75t_L
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+
+# Timing repair, in ps. Extraction reads hold up to 7 ps worse than the
+# global routes, and the flat timing of the top reads it 4 to 6 ps worse
+# than the partition alone, so the hold margin covers about both.
+set setup_margin 10
+set hold_margin 10
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL*}
+
+# The delay cells fall under the small cells barred above, but serve hold
+# repair at the macro inputs with fewer cells than buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global and detailed routing
+# The macro pin strip, in um, is kept free of the layers above the pins.
+set clock_layers M4-M6
+set layer_adjustment 0.25
+set macro_pin_strip 0.1
+set macro_pin_strip_layers {V4 M5}
+
+# Fill of each threshold voltage, for the rows beside cells of that flavour
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
