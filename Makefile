@@ -6,6 +6,7 @@ SHELL = /bin/bash
 include tools/tools.mk
 include scripts/checks.mk
 include flow/flow.mk
+include flow/backend.mk
 include flow/top.mk
 -include model/model.mk
 
