@@ -51,3 +51,28 @@ model-tools:
 model: model-tools
 
 .PHONY: model-tools
+
+# Every level from an empty build folder to GDS, then sign-off of each level
+# and the project's own checks. Every step runs; the target fails if any did.
+signoff:
+	rm -rf build/asu_bank build/asu_ingress build/asu_top build/signoff build/checks
+	$(MAKE) asu_bank-backend asu_ingress-backend
+	$(MAKE) asu_top-gds
+	@failed=""; \
+	for level in asu_bank asu_ingress asu_top; do \
+	  echo "== sign-off of $$level"; \
+	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level-full || failed="$$failed $$level"; \
+	done; \
+	echo "== own checks"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+# Layout pictures for the documents, scaled down from the routed layouts
+pictures:
+	mkdir -p doc/images
+	for level in asu_bank asu_ingress asu_top; do \
+	  convert build/$$level/final.png -resize 640x640 doc/images/$$level.png; \
+	done
+
+.PHONY: signoff pictures
