@@ -18,10 +18,10 @@ R03    36007dc   asu_ingress  placement       +33     0      --     --        --
 R04    260e439   asu_top      placement       -269    -516   --     0         --     1,899       ``04_top_placement.rst``
 R05    e200d77   (bench)      RTL             --      --     --     --        --     --          ``05_hit_latency.rst``
 R06    e200d77   asu_ingress  placement       +12     0      --     --        --     10,363      ``05_hit_latency.rst``
-R07    e200d77   asu_bank     routed, GDS     +19     0      +3.8   0         0      4,006       ``06_bank_signoff.rst``
-R08    e200d77   asu_ingress  routed, GDS     +9.3    0      +8.5   0         0      13,515      ``07_ingress_route.rst``
+R07    bebdcbe   asu_bank     routed, GDS     +19     0      +3.8   0         0      4,006       ``07_bank_signoff.rst``
+R08    bebdcbe   asu_ingress  routed, GDS     +15     0      +8.5   0         0      13,515      ``08_ingress_signoff.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS of R07 is sign-off's (extracted parasitics); R08's
-is the router's own report after routing.
+area is that of its own cells. WNS and hold of R07 and R08 are sign-off's, with parasitics it extracted
+itself.
