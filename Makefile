@@ -33,7 +33,7 @@ ci: tools-present ci-function flow-ci ci-early
 
 ci-function:
 	signoff lock
-	$(SIGNOFF_RUN) signoff/asu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/asu_top-function
+	$(SIGNOFF_RUN) signoff/asu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/asu_top-function
 	$(SIGNOFF_RUN) signoff/asu_bank.toml --only lock,design --out $(CI_OUT)/asu_bank-function
 	$(SIGNOFF_RUN) signoff/asu_ingress.toml --only lock,design --out $(CI_OUT)/asu_ingress-function
 
