@@ -80,6 +80,12 @@ module asu_axi_memory
   logic [1:0] armed_write_error [logic [33:0]];
   int writes_open [logic [33:0]];
 
+  // write-back rules: a line is written back only after a clean fill and an
+  // atomic with a known opcode since that fill
+  bit installed [logic [33:0]];
+  bit may_be_dirty [logic [33:0]];
+  int known_atomics_open [logic [33:0]];
+
   read_t read_queue [4][$];
   write_t response_queue [4][$];
   address_t write_addresses [$];
@@ -161,6 +167,25 @@ module asu_axi_memory
     return armed_read_error.exists(addr[39:6]);
   endfunction
 
+  // Known-opcode atomics in flight, kept by the bench from the plane ports
+  function automatic void known_atomic_sent(logic [33:0] line);
+    if (known_atomics_open.exists(line)) begin
+      known_atomics_open[line]++;
+    end else begin
+      known_atomics_open[line] = 1;
+    end
+    may_be_dirty[line] = 1;
+  endfunction
+
+  function automatic void known_atomic_done(logic [33:0] line);
+    if (known_atomics_open.exists(line)) begin
+      known_atomics_open[line]--;
+      if (known_atomics_open[line] <= 0) begin
+        known_atomics_open.delete(line);
+      end
+    end
+  endfunction
+
   function automatic bit idle();
     int pending;
     pending = reads_open + write_addresses.size() + write_beats.size();
@@ -216,6 +241,10 @@ module asu_axi_memory
     reads_open = 0;
     holding_r = 0;
     holding_b = 0;
+
+    // every line is invalid after a core reset
+    installed.delete();
+    may_be_dirty.delete();
   endfunction
 
   // Complete the writes whose address and both beats have arrived
@@ -292,6 +321,17 @@ module asu_axi_memory
         a.line = axi_awaddr[39:6];
         a.id = axi_awid;
         write_addresses.push_back(a);
+
+        // check the line was filled and then dirtied
+        if (!installed.exists(a.line)) begin
+          fail($sformatf({"write-back of line %010h, which no error-free fill has installed ",
+                          "since the last reset or write-back"}, {a.line, 6'd0}));
+        end else if (!may_be_dirty.exists(a.line)) begin
+          fail($sformatf("write-back of clean line %010h: no known-opcode atomic since its fill",
+                         {a.line, 6'd0}));
+        end
+        installed.delete(a.line);
+        may_be_dirty.delete(a.line);
         if (writes_open.exists(a.line)) begin
           writes_open[a.line]++;
         end else begin
@@ -345,6 +385,14 @@ module asu_axi_memory
           armed_read_beats.delete(r.line);
           read_errors_sent++;
         end
+        // only atomics in flight now or sent later can dirty the new line
+        if (known_atomics_open.exists(r.line)) begin
+          may_be_dirty[r.line] = 1;
+        end else begin
+          may_be_dirty.delete(r.line);
+        end
+        installed.delete(r.line);
+
         reads++;
         reads_open++;
         if (reads_open > max_reads_outstanding) begin
@@ -357,7 +405,11 @@ module asu_axi_memory
       if (axi_rvalid && axi_rready) begin
         read_queue[current_r_id][0].beat++;
         if (read_queue[current_r_id][0].beat == 2) begin
-          void'(read_queue[current_r_id].pop_front());
+          read_t done;
+          done = read_queue[current_r_id].pop_front();
+          if (done.resp[0] == 2'd0 && done.resp[1] == 2'd0) begin
+            installed[done.line] = 1;
+          end
           reads_open--;
         end
         holding_r = 0;
@@ -393,7 +445,12 @@ module asu_axi_memory
           holding_r = 1;
           axi_rvalid <= 1'b1;
           axi_rid <= 2'(pick);
-          axi_rdata <= data[256*r.beat +: 256];
+          // Send an errored beat inverted, so that installing it shows.
+          if (r.resp[r.beat] != 2'd0) begin
+            axi_rdata <= ~data[256*r.beat +: 256];
+          end else begin
+            axi_rdata <= data[256*r.beat +: 256];
+          end
           axi_rresp <= r.resp[r.beat];
           axi_rlast <= r.beat == 1;
         end else begin

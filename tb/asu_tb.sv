@@ -187,6 +187,11 @@ module asu_tb;
     end
   endfunction
 
+  // Errors of the bench, the serial-order checker and the memory model
+  function automatic int all_errors();
+    return errors + check.errors + u_memory.errors;
+  endfunction
+
   function automatic int unsigned random32();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);
@@ -258,6 +263,9 @@ module asu_tb;
     foreach (tag_owner[t]) begin
       if (tag_owner[t] >= 0 && check.log[tag_owner[t]].plane == plane) begin
         check.log[tag_owner[t]].lost = 1;
+        if (check.log[tag_owner[t]].opcode < 4'd12) begin
+          u_memory.known_atomic_done(check.log[tag_owner[t]].addr[39:6]);
+        end
         tag_owner[t] = -1;
         outstanding--;
         lost++;
@@ -294,6 +302,9 @@ module asu_tb;
     end
     tag_owner[tag] = -1;
     outstanding--;
+    if (check.log[id].opcode < 4'd12) begin
+      u_memory.known_atomic_done(check.log[id].addr[39:6]);
+    end
     answered_total++;
     answered_on_plane[plane]++;
     check.log[id].done = 1;
@@ -423,6 +434,9 @@ module asu_tb;
           check.log[id].issued = 1;
           tag_owner[check.log[id].tag] = id;
           outstanding++;
+          if (check.log[id].opcode < 4'd12) begin
+            u_memory.known_atomic_sent(check.log[id].addr[39:6]);
+          end
           request_credits[p]--;
           valid_next[p] = 1'b1;
           flit_next[128*p +: 128] = request_flit(id);
@@ -1225,8 +1239,114 @@ module asu_tb;
       drain_quiet(offset + 40);
     end
     drain("offsets around the fill");
+
+    clean_evictions();
+    clean_line_among_evictions();
     read_back("misses");
   endtask
+
+  // A line is dirty only once an atomic with a known opcode has executed on it
+  // since its fill, whether or not the value changed, and a clean line is
+  // never written back. Lines C and D of one index evict each other in turn.
+  task automatic clean_evictions();
+    logic [39:0] line_c;
+    logic [39:0] line_d;
+    logic [37:0] word;
+    int first_writes;
+
+    u_memory.fill_delay = 20;
+    for (int b = 0; b < 4; b++) begin
+      line_c = line_address(b, 61, 130 + b, 0);
+      line_d = line_address(b, 61, 140 + b, 0);
+      first_writes = u_memory.writes;
+
+      // fill C through unknown opcodes alone
+      for (int k = 0; k < 4; k++) begin
+        void'(send(k, 4'(12 + k), line_c + 40'(4 * (4 * k + 1)), random32(), random32()));
+      end
+      drain("unknown opcodes fill a line");
+
+      // evict the clean C with D
+      void'(send(4, OP_ADD, line_d + 40'd4, 32'd1));
+      drain("clean line evicted");
+      expect_writes(first_writes, "clean line evicted");
+
+      // evict the dirty D through an unknown opcode on C
+      void'(send(5, 4'd15, line_c + 40'd8, random32()));
+      drain("dirty line evicted by an unknown opcode");
+      expect_writes(first_writes + 1, "dirty line evicted by an unknown opcode");
+      check_memory_line(line_d, "write-back of a line with an ADD");
+
+      // dirty D with a failing compare-and-swap, evicting C
+      word = line_d[39:2] + 38'd1;
+      void'(send(6, OP_CAS, line_d + 40'd4, 32'hFEED_0000, check.value_of(word) + 32'd1));
+      drain("failing compare-and-swap");
+      expect_writes(first_writes + 1, "clean line evicted again");
+
+      // dirty C with an AND of all ones, which keeps its value
+      void'(send(7, OP_AND, line_c + 40'd8, 32'hFFFF_FFFF));
+      drain("unchanged value");
+      expect_writes(first_writes + 2, "line with a failing compare-and-swap evicted");
+      check_memory_line(line_d, "write-back after a failing compare-and-swap");
+
+      // evict C through an unknown opcode on D, then the clean D through one on C
+      void'(send(0, 4'd12, line_d + 40'd36, random32()));
+      drain("line with an unchanged value evicted");
+      expect_writes(first_writes + 3, "line with an unchanged value evicted");
+      check_memory_line(line_c, "write-back after an AND with all ones");
+      void'(send(1, 4'd13, line_c + 40'd44, random32()));
+      drain("clean line evicted after unknown opcodes");
+      expect_writes(first_writes + 3, "clean line evicted after unknown opcodes");
+    end
+  endtask
+
+  // A clean line stays clean while other indices of its bank are evicted and
+  // filled, with unknown opcodes hitting it all the while
+  task automatic clean_line_among_evictions();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] line_f;
+    int first_writes;
+
+    u_memory.fill_delay = 12;
+    for (int b = 0; b < 4; b++) begin
+      line_a = line_address(b, 62, 160 + b, 0);
+      line_b = line_address(b, 62, 170 + b, 0);
+      first_writes = u_memory.writes;
+
+      // dirty A, then evict it through an unknown opcode on B
+      void'(send(0, OP_XOR, line_a + 40'd12, random32()));
+      drain("dirty line");
+      void'(send(1, 4'd14, line_b + 40'd12, random32()));
+      drain("unknown opcode evicts a dirty line");
+      expect_writes(first_writes + 1, "unknown opcode evicts a dirty line");
+
+      // evict lines of another index in turn, through unknown opcodes and
+      // XORs, while unknown opcodes hit B
+      for (int round = 0; round < 6; round++) begin
+        line_f = line_address(b, 63, 180 + 8 * b + round, 0);
+        void'(send(2, round % 2 == 0 ? 4'd13 : OP_XOR, line_f + 40'(4 * round), random32(), 0,
+                   cycle + 1));
+        for (int k = 0; k < 48; k++) begin
+          void'(send(3 + k % 5, 4'(12 + k % 4), line_b + 40'(4 * (k % 16)), random32(), 0,
+                     cycle + 1 + k));
+        end
+        drain("evictions beside a clean line");
+      end
+      expect_writes(first_writes + 3, "evictions beside a clean line");
+
+      // evict B with A, without a write-back
+      void'(send(0, OP_ADD, line_a + 40'd12, 32'd1));
+      drain("clean line evicted after evictions beside it");
+      expect_writes(first_writes + 3, "clean line evicted after evictions beside it");
+    end
+  endtask
+
+  function automatic void expect_writes(int expected, string label);
+    if (u_memory.writes != expected) begin
+      fail($sformatf("%s: %0d write-backs, expected %0d", label, u_memory.writes, expected));
+    end
+  endfunction
 
   task automatic run_replay_full();
     $display("replay_full: misses that fill the replay queue");
@@ -1352,6 +1472,10 @@ module asu_tb;
     ring_write_expect(8'h02, 32'd0, 0, "READ_ERRORS", 32'd2, 1);
     ring_read_expect(8'h02, 32'd0, "READ_ERRORS after clear");
 
+    fill_error_after_valid_line();
+    fill_error_among_waiting_lines();
+    ring_read_expect(8'h02, 32'(u_memory.read_errors_sent - 2), "READ_ERRORS");
+
     // more stress with the counters clear
     set_memory_stress();
     for (int k = 0; k < 600; k++) begin
@@ -1363,6 +1487,142 @@ module asu_tb;
     set_memory_defaults();
     read_back("axi");
   endtask
+
+  // A failed fill installs nothing, even where the index held a valid line, so
+  // the next atomic to the line misses, fills again and sees memory
+  task automatic fill_error_after_valid_line();
+    logic [39:0] line_v;
+    logic [39:0] line_e;
+    int ids[$];
+    int reads;
+
+    set_memory_defaults();
+    u_memory.fill_delay = 30;
+    for (int b = 0; b < 4; b++) begin
+      line_v = line_address(b, 48 + b, 93, 0);
+      line_e = line_address(b, 48 + b, 94, 0);
+
+      // make the index valid and dirty
+      void'(send(b, OP_XOR, line_v + 40'd20, random32()));
+      void'(send(b + 1, OP_ADD, line_v + 40'd52, 32'd7));
+      drain("valid line before the fill error");
+
+      // fail the fill of another line of that index, on beat 0, 1 or both
+      read_error_lines.push_back(line_e[39:6]);
+      u_memory.error_read(line_e, b % 2 == 0 ? 2'd2 : 2'd3, b % 3 + 1);
+      ids.delete();
+      for (int k = 0; k < 3; k++) begin
+        ids.push_back(send((b + 2 * k) % PLANES, k == 1 ? OP_XCHG : OP_ADD,
+                           line_e + 40'(4 * (1 + 6 * k)), 32'd1 + 32'(k)));
+      end
+      drain("fill error where a valid line stood");
+      expect_fill_errors(ids, "fill error where a valid line stood");
+      check_memory_line(line_v, "write-back before the failed fill");
+      read_error_lines.delete();
+
+      // read words of both beats from memory again
+      reads = u_memory.reads;
+      void'(send((b + 3) % PLANES, OP_OR, line_e + 40'd4, 32'd0));
+      void'(send((b + 4) % PLANES, OP_ADD, line_e + 40'd56, 32'd1));
+      drain("first atomics after the failed fill");
+      if (u_memory.reads == reads) begin
+        fail($sformatf("line %010h was not read again after its failed fill", line_e));
+      end
+      void'(send((b + 5) % PLANES, OP_ADD, line_v + 40'd20, 32'd1));
+      drain("victim line again");
+    end
+  endtask
+
+  // Several lines of one bank wait in its replay queue while one of their fills
+  // fails; only the atomics of that line answer with status 1. Line Z holds
+  // back the fill of X, its index partner, and a run of FP atomics on one word
+  // of Y spreads Y's replays, so that the next fill lands while they go on.
+  // A round sends at most 16 atomics to its bank, so with the replay queue of
+  // 16 entries every one of them waits there for its fill. With a smaller
+  // queue some wait in the input queue instead and may miss again after the
+  // failed fill, which the exact status check does not allow for.
+  task automatic fill_error_among_waiting_lines();
+    logic [39:0] lines [4];
+    int line_of [$];
+    int ids [$];
+    int failing;
+    int plane;
+    int chain;
+    int delays [4] = '{12, 20, 30, 40};
+    int roles [3] = '{3, 1, 2};
+
+    set_memory_defaults();
+    for (int round = 0; round < 16; round++) begin
+      lines[0] = line_address(round % 4, 56, 100 + round, 0);
+      lines[1] = line_address(round % 4, 56, 120 + round, 0);
+      lines[2] = line_address(round % 4, 57, 100 + round, 0);
+      lines[3] = line_address(round % 4, 58, 100 + round, 0);
+      failing = roles[round % 3];
+      chain = 8 + round % 3;
+      u_memory.fill_delay = delays[round / 4];
+      u_memory.delay_spread = round % 2 == 1 ? 10 : 0;
+      read_error_lines.push_back(lines[failing][39:6]);
+      u_memory.error_read(lines[failing], round % 2 == 0 ? 2'd2 : 2'd3, round % 3 + 1);
+      ids.delete();
+      line_of.delete();
+      plane = round;
+
+      // send Z, then X on three words or one, then the run on Y, then W
+      for (int k = 0; k < 2; k++) begin
+        ids.push_back(send(plane++ % PLANES, OP_ADD, lines[0] + 40'(4 * (7 * k + 1)), 32'd1,
+                           0, cycle));
+        line_of.push_back(0);
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (round % 2 == 0) begin
+          ids.push_back(send(plane++ % PLANES, OP_ADD, lines[1] + 40'(4 * (5 * k + 2)), 32'd1,
+                             0, cycle + 1));
+        end else begin
+          ids.push_back(send(plane++ % PLANES, OP_FADD, lines[1] + 40'd44,
+                             random_float(120, 127), 0, cycle + 1));
+        end
+        line_of.push_back(1);
+      end
+      for (int k = 0; k < chain; k++) begin
+        ids.push_back(send(plane++ % PLANES, round % 4 < 2 ? OP_FADD : OP_BFADD,
+                           lines[2] + 40'(4 * (round % 16)), random_float(120, 127), 0,
+                           cycle + 2));
+        line_of.push_back(2);
+      end
+      ids.push_back(send(plane++ % PLANES, OP_XOR, lines[3] + 40'd60, random32(), 0, cycle + 3));
+      line_of.push_back(3);
+      drain("one failed fill among waiting lines");
+
+      for (int i = 0; i < ids.size(); i++) begin
+        request_t r;
+        r = check.log[ids[i]];
+        if (!r.done) begin
+          continue;
+        end
+        if (line_of[i] == failing && r.status != 2'd1) begin
+          fail($sformatf("%s at %010h waited for its line's failed fill, status %0d, expected 1",
+                         op_name(r.opcode), r.addr, r.status));
+        end else if (line_of[i] != failing && r.status != 2'd0) begin
+          fail($sformatf("%s at %010h answered status %0d while only line %010h failed its fill",
+                         op_name(r.opcode), r.addr, r.status, lines[failing]));
+        end
+      end
+      read_error_lines.delete();
+    end
+    set_memory_defaults();
+  endtask
+
+  // Every atomic listed waited for a failed fill and answers status 1
+  function automatic void expect_fill_errors(int ids [$], string label);
+    foreach (ids[i]) begin
+      request_t r;
+      r = check.log[ids[i]];
+      if (r.done && r.status != 2'd1) begin
+        fail($sformatf("%s: %s at %010h answered status %0d, expected 1", label,
+                       op_name(r.opcode), r.addr, r.status));
+      end
+    end
+  endfunction
 
   // The other planes must keep the rate they had before plane 3 held its credits
   task automatic run_credits();
@@ -1500,7 +1760,47 @@ module asu_tb;
     end
     drain("traffic after the reset");
     ring_read_expect(8'h01, 32'd0, "SCRATCH after the core reset");
+
+    reset_during_eviction();
     read_back("core_reset");
+  endtask
+
+  // A core reset at every point of a dirty eviction, from its miss to the
+  // write-back on AXI4, then the first access the link allows to that index
+  task automatic reset_during_eviction();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    logic [39:0] first_line;
+    int id;
+    int first;
+
+    set_memory_defaults();
+    for (int offset = 0; offset < 40; offset++) begin
+      line_a = line_address(offset % 4, 60, 150 + offset, 0);
+      line_b = line_address(offset % 4, 60, 200 + offset, 0);
+      void'(send(0, OP_XOR, line_a + 40'd8, random32()));
+      void'(send(1, OP_ADD, line_a + 40'd40, 32'd3));
+      drain("dirty line before the reset");
+
+      // miss on the other line of the index, then reset the core
+      id = send(2, OP_ADD, line_b + 40'd8, 32'd1);
+      while (!check.log[id].issued) begin
+        @(negedge clk);
+      end
+      wait_cycles(offset);
+      core_reset(5);
+
+      // queued now, so sent in the first cycle with a request credit
+      first_line = offset % 2 == 0 ? line_a : line_b;
+      first = send(3, OP_ADD, first_line + 40'd8, 32'd5);
+      void'(send(4, OP_XOR, (offset % 2 == 0 ? line_b : line_a) + 40'd40, 32'h00FF_00FF));
+      drain("first access after a reset during an eviction");
+      if (!check.log[first].done || check.log[first].status != 2'd0) begin
+        fail($sformatf("first access after a reset %0d cycles into an eviction was not served",
+                       offset));
+      end
+    end
+    $display("  core reset at 40 points of a dirty eviction, then an access to its index");
   endtask
 
   task automatic run_ring();
@@ -1665,7 +1965,64 @@ module asu_tb;
     end
     drain("random traffic");
     set_memory_defaults();
+
+    wide_fp_additions();
     read_back("random");
+  endtask
+
+  // Random float whose exponent lies within 12 of the given one
+  function automatic logic [31:0] float_near(int exponent, bit bf16);
+    int near;
+    near = exponent + random_below(25) - 12;
+    near = near < 0 ? 0 : (near > 254 ? 254 : near);
+    if (bf16) begin
+      return {16'd0, 1'(random32()), 8'(near), 7'(random32())};
+    end
+    return {1'(random32()), 8'(near), 23'(random32())};
+  endfunction
+
+  // FP32 and BF16 additions over the whole exponent range. An exchange sets
+  // each word and the next exchange reads back the sum.
+  task automatic wide_fp_additions();
+    logic [39:0] addr;
+    logic [31:0] start;
+    logic [31:0] operand;
+    logic [15:0] halves [4];
+    int exponent;
+    bit bf16;
+
+    for (int step = 0; step < 160; step++) begin
+      for (int w = 0; w < 16; w++) begin
+        addr = line_address(w % 4, 24 + w / 4, 9, (3 * w) % 16);
+        bf16 = (step + w) % 2 == 1;
+        if (bf16) begin
+          for (int h = 0; h < 2; h++) begin
+            exponent = random_below(255);
+            halves[2 * h] = float_near(exponent, 1);
+            halves[2 * h + 1] = float_near(exponent, 1);
+          end
+          start = {halves[0], halves[2]};
+          operand = {halves[1], halves[3]};
+        end else begin
+          exponent = random_below(255);
+          start = float_near(exponent, 0);
+          operand = float_near(exponent, 0);
+        end
+
+        // an exact cancellation now and then
+        if (random_below(16) == 0) begin
+          operand = start ^ 32'h8000_8000;
+          if (!bf16) begin
+            operand = start ^ 32'h8000_0000;
+          end
+        end
+        void'(send(w % PLANES, OP_XCHG, addr, start, 0, cycle + 2 * step));
+        void'(send(w % PLANES, bf16 ? OP_BFADD : OP_FADD, addr, operand, 0, cycle + 2 * step));
+      end
+      if (step % 40 == 39) begin
+        drain("additions over the whole exponent range");
+      end
+    end
   endtask
 
   // Case files
@@ -1700,7 +2057,7 @@ module asu_tb;
     int plane;
     int code;
 
-    errors_before = errors;
+    errors_before = all_errors();
     passed = 0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -1822,7 +2179,7 @@ module asu_tb;
     drain("end of case");
     read_error_lines.delete();
     read_back("case");
-    passed = errors == errors_before;
+    passed = all_errors() == errors_before;
   endtask
 
   function automatic void print_title(string path);
