@@ -24,14 +24,16 @@ foreach macro_lib $macro_libs {
 read_db $build/10_final.odb
 
 # Time the tree as built, from the constraints without set_driving_cell,
-# because the model would count the clock port's driver into every arc
+# because the model would count the clock port's driver into every arc.
+# Leave scan_en free too: held at 0 it makes scan_out a constant, and the
+# model would then have no arc to scan_out for the top's shift mode.
 set sdc_in [open $constraints]
 set sdc_lines [split [read $sdc_in] \n]
 close $sdc_in
 set model_sdc $views/$level.$corner.sdc
 set sdc_out [open $model_sdc w]
 foreach line $sdc_lines {
-    if {![regexp {^\s*set_driving_cell\s} $line]} {
+    if {![regexp {^\s*set_driving_cell\s} $line] && ![regexp {^\s*set_case_analysis\s.*scan_en} $line]} {
         puts $sdc_out $line
     }
 }
