@@ -47,6 +47,7 @@ set block_orientations {
 # clocks, resets and scan on the west edge at the corner channel.
 set pin_layers {M5 M4}
 set pin_depth 0.084
+set notch_pin_clearance 0.096
 set notch_pins {axi_*}
 set west_pins {ring_in_valid ring_in_flit* ring_out_valid ring_out_flit* ring_node_id* ring_clk ring_rst_n clk rst_n scan_en scan_in* scan_out*}
 set west_pin_pitch 0.096
@@ -56,9 +57,13 @@ set pin_regions {
 }
 
 # Timing
-# Every output that a partition drives has an arc in its timing view, so
-# no endpoint is passed over.
+# The partitions gate their scan outputs with scan_en, which the functional
+# constraints hold at 0, so their views give scan_out[0] to scan_out[19] no
+# arc. Every other output that a partition drives has one.
 set constant_outputs {}
+for {set index 0} {$index < 20} {incr index} {
+    lappend constant_outputs "scan_out\[$index\]"
+}
 
 # Routing
 set signal_layers M2-M7
@@ -76,3 +81,50 @@ set place_density 0.55
 # ring domains have a chain each; the partitions' chains pass through.
 set scan_chains {{clk 20} {ring_clk 21}}
 set scan_no_tail {*meta_q*}
+
+# Clock tree
+# Clock wires are estimated on M5. The partitions' views carry their own
+# tree delays, which the tree builder adds to their clock pins, so their
+# leaf clocks and the top's registers come out balanced.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# Port buffers and the buffer tree of scan_en
+set port_buffer BUFx4_ASAP7_75t_L
+set scan_enable_port scan_en
+set scan_enable_fanout 24
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL*}
+
+# The delay cells fall under the small cells barred above, but serve hold
+# repair with fewer cells than buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global and detailed routing
+# The partitions obstruct M1 to M6, so wires and clock trunks that cross
+# one run on M7.
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set macro_pin_strip_layers {}
+
+# Fill of each threshold voltage, for the rows beside cells of that flavour
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Bumps
+# Each rail has a bump every 43.2 um in x and y on its M9 straps, the VSS
+# array offset by half a pitch both ways, so that each bump's nearest
+# neighbours are the other rail's, 30.5 um away. Sign-off feeds each bump
+# at nine points along its strap under the 16 um pad.
+set bump_layer M9
+set bump_pitch 43.2
+set bump_pad 16.0
+set bump_points 8
+set bump_first 10.8

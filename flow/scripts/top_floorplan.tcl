@@ -205,14 +205,15 @@ dict for {plane unused} $leftover {
 }
 
 # Spread the AXI4 pins along the notch's south-facing edge on M5 tracks,
-# 2 um clear of the corners
+# 2 um clear of the corners. The router takes the notch for an obstruction,
+# so each pin stops short of the edge by the M5 spacing to wide metal.
 set names [matching $notch_pins]
 set first [expr {$a + 2.0}]
 set step [expr {($a - 4.0) / ([llength $names] - 1)}]
 set index 0
 foreach port $names {
     set pin_x [on_track [expr {$first + $index * $step}] 0.012 0.048]
-    place_pin -pin_name $port -layer $vertical_layer -location [list $pin_x [expr {$b - $pin_depth / 2}]] \
+    place_pin -pin_name $port -layer $vertical_layer -location [list $pin_x [expr {$b - $notch_pin_clearance - $pin_depth / 2}]] \
         -pin_size [list $pin_width $pin_depth]
     incr index
 }

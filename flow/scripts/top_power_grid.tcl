@@ -19,8 +19,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# The M8 and M9 mesh carries every partition's current from the bumps, so
+# its straps are as wide as the deck allows (2 um) and as close as the
+# 1 um spacing of long straps allows. At a 21.6 um pitch of 1.6 um straps
+# the drop at the banks read 5.1%.
+add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 1.32 -pitch 6.48 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 1.32 -pitch 6.48 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -29,7 +34,7 @@ add_pdn_connect -grid top -layers {M5 M6}
 # spacing of V6 and V8.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
 # Join the partitions' supply pins from the M7 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \

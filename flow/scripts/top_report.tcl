@@ -73,7 +73,7 @@ foreach bterm [$block getBTerms] {
         set side south
     } elseif {[$box xMin] == 0} {
         set side west
-    } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+    } elseif {abs([$box yMax] - $notch_y) <= round($notch_pin_clearance * $micron) && [$box xMin] >= $notch_x} {
         set side notch
     } else {
         set side elsewhere

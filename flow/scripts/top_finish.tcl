@@ -1,0 +1,87 @@
+# Top antennas, fill and the final database
+
+source flow/scripts/setup.tcl
+source flow/scripts/top_corners.tcl
+read_db $build/10_route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Give M8 and M9 the extraction rules' resistance, which the platform
+# leaves out, so that grid analysis can run on the power mesh
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+# Check antennas, and repair and route again where any are found. The
+# platform's technology LEF states no antenna rules, so none are expected.
+set antennas [check_antennas -report_file $build/10_antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas
+    detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_layer
+    set antennas [check_antennas -report_file $build/10_antenna.rpt]
+}
+puts "Antenna violations: $antennas"
+
+# Fill the rows
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+
+# Check the routing afresh
+drt::check_drc -output_file $build/10_final_drc.rpt
+set drc_count 0
+set drc_report [open $build/10_final_drc.rpt]
+foreach line [split [read $drc_report] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr drc_count
+    }
+}
+close $drc_report
+puts "Routing violations: $drc_count"
+
+# Write the database, the DEF and the netlist before any extraction,
+# which would drop the router's patches
+write_db $build/10_final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extract, and time each corner on the same parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $build/final.spef
+}
+report_clock_skew
+report_design_area
+set lines [report_corners 10_final]
+lappend lines {*}[report_partition_clocks slow]
+
+# Count the top's own cells, leaving out taps, fill and partitions
+set cells 0
+set slvt 0
+set cell_area 0.0
+set hold_cells_placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+    if {[string match HB* [$master getName]]} {
+        incr hold_cells_placed
+    }
+}
+set micron [$block getDbUnitsPerMicron]
+lappend lines [format "%d cells, %.1f um2, %d delay cells, SLVT share %.1f%%" $cells [expr {$cell_area / $micron / $micron}] \
+    $hold_cells_placed [expr {100.0 * $slvt / $cells}]]
+lappend lines [format "antenna violations %d, routing violations %d" $antennas $drc_count]
+set summary [open $build/10_final_summary.txt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
