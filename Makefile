@@ -72,7 +72,7 @@ signoff:
 pictures:
 	mkdir -p doc/images
 	for level in asu_bank asu_ingress asu_top; do \
-	  convert build/$$level/final.png -resize 640x640 doc/images/$$level.png; \
+	  convert build/$$level/final.png -resize 640x640 -strip -colors 128 doc/images/$$level.png; \
 	done
 
 .PHONY: signoff pictures

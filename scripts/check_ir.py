@@ -62,6 +62,12 @@ def read_drops(level, report):
     return drops, stale
 
 
+def top_partition_power(report):
+    """The power that the top's run drew through its blocks and macros, in mW."""
+    figures = json.loads(report.read_text()).get("figures", {})
+    return float(figures.get("macro_power_mw", 0.0) or 0.0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", help="folder with LEVEL/report.json in place of build/signoff/LEVEL-full")
@@ -85,6 +91,11 @@ def main():
         drops[level], old = read_drops(level, report)
         if not drops[level]:
             print(f"ir {level}: {support.shown(report)} holds no IR-drop figure")
+            absent.append(level)
+            del drops[level]
+            continue
+        if level == TOP and not arguments.reports and top_partition_power(report) <= 0.0:
+            print(f"ir {level}: {support.shown(report)} counted no power of the partitions, so its drop is not the top's")
             absent.append(level)
             del drops[level]
             continue
