@@ -210,6 +210,9 @@ module asu_tb;
   bit link_state [PLANES] = '{default: 0};
   bit withhold [PLANES] = '{default: 0};
   int credit_window = 32;
+  int credit_interval [PLANES] = '{default: 0};
+  longint request_credit_pulses [PLANES] = '{default: 0};
+  longint last_request_cycle [PLANES] = '{default: -100};
   int send_queue [PLANES][$];
   int tag_owner [65536];
   logic [15:0] next_tag = '0;
@@ -395,6 +398,7 @@ module asu_tb;
         link_state[p] = 0;
         request_credits[p] = 0;
         response_credits[p] = 0;
+        request_credit_pulses[p] = 0;
         if (checks_on && rst_n && reset_edges == 0 && (plane_req_credit[p] || plane_rsp_valid[p]))
         begin
           fail($sformatf("plane %0d credit or response while plane_link_up is low", p));
@@ -403,6 +407,7 @@ module asu_tb;
         link_state[p] = 1;
         if (plane_req_credit[p]) begin
           request_credits[p]++;
+          request_credit_pulses[p]++;
           if (request_credits[p] > REQUEST_BUFFER) begin
             fail($sformatf("plane %0d holds %0d request credits, the buffer has %0d", p,
                            request_credits[p], REQUEST_BUFFER));
@@ -438,10 +443,13 @@ module asu_tb;
             u_memory.known_atomic_sent(check.log[id].addr[39:6]);
           end
           request_credits[p]--;
+          last_request_cycle[p] = cycle;
           valid_next[p] = 1'b1;
           flit_next[128*p +: 128] = request_flit(id);
         end
-        if (!withhold[p] && response_credits[p] < credit_window) begin
+        // a slow fabric grants one credit every credit_interval cycles
+        if (!withhold[p] && response_credits[p] < credit_window &&
+            (credit_interval[p] == 0 || (cycle + p) % credit_interval[p] == 0)) begin
           credit_next[p] = 1'b1;
           response_credits[p]++;
         end
@@ -1474,6 +1482,7 @@ module asu_tb;
 
     fill_error_after_valid_line();
     fill_error_among_waiting_lines();
+    fills_of_every_bank();
     ring_read_expect(8'h02, 32'(u_memory.read_errors_sent - 2), "READ_ERRORS");
 
     // more stress with the counters clear
@@ -1612,6 +1621,80 @@ module asu_tb;
     set_memory_defaults();
   endtask
 
+  // Reads issued on AXI4 since the last read of each bank
+  bit read_watch = 0;
+  int reads_since [4] = '{default: 0};
+  int reads_since_max [4] = '{default: 0};
+  int reads_of_bank [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (read_watch && rst_n && axi_arvalid && axi_arready) begin
+      for (int b = 0; b < 4; b++) begin
+        if (b == int'(axi_arid)) begin
+          reads_since[b] = 0;
+          reads_of_bank[b]++;
+        end else begin
+          reads_since[b]++;
+          reads_since_max[b] = reads_since[b] > reads_since_max[b] ? reads_since[b]
+                                                                    : reads_since_max[b];
+        end
+      end
+    end
+  end
+
+  // All four banks miss continuously while arready is high in 5% of cycles,
+  // so every bank always has fill requests waiting for the port. Unknown
+  // opcodes keep the lines clean, to leave the write channel idle. No bank may
+  // see more than 16 reads of other banks between two of its own (four turns
+  // of the four banks), and each takes at least an eighth of the reads. An
+  // arbiter that starves one bank fails both.
+  task automatic fills_of_every_bank();
+    int seed [4] = '{default: 0};
+    int limit;
+
+    $display("  every bank misses continuously under read address back-pressure");
+    set_memory_defaults();
+    u_memory.fill_delay = 4;
+    u_memory.ready_percent = 5;
+    limit = 16;
+    for (int step = 0; step < 3000; step++) begin
+      @(negedge clk);
+      if (step == 200) begin
+        reads_since = '{default: 0};
+        reads_since_max = '{default: 0};
+        reads_of_bank = '{default: 0};
+        read_watch = 1;
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 2) begin
+          int bank;
+          bank = p % 4;
+          seed[bank]++;
+          void'(send(p, 4'd12 + 4'(seed[bank] % 4),
+                     line_address(bank, seed[bank] % 64, 300 + seed[bank] / 64, p), 32'd1));
+        end
+      end
+    end
+    read_watch = 0;
+    for (int b = 0; b < 4; b++) begin
+      $display("  bank %0d: %0d reads, at most %0d reads of other banks between two of its own",
+               b, reads_of_bank[b], reads_since_max[b]);
+      if (reads_since_max[b] > limit) begin
+        fail($sformatf("bank %0d waited through %0d reads of other banks, limit %0d", b,
+                       reads_since_max[b], limit));
+      end
+      if (reads_of_bank[b] * 8 < reads_of_bank.sum()) begin
+        fail($sformatf("bank %0d issued only %0d of %0d reads while missing continuously", b,
+                       reads_of_bank[b], reads_of_bank.sum()));
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    drain("every bank missing continuously");
+    set_memory_defaults();
+  endtask
+
   // Every atomic listed waited for a failed fill and answers status 1
   function automatic void expect_fill_errors(int ids [$], string label);
     foreach (ids[i]) begin
@@ -1684,7 +1767,150 @@ module asu_tb;
     wait_cycles(200);
     withhold[3] = 0;
     drain("credits returned");
+    pools_full();
+    plane_cap(5, 2, 1);
     read_back("credits");
+  endtask
+
+  // Every plane grants response credits slowly while all planes send to all
+  // banks at full rate, so that every bank's response pool fills with
+  // responses for several planes. Then the credits come at full rate again.
+  task automatic pools_full();
+    int bank_turn [PLANES];
+    int most;
+    int least;
+    longint answered_before;
+
+    $display("  slow response credits on every plane, all planes to all banks");
+    credit_window = 2;
+    for (int p = 0; p < PLANES; p++) begin
+      credit_interval[p] = 4 + p % 5;
+    end
+    answered_before = answered_total;
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 4) begin
+          int bank;
+          bank = (p + bank_turn[p]) % 4;
+          bank_turn[p]++;
+          void'(send(p, random_int_op(), work_address(bank, random_below(16), random_below(16)),
+                     small_operand(), small_operand()));
+        end
+      end
+    end
+    most = 0;
+    least = 1 << 30;
+    for (int p = 0; p < PLANES; p++) begin
+      most = outstanding_on(p) > most ? outstanding_on(p) : most;
+      least = outstanding_on(p) < least ? outstanding_on(p) : least;
+    end
+    $display("  %0d answers in 1500 cycles, %0d requests waiting, %0d to %0d per plane",
+             answered_total - answered_before, outstanding, least, most);
+
+    // check that the pools filled: their 80 entries plus half the request buffers
+    if (outstanding < 4 * 20 + PLANES * REQUEST_BUFFER / 2) begin
+      fail($sformatf("only %0d requests waiting: the response pools did not fill", outstanding));
+    end
+
+    // release the credits
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+      credit_interval[p] = 0;
+    end
+    credit_window = 32;
+    drain("response pools full, then credits at full rate");
+  endtask
+
+  // A plane that grants no response credits has at most 10 requests
+  // outstanding in one bank, so exactly 10 of its request buffer entries
+  // come back as credits. A second bank takes 10 more of them.
+  task automatic plane_cap(int plane, int bank, int other_bank);
+    longint base;
+    longint held_answers;
+    int returned;
+
+    $display("  plane %0d holds back response credits and sends to bank %0d only", plane, bank);
+    for (int round = 0; round < 2; round++) begin
+      take_response_credits(plane);
+      base = request_credit_pulses[plane];
+      held_answers = answered_on_plane[plane];
+      if (request_credits[plane] != REQUEST_BUFFER) begin
+        fail($sformatf("plane %0d holds %0d request credits while idle, expected %0d", plane,
+                       request_credits[plane], REQUEST_BUFFER));
+      end
+
+      // 18 requests: the 8 credits held, then the 10 the cap lets back
+      if (round == 0) begin
+        for (int k = 0; k < 18; k++) begin
+          void'(send(plane, OP_ADD, work_address(bank, k % 16, k / 16), 32'd1));
+        end
+        wait_cycles(300);
+        returned = int'(request_credit_pulses[plane] - base);
+        $display("  %0d request credits came back for 18 requests to bank %0d", returned, bank);
+        if (returned != 10) begin
+          fail($sformatf("plane %0d got %0d request credits back with bank %0d at its cap, expected 10",
+                         plane, returned, bank));
+        end
+        if (outstanding_on(plane) != 18 || send_queue[plane].size() != 0) begin
+          fail($sformatf("plane %0d: %0d of 18 requests outstanding, expected all", plane,
+                         outstanding_on(plane)));
+        end
+      end else begin
+        // 10 to one bank and 10 to another all leave the buffer
+        for (int k = 0; k < 10; k++) begin
+          void'(send(plane, OP_XOR, work_address(bank, k, 3), 32'(k)));
+        end
+        wait_cycles(200);
+        returned = int'(request_credit_pulses[plane] - base);
+        if (returned != 10) begin
+          fail($sformatf("plane %0d got %0d request credits back for 10 requests to bank %0d",
+                         plane, returned, bank));
+        end
+        for (int k = 0; k < 10; k++) begin
+          void'(send(plane, OP_XOR, work_address(other_bank, k, 4), 32'(k)));
+        end
+        wait_cycles(200);
+        returned = int'(request_credit_pulses[plane] - base);
+        $display("  %0d request credits came back for 10 requests to bank %0d and 10 to bank %0d",
+                 returned, bank, other_bank);
+        if (returned != 20) begin
+          fail($sformatf("plane %0d got %0d request credits back, expected 20 with 10 in each of two banks",
+                         plane, returned));
+        end
+
+        // both banks at the cap: one more to each stays in the buffer
+        void'(send(plane, OP_XOR, work_address(bank, 10, 3), 32'd1));
+        void'(send(plane, OP_XOR, work_address(other_bank, 10, 4), 32'd1));
+        wait_cycles(200);
+        returned = int'(request_credit_pulses[plane] - base);
+        if (returned != 20) begin
+          fail($sformatf("plane %0d got %0d request credits back with two banks at the cap, expected 20",
+                         plane, returned));
+        end
+      end
+      if (answered_on_plane[plane] != held_answers) begin
+        fail($sformatf("plane %0d answered without response credits", plane));
+      end
+      withhold[plane] = 0;
+      drain("plane cap released");
+    end
+  endtask
+
+  // Use up the response credits that the plane has granted, then grant no more
+  task automatic take_response_credits(int plane);
+    int count;
+    withhold[plane] = 1;
+    wait_cycles(4);
+    count = response_credits[plane];
+    for (int k = 0; k < count; k++) begin
+      void'(send(plane, OP_OR, work_address(k % 4, k / 4, 7), 32'd0));
+    end
+    drain("response credits used up");
+    if (response_credits[plane] != 0) begin
+      fail($sformatf("plane %0d still holds %0d response credits", plane,
+                     response_credits[plane]));
+    end
   endtask
 
   function automatic int outstanding_on(int plane);
@@ -1762,7 +1988,119 @@ module asu_tb;
     ring_read_expect(8'h01, 32'd0, "SCRATCH after the core reset");
 
     reset_during_eviction();
+    reset_with_every_plane_busy();
+    counters_after_reset();
     read_back("core_reset");
+  endtask
+
+  // A core reset while all eight planes send, then the first access the link
+  // allows on every plane. Flits sent while the link is down must be ignored.
+  task automatic reset_with_every_plane_busy();
+    int first [PLANES];
+    logic [39:0] addr;
+
+    set_memory_defaults();
+    for (int round = 0; round < 6; round++) begin
+      warm_lines(8, "lines warm before the reset");
+
+      // hits at full rate, then the reset once every plane has just sent
+      for (int step = 0; step < 500; step++) begin
+        @(negedge clk);
+        for (int p = 0; p < PLANES; p++) begin
+          while (send_queue[p].size() < 4) begin
+            addr = work_address(random_below(4), random_below(8), random_below(16));
+            void'(send(p, random_int_op(), addr, small_operand(), small_operand()));
+          end
+        end
+        if (step >= 30 + 7 * round && every_plane_sent(2)) begin
+          break;
+        end
+      end
+      if (!every_plane_sent(2)) begin
+        fail("the planes were not all sending before the reset");
+      end
+      junk_on_link_down = 1;
+      core_reset(4 + round);
+      junk_on_link_down = 0;
+
+      // queued now, so each goes in the first cycle its plane holds a credit
+      for (int p = 0; p < PLANES; p++) begin
+        addr = p < 4 ? line_address(0, 1, 1, 0) : work_address(p - 4, 2, 5);
+        first[p] = send(p, p % 2 == 0 ? OP_ADD : OP_XOR, addr, 32'h0001_0001 << p);
+      end
+      drain("first access on every plane after a reset in full traffic");
+      for (int p = 0; p < PLANES; p++) begin
+        if (!check.log[first[p]].done || check.log[first[p]].status != 2'd0) begin
+          fail($sformatf("first access on plane %0d after the reset was not served", p));
+        end
+      end
+    end
+    $display("  6 core resets with every plane sending, then the first access on every plane");
+  endtask
+
+  function automatic bit every_plane_sent(int cycles);
+    for (int p = 0; p < PLANES; p++) begin
+      if (cycle - last_request_cycle[p] > cycles) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Every counter and SCRATCH read their reset values after a core reset
+  task automatic counters_after_reset();
+    logic [39:0] line_e;
+    logic [39:0] line_w;
+    logic [39:0] line_v;
+    logic [31:0] value;
+    bit error_bit;
+    string names [8] = '{"ID", "SCRATCH", "READ_ERRORS", "WRITE_ERRORS", "MISSES0", "MISSES1",
+                         "MISSES2", "MISSES3"};
+
+    set_memory_defaults();
+
+    // a miss in every bank
+    for (int b = 0; b < 4; b++) begin
+      void'(send(b, OP_ADD, line_address(b, 33, 40, b), 32'd1));
+    end
+    drain("a miss in every bank");
+
+    // a failed fill
+    line_e = line_address(1, 34, 41, 0);
+    read_error_lines.push_back(line_e[39:6]);
+    u_memory.error_read(line_e, 2'd2, 1);
+    void'(send(2, OP_ADD, line_e, 32'd1));
+    drain("failed fill before the reset");
+    read_error_lines.delete();
+
+    // a failed write-back
+    line_w = line_address(3, 35, 42, 0);
+    line_v = line_address(3, 35, 43, 0);
+    void'(send(0, OP_XOR, line_w + 40'd4, 32'h0F0F_0000));
+    drain("dirty line before the reset");
+    u_memory.error_write(line_w, 2'd3);
+    write_error_lines.push_back(line_w[39:6]);
+    void'(send(1, OP_ADD, line_v, 32'd1));
+    drain("failed write-back before the reset");
+    ring_write_expect(8'h01, 32'h5A5A_1234, 0, "SCRATCH");
+
+    // every counter holds a count before the reset
+    for (int address = 1; address < 8; address++) begin
+      ring_access(1'b0, 8'(address), 32'd0, value, error_bit);
+      $display("  %s = %08h before the core reset", names[address], value);
+      if (error_bit || value == 0) begin
+        fail($sformatf("%s reads %08h error %0d before the core reset, expected a count", 
+                       names[address], value, error_bit));
+      end
+    end
+
+    core_reset(6);
+    wait_link_up();
+    wait_cycles(10);
+    ring_read_expect(8'h00, 32'h0A5C_0000 | 32'(NODE), "ID after the core reset");
+    for (int address = 1; address < 8; address++) begin
+      ring_read_expect(8'(address), 32'd0, {names[address], " after the core reset"});
+    end
   endtask
 
   // A core reset at every point of a dirty eviction, from its miss to the
