@@ -21,6 +21,7 @@ R06    e200d77   asu_ingress  placement       +12     0      --     --        --
 R07    bebdcbe   asu_bank     routed, GDS     +19     0      +3.8   0         0      4,006       ``07_bank_signoff.rst``
 R08    bebdcbe   asu_ingress  routed, GDS     +15     0      +8.5   0         0      13,515      ``08_ingress_signoff.rst``
 R09    bb82000   asu_top      routed, GDS     +108.5  0      +7.9   0         0      2,516       ``09_top_signoff.rst``
+R10    bb82000   asu_bank     sign-off PASS   +19     0      +3.8   0         0      4,006       ``10_bank_pass.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
