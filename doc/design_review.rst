@@ -14,8 +14,7 @@ Each row names what covers it: runs of the testbench, case files in ``tests/case
 with the pool bypass of T1, and the ``cases`` run passes all 25 case files. Every
 model property named here holds in ``make model``, and each counterexample run named
 here fails with the expected error. A row is closed when all that covers it has
-passed. R10 waits for the ECO's own test, R11 for the top's full routing and R15 for
-the bank's routed run.
+passed. R10 waits for the ECO's own test.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +131,9 @@ the bank's routed run.
      - serious
      - 64-bit transfers between each bank and the AXI unit, line buffers on both
        sides, and a corner channel that opens its full height to the south-east.
-     - The top's global route at placement has no overflow. The tightest spot is at
-       115% of what detailed routing can fill, where the corner channel opens to the
-       east. The top's full routing is not done yet.
+     - The top's global route has no overflow; its tightest spot is at 104% of what
+       detailed routing can fill, where the corner channel opens to the east, and
+       detailed routing ends with no violation (run R09).
    * - R12
      - At 0.36 um2 per scan flop, the ingress's 6,500 flops alone need more than the
        2,200 um2 planned for all its cells, and the bank is at 59%, not 52%.
@@ -163,8 +162,9 @@ the bank's routed run.
      - minor
      - The macros' clock pins take an earlier tap, or the buffers are budgeted in
        the bank's floorplan.
-     - Hold slack at the fast corner of the bank's routed run. The run is in
-       progress, and the row is not yet judged.
+     - Hold slack at the fast corner of the bank's routed run: +3.8 ps, with each
+       macro's clock pin on a leaf buffer one level up, about 30 ps before the
+       registers at the fast corner (runs R07 and R10).
    * - S1
      - An atomic issued a cycle or two before the second fill operation's
        write-hold stage misses at RD, but enters the replay queue after the wake.
