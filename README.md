@@ -32,6 +32,11 @@ estimate, because the macros have a typical view only.
 |---|---|---|---|---|---|
 | Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +19.1 ps | +15.4 ps | +108.5 ps | sign-off, each level |
 | Hold slack, FF | ≥ 0 | +3.8 ps | +8.5 ps | +7.9 ps | sign-off, each level |
+| Setup TNS, SS | 0 | 0 | 0 | 0 | sign-off, each level |
+| Stage reached | GDS | routed, GDS, views | routed, GDS, views | routed, GDS | runs R07 to R09 |
+| Global-route overflow | 0 | 0 | 0 | 0 | runs R07 to R09 |
+| Cell area, routed (macros apart) | | 4,006 um2 | 13,515 um2 | 2,516 um2 own | sign-off `placement` |
+| Die | | 154.1 x 59.4 um | 154.1 x 151.5 um | L of 342.1 x 483.8 um less a 171.1 x 241.9 um notch | sign-off `placement` |
 | Shift mode at 100 MHz, setup and hold | ≥ 0 | met | met | met | sign-off, each level |
 | Flat timing across the levels, func and shift (own check) | ≥ 0 | | | setup +49.8 ps, hold +2.1 ps | `check-flat-timing` |
 | Port budgets: planes 540 ps, AXI4 390 ps, ring 1.6 ns | as specified | derived, met | derived, met | met | sign-off `sdc`, `slack` |
