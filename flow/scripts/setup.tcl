@@ -48,7 +48,8 @@ proc check_endpoints {{passed_over {}}} {
     set open {}
     foreach line [split $text \n] {
         set pin [string trim $line]
-        if {$pin eq "" || [string match Warning:* $pin]} {
+        # Skip the timer's messages, in either of its two forms
+        if {$pin eq "" || [string match Warning:* $pin] || [string match {\[WARNING *} $pin]} {
             continue
         }
         set skip [expr {$pin in $constant_outputs}]
