@@ -18,7 +18,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+
+# Centre a pair of M7 straps on the middle of every partition, where
+# sign-off draws each supply pin's current. The middles of the west column
+# (x = 82.215) and of bank 1 (x = 248.103) lie 16 pitches of 10.368 um
+# apart. At a 10.8 um pitch the nearest vias stood up to 4 um off the
+# middle, and the thin M6 pins between them took over half of a 3.4% drop.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.368 -offset 8.587
 
 # The M8 and M9 mesh carries every partition's current from the bumps, so
 # its straps are as wide as the deck allows (2 um) and as close as the
