@@ -22,8 +22,10 @@ R07    bebdcbe   asu_bank     routed, GDS     +19     0      +3.8   0         0 
 R08    bebdcbe   asu_ingress  routed, GDS     +15     0      +8.5   0         0      13,515      ``08_ingress_signoff.rst``
 R09    bb82000   asu_top      routed, GDS     +108.5  0      +7.9   0         0      2,516       ``09_top_signoff.rst``
 R10    bb82000   asu_bank     sign-off PASS   +19     0      +3.8   0         0      4,006       ``10_bank_pass.rst``
+R11    c5c3e30   asu_ingress  sign-off PASS   +15     0      +8.5   0         0      13,515      ``11_ingress_pass.rst``
+R12    f1a39bc   asu_top      routed, IR      +80     0      -0.6   0         0      --          ``12_top_ir_grid.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS and hold of R07 and R08 are sign-off's, with parasitics it extracted
-itself.
+area is that of its own cells. WNS and hold of R07 to R11 are sign-off's, with parasitics it extracted
+itself; R12's are the router's own report.

@@ -15,15 +15,16 @@ The routed top level: the ingress under the plane pins at the south-west, bank0 
 it, bank2 and bank3 in the north-west quarter, bank1 in the south-east corner, and the
 notch for the HBM controller at the north-east, with the AXI4 pins on its south edge.
 
-**The design is not signed off.** Every level is routed and has its GDS. The bank
-partition gives SIGNOFF PASS; the ingress and the top do not yet, and what fails is
-listed in [signoff/pending](signoff/pending) and below.
+**The design is not signed off.** Every level is routed and has its GDS. Both
+partitions give SIGNOFF PASS; the top does not yet, and what fails is listed in
+[signoff/pending](signoff/pending) and below.
 
 ## Targets and results
 
-Figures are from commit bb82000 (whose RTL is that of e200d77), except the top's
-mutant score, which is from the testbench of 0a0e334; each comes from the run named
-in the last column ([runs/](runs/README.rst) has the records). Slack is at the slow corner (SS,
+Figures are from commit bb82000 (whose RTL is that of e200d77), except the
+mutant scores of the ingress and the top, which are from the testbench of 0a0e334,
+and the top's IR drop, which is from its power grid of f1a39bc; each comes from the
+run named in the last column ([runs/](runs/README.rst) has the records). Slack is at the slow corner (SS,
 0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the
 specification's uncertainty, from sign-off's own extraction. SRAM timing is an
 estimate, because the macros have a typical view only.
@@ -46,7 +47,7 @@ estimate, because the macros have a typical view only.
 | Clock skew of the levels' mean leaf clocks (own check) | ≤ 40 ps | | | 18.1 ps slow, 18.9 ps fast | `check-clock-tree` |
 | Channels between partitions | ≤ 12 um | | | 11.8 to 12.0 um | `check-utilization` |
 | Signal layers | M1-M6, M1-M7 | met | met | met | sign-off `routing` |
-| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.24% | **3.36%** with the partitions' power (0.22% without it) | sign-off `ir`, runs `asu_top-ir`, `asu_top-full` |
+| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.24% | **2.006%** with the partitions' power, on the M7 grid of f1a39bc (3.36% before it) | sign-off `ir`, runs R12, R09 |
 | Hit latency, integer | ≤ 12 cycles | | | 12 | bench `latency` |
 | Hit latency, floating point | ≤ 14 cycles | | | 12 | bench `latency` |
 | Hits, all planes and banks | 4 per cycle | | | 4000 per 1,000 cycles | bench `workload` |
@@ -56,9 +57,9 @@ estimate, because the macros have a typical view only.
 | Placed WNS / TNS, ideal clocks | ≥ −56 ps | +76 / 0 ps | +12 / 0 ps | +182 / 0 ps | runs R03, R06, R04 |
 | DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
-| Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 90 / **65%** | 90 / 80% | sign-off `mutants`, runs R10, `fn` |
+| Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 93 / 90% | 90 / 80% | sign-off `mutants`, runs R10, R11, `fn` |
 | Power of the workload | | 34.2 mW | 14.6 mW | 3.3 mW own | sign-off `power` |
-| Sign-off verdict | SIGNOFF PASS | **PASS** | FAIL | FAIL | runs R10, R08, R09 |
+| Sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | FAIL | runs R10, R11, R09 |
 
 ## What is closed and what is open
 
@@ -77,21 +78,20 @@ Closed:
   protocol models pass (`make model`). Every own check passes but the IR drop across
   the levels, which cannot run until the top's whole run counts the partitions'
   power.
-- The bank partition is signed off: a whole run on a clean checkout of bb82000 gives
-  SIGNOFF PASS (run R10). The top's mutant draw is caught at 27 of 30.
+- Both partitions are signed off: whole runs on clean checkouts give SIGNOFF PASS,
+  the bank on bb82000 (run R10) and the ingress on c5c3e30 (run R11). The top's
+  mutant draw is caught at 27 of 30.
 
 Open (each row is in [signoff/pending](signoff/pending) with its figure):
 
-- `asu_top`: IR drop 3.36% on VDD against its 2% share once the partitions draw
-  their power at their pins (run `asu_top-ir`), most of it on the M6 pin straps
-  between a partition pin's middle and the nearest M7 via; `levels`, which needs the
-  ingress's own PASS on the same GDS; `constrained` on the 20 partition scan outputs,
-  fixed in the partitions' views and not yet judged again by a whole run; `record`.
+- `asu_top`: IR drop 2.006% on VDD against its 2% share with the partitions' power
+  drawn at their pins, on the M7 grid of f1a39bc (run R12; 3.36% before it), whose
+  layout shows -0.6 ps of hold in the router's own report and has not been timed by
+  sign-off; `constrained` on the 20 partition scan outputs, fixed in the partitions'
+  views and not yet judged again by a whole run; `record`.
 - The IR check across levels (own check) cannot run until the top's whole run counts
-  the partitions' power; with the figures of `asu_top-ir` the bank and the top
-  together drop 4.2%, over the specification's 3%.
-- `asu_ingress`: the control draw of mutants, 13 of 20 caught (65%, bar 70%);
-  `record`.
+  the partitions' power; with the figures of run R12 the bank and the top together
+  drop 2.86%, within the specification's 3%.
 - The deferred-eviction ECO revision is not started.
 - Weaknesses seen and not yet acted on: about a quarter of the partitions' cells are
   hold buffers on scan-shift paths between flops on different clock branches; two
