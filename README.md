@@ -92,6 +92,8 @@ Open (each row is in [signoff/pending](signoff/pending) with its figure):
 - The IR check across levels (own check) cannot run until the top's whole run counts
   the partitions' power; with the figures of run R12 the bank and the top together
   drop 2.86%, within the specification's 3%.
+- `make signoff` exists but has not yet been run whole from a clean checkout; the
+  figures above come from the stage targets and separate sign-off runs.
 - The deferred-eviction ECO revision is not started.
 - Weaknesses seen and not yet acted on: about a quarter of the partitions' cells are
   hold buffers on scan-shift paths between flops on different clock branches; two
