@@ -25,3 +25,9 @@ uncertainty_ns = [0.008, 0.035]
 [power.macro_mw]
 fakeregfile_128x64 = 1.5
 fakeram7_64x28 = 0.4
+
+# Outline at the starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+min = 9000
+max = 9300

@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the starting utilization of 50%
+[[goal]]
+figure = "die_area_um2"
+min = 23000
+max = 23700

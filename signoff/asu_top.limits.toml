@@ -65,3 +65,9 @@ max = 12
 [[goal]]
 figure = "bench_hit_latency_fp_cycles"
 max = 14
+
+# Bounding box of the L, derived from the partitions' outlines with
+# channels of at most 12 um and the quarter notch
+[[goal]]
+figure = "die_area_um2"
+max = 125000
