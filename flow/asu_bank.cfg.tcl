@@ -72,9 +72,6 @@ set macro_clock_pins {
 }
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
-# Delay cell ahead of a clock gate whose enable comes late
-set clock_gate_delay_buffer BUFx4_ASAP7_75t_L
-
 # Port buffers and the buffer tree of scan_en
 set port_buffer BUFx4_ASAP7_75t_L
 set scan_enable_port scan_en

@@ -76,23 +76,6 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Delay the clock of each clock gate whose enable misses setup. Such an
-# enable comes straight from an input port, and a clock gate sits about
-# 160 ps ahead of its registers in the tree, which the port budget does
-# not allow for. Its registers then lie one buffer behind the mean.
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set name [$inst getName]
-    set slack [get_property [get_pins $name/ENA] slack_max]
-    if {$slack < $setup_margin} {
-        insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $clock_gate_delay_buffer \
-            -buffer_name clock_gate_delay -net_name clock_gate_delay
-        puts [format "%s has %.1f ps of setup at its enable, and its clock is delayed." $name $slack]
-    }
-}
-
 # Place the tree's cells
 detailed_placement
 check_placement

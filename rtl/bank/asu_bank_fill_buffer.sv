@@ -25,7 +25,6 @@ module asu_bank_fill_buffer (
 
   logic         in_valid_q;
   logic         in_error_q;
-  logic         in_clk;
   logic [63:0]  in_data_q;
   logic [63:0]  slot_q [8];
   logic [7:0]   slot_clk;
@@ -44,14 +43,9 @@ module asu_bank_fill_buffer (
     end
   end
 
-  asu_clock_gate u_in_gate (
-    .clk(clk),
-    .enable(fill_valid),
-    .test_enable(scan_en),
-    .gated_clk(in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // Load the data register on every edge, as in the input queue. It is
+  // read only while in_valid_q is set.
+  always_ff @(posedge clk) begin
     in_data_q <= fill_data;
     in_error_q <= fill_error;
   end

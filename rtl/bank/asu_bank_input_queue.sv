@@ -20,7 +20,6 @@ module asu_bank_input_queue
 
   logic                  in_valid_q;
   logic [BANK_REQ_W-1:0] in_data_q;
-  logic                  in_clk;
   logic [BANK_REQ_W-1:0] entry_q [DEPTH];
   logic [DEPTH-1:0]      entry_clk;
   logic [2:0]            write_ptr_q;
@@ -40,14 +39,10 @@ module asu_bank_input_queue
     end
   end
 
-  asu_clock_gate u_in_gate (
-    .clk(clk),
-    .enable(req_valid),
-    .test_enable(scan_en),
-    .gated_clk(in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // Load the data register on every edge. It is read only while
+  // in_valid_q is set, and a clock gate here would take its enable
+  // straight from the port, too late for the gate's setup.
+  always_ff @(posedge clk) begin
     in_data_q <= req_data;
   end
 
