@@ -1,10 +1,12 @@
 #!/bin/bash
 # Build the testbench with Verilator and run every run
 #   tb/run_bench.sh [run ...]     from the project root; default: all runs
+#   BENCH_DIR=DIR and BENCH_FILES=LIST choose the build folder and the file list
 
 set -u
 cd "$(dirname "$0")/.."
-build=build/tb/obj
+bench_dir=${BENCH_DIR:-build/tb}
+build=$bench_dir/obj
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 runs=(workload same_address latency misses replay_full axi credits core_reset ring random cases)
 if [ $# -gt 0 ]; then
@@ -23,11 +25,15 @@ done
 # design and bench files as design.json lists them, with the macro models
 echo "building the testbench in $build"
 mkdir -p "$build"
-python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > build/tb/bench.f
-ls macros/*.sv >> build/tb/bench.f
+if [ -n "${BENCH_FILES:-}" ]; then
+  cp "$BENCH_FILES" "$bench_dir/bench.f"
+else
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > "$bench_dir/bench.f"
+  ls macros/*.sv >> "$bench_dir/bench.f"
+fi
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module asu_tb -Mdir "$build" -o asu_tb \
-  -f build/tb/bench.f -v "$cell_model" > "$build/build.log" 2>&1
+  -f "$bench_dir/bench.f" -v "$cell_model" > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
@@ -37,7 +43,7 @@ fi
 failed=0
 start=$(date +%s.%N)
 for run in "${runs[@]}"; do
-  log=build/tb/$run.log
+  log=$bench_dir/$run.log
   "$build/asu_tb" +test=$run +period_ns=1.111 > "$log" 2>&1
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   [ -z "$verdict" ] && verdict="BENCH FAIL (no verdict)"
