@@ -576,72 +576,80 @@ Top outline
 ~~~~~~~~~~~
 
 The top is an L of ``2a`` by ``2b`` with its north-east quarter notched for the HBM
-controller. The west column holds the ingress, bank0, bank2 and bank3, and its width
-is the widest partition outline plus a 5 um margin on the west and a 12 um channel on
-the east. Bank2's and bank3's buses come down that channel to the corner channel, and
-a 5 um margin there overflows in global routing along bank2's east edge. The south
-half holds, from the bottom, a 5 um margin, the ingress, a
-12 um channel, bank0 and the 12 um corner channel.
+controller. The ingress must sit on the plane pins, and the bank buses decide the
+rest. Each bank has a request and response bus of 364 wires to the ingress on its
+south edge and a fill and eviction bus of about 205 wires to the AXI unit on its
+north edge, and the AXI unit must sit on the notch's south-facing edge, where the
+AXI4 pins are. The partitions are therefore placed in two columns:
+
+* The west column holds the ingress at the south edge, bank2 straight above it with
+  its request pins facing the ingress's north edge, and bank3, mirrored, above bank2.
+  Bank2's and bank3's fill and eviction ports face each other across the channel
+  between them, and their buses come down the column's east channel to the AXI
+  unit.
+* The south-east quarter holds bank1 over a routing margin and bank0 above it, both
+  fed from the ingress's east edge. The AXI unit fills the band between bank0 and the
+  notch edge, so bank0's fill and eviction bus enters it straight from below.
+
+The width of the west column is the widest partition outline with a 5 um margin on
+the west and a 12 um channel on the east, as the buses of bank2 and bank3 run down
+that channel.
 
 ``a = 154.062 + 5 + 12 = 171.062 um``, rounded up to 0.432 um (sites and M5 tracks),
 gives 171.072 um.
 
-``b = 5 + 150.39 + 12 + 59.40 + 12 = 238.79 um``, rounded up to 2.16 um (two rows and
-M4 tracks), gives 239.76 um.
+The south-east quarter sets ``b``. It holds a 5 um margin, bank1's 12 um routing
+margin, bank1, a 12 um channel, bank0 and a 24 um band for the AXI unit. The band
+takes the AXI unit's cells at the top's placement density of 0.55 and the four fill
+and eviction buses, about 820 wires, that turn into it.
 
-The die is 342.144 x 479.52 um with a notch of 171.072 x 239.76 um. The ingress
-outline in ``b`` is 150.39 um, the one that the top's placement run used. The ingress
-of this revision, with the pool bypass, is 151.47 um high, which makes ``b`` 239.87 um
-before rounding and 241.92 um after it, so the top's outline grows by 2.16 um in each
-half when it is derived again.
+``b = 5 + 12 + 59.40 + 12 + 59.40 + 24 = 171.80 um``, rounded up to 2.16 um (two rows
+and M4 tracks), gives 172.80 um.
+
+The west column needs ``5 + 151.47 + 12 + 59.40 + 12 + 59.40 + 5 = 304.27 um``, less
+than ``2b``, so 46.3 um above bank3 stay free. The die is 342.144 x 345.60 um, a
+bounding box of 118,245 um2, with a notch of 171.072 x 172.80 um, one quarter of it.
 
 ::
 
             x=0                    159.2   171.1                           342.1
-   y=479.5  +------------------------------+
-            |   unused, 109 um             |
-   y=370.5  |  +----------------------+    |
+   y=345.6  +------------------------------+
+            |   free, 46 um                |
+   y=299.3  |  +----------------------+    |
             |  | bank3 (MX)           |    |   notch: HBM controller
-   y=311.1  |  +----------------------+    |
-   y=299.2  |  +----------------------+    |
-            |  | bank2 (MX)           |    |
-   y=239.8  |  +----------------------+    +------------------------------------+ AXI4 pins
-            |   ring   corner channel                  AXI unit                 |
-   y=227.8  |  +----------------------+                                         |
-            |  | bank0                |                                         |
-   y=168.4  |  +----------------------+                                         |
-   y=156.4  |  +----------------------+                                         |
-            |  | ingress              |                                         |
-   y=76.4   |  |                      |    +------------------------------+     |
+   y=239.9  |  +----------------------+    |
+            |   fills of bank2, bank3 |    |
+   y=227.9  |  +----------------------+    |
+            |  | bank2                |    |
+   y=172.8  |  |                      |    +------------------------------------+ AXI4 pins
+   y=168.5  |  +----------------------+          AXI unit band                   |
+            |ring, clock entry             +------------------------------+     |
+   y=156.5  |  +----------------------+    | bank0                        |     |
+            |  | ingress              |    +------------------------------+ 88.4|
+            |  |                      |    +------------------------------+ 76.4|
             |  |                      |    | bank1                        |     |
-   y=17.0   |  |                      |    +------------------------------+     |
+            |  |                      |    +------------------------------+ 17.0|
             |  |                      |      routing margin                     |
-   y=6.0    |  +----------------------+                                         |
+   y=5.0    |  +----------------------+                                         |
    y=0      +-------------------------------------------------------------------+
                 plane pins 0 to 7, west to east
 
 ===========  ==================  ==================  ===========  ==============================
 Partition    x (um)              y (um)              Orientation  Ports
 ===========  ==================  ==================  ===========  ==============================
-u_ingress    5.184 to 159.246    6.000 to 156.390    R0           planes south, banks north and
-                                                                  east
-u_bank0      5.184 to 159.246    168.384 to 227.784  R0           requests south, fills north
-u_bank2      5.184 to 159.246    239.760 to 299.160  MX           fills south, requests north
-u_bank3      5.184 to 159.246    311.136 to 370.536  MX           fills south, requests north
+u_ingress    5.184 to 159.246    5.040 to 156.510    R0           planes south, banks 2 and 3
+                                                                  north, banks 1 and 0 east
+u_bank2      5.184 to 159.246    168.480 to 227.880  R0           requests south, fills north
+u_bank3      5.184 to 159.246    239.856 to 299.256  MX           fills south, requests north
 u_bank1      171.072 to 325.134  17.040 to 76.440    R0           requests south, fills north
+u_bank0      171.072 to 325.134  88.416 to 147.816   R0           requests south, fills north
 ===========  ==================  ==================  ===========  ==============================
 
-The channels between partitions measure 11.8 to 12.0 um, and bank1 stands over a
-17 um routing margin that carries its request and response buses from the ingress's
-east edge. Bank2 and bank3 are mirrored so that their fill and eviction ports face
-south, towards the corner channel. The AXI unit is placed in the south-east quarter
-under the notch edge and its pins, and the ring node and registers at the west end of
-the corner channel, so the ring handshake stays local and only the miss and error
-pulses run along the channel. Cells, taps and partitions fill 50.4% of the L.
-
-About 109 um of the north-west quarter above bank3 is unused. This follows from the
-size of the ingress. Its height sets ``b``, and the notch of one quarter makes the
-west half ``2b`` high, while bank2, bank3 and their channel need only 131 um of it.
+The channels between partitions measure 11.8 to 12.0 um. The AXI unit's band over
+bank0 is 25.0 um high, and bank1 stands over a 17 um routing margin. The ring node
+and registers are placed at the west end of the channel between the ingress and
+bank2, next to the ring pins, so the ring handshake stays local and only the miss and
+error pulses run east. Cells, taps and partitions fill 69.9% of the L.
 
 Pins
 ~~~~
@@ -650,42 +658,60 @@ Pins
 Edge         Ports
 ===========  ==========================================================================
 south        ``plane_*``, 1,576 pins on M5 under the ingress (x 5.2 to 159.2 um), plane
-             0 to 7 from west to east. 1,416 stand straight under the ingress pin of
-             their net. The 20 unused bits of each plane (request bits [127:122] and
-             response bits [63:50]) follow their plane's last pin.
-notch        ``axi_*``, 674 pins on M5 on the notch's south-facing edge (y 239.76 um,
+             0 to 7 from west to east, each straight under the ingress pin of its net.
+             The 20 unused bits of each plane (request bits [127:122] and response bits
+             [63:50]) follow their plane's last pin.
+notch        ``axi_*``, 674 pins on M5 on the notch's south-facing edge (y 172.80 um,
              x 173.1 to 340.1 um)
 west         ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``,
              ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, 150 pins on M4 at a
-             0.096 um pitch, centred on the corner channel
+             0.096 um pitch, centred on the channel between the ingress and bank2
+             (y 162.5 um)
 ===========  ==========================================================================
 
 The partitions' pins are on M4 and M5. The ingress gives each plane one eighth of
-its south edge, about 19.3 um or 400 M5 tracks, for its 177 pins. Its north edge
-carries the buses of bank2, bank0 and bank3 from west to east. The lower part of its
-east edge carries the bus of bank1, with the clock, reset and scan pins above it. A bank has its request, response, clock, reset and
-scan pins along its south edge and its fill, eviction and miss pins along its north
-edge, each over the middle 90% of the edge.
+its south edge, about 19.3 um or 400 M5 tracks, for its 197 pins. Its north edge
+carries the bus of bank2 over its western half and that of bank3 over its eastern
+half, with the clock, reset and scan pins at its west end. Its east edge carries
+bank1's bus over its lowest 40% and bank0's from 45% to 85% of its height. A bank
+has its request, response, clock, reset and scan pins along its south edge and its
+fill, eviction and miss pins along its north edge, each over the middle 90% of the
+edge.
 
 Channels and wires
 ~~~~~~~~~~~~~~~~~~
 
 A 12 um channel has about 748 horizontal tracks: 311 on M2 (seven tracks in each
-0.27 um row), 250 on M4 (0.048 um pitch) and 187 on M6 (0.064 um pitch). Each bank's
-fill and eviction bus has 64 fill data wires, 64 eviction data wires, two line
-addresses of 34 and 9 control wires, about 205 in all. The buses of bank0, bank2 and
-bank3 meet in the corner channel where it opens to the east at bank0's north-east
-corner, 615 wires on 82% of its 748 tracks. Bank1's bus runs north to the AXI unit
-through the south-east quarter.
+0.27 um row), 250 on M4 (0.048 um pitch) and 187 on M6 (0.064 um pitch), and about
+770 vertical ones on M3, M5 and M7. Each bank's fill and eviction bus has 64 fill
+data wires, 64 eviction data wires, two line addresses of 34 and 9 control wires,
+about 205 in all.
 
-The request and response buses (182 wires each) of bank2 and bank3 leave the ingress's
-north edge. A bus that has to cross a partition does so on M7, which the partitions
-leave to the top, and the 154 um width of a partition gives about 2,400 M7 tracks.
-The repeaters of these buses sit in the channels.
+================================  =========  =============================================
+Place                             Wires      Route
+================================  =========  =============================================
+channel bank2 to bank3            410        east along the channel, 55% of its tracks
+east channel of the west column   410        south to the AXI unit's band, 53% of the
+                                             vertical tracks
+ingress to bank2                  364        straight up across the 12 um channel
+ingress to bank3                  364        north on M7 across bank2 and bank3
+margin under bank1                364        east from the ingress's east edge, 49%
+channel bank1 to bank0            364        east from the ingress's east edge, with
+                                             bank1's fill bus going up through it
+bank1 to the AXI unit             205        north on M7 across bank0
+AXI unit's band                   820 + 674  four fill buses in, AXI4 pins above
+================================  =========  =============================================
 
-The global route at the top's placement has no overflow. Its tightest spot is at 115%
-of what detailed routing can fill, at x 156 um, y 228 um, where the corner channel
-opens to the east. The top has not been routed in full yet.
+A bus that has to cross a partition does so on M7, which the partitions leave to
+the top. A partition's 154 um width gives about 2,400 M7 tracks, of which the power
+grid's straps take about a tenth, so the 364 wires of bank3's bus and the 205 of
+bank1's use a sixth of what crosses bank2 and bank0. The repeaters of these buses sit
+in the channels. The corner where bank2's and bank3's buses turn from the column's
+east channel into the AXI unit's band is the tightest place.
+
+At the top's placement (run R13) the global route has no overflow, and its tightest
+spot is at 116% of what detailed routing can fill, at x 172 um, y 167 um, at that
+corner.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -706,8 +732,8 @@ orientation, pin sides, chains and routing layers, and passes for both.
 Clocking
 ~~~~~~~~
 
-``clk`` enters on the west edge at the corner channel. The top's tree is to run along
-the corner channel and the channels between partitions to each partition's clock pin
+``clk`` enters on the west edge at the channel between the ingress and bank2. The
+top's tree runs along that channel and the others between partitions to each partition's clock pin
 and to the top's own flops, with insertion delays matched so that the leaf clocks of
 different partitions agree within about 40 ps. A boundary path starts at a flop with
 about 40 ps of clock-to-output at the fast corner and crosses top-level wire, so 40 ps
@@ -741,19 +767,36 @@ Source                            Power      Current at
 ================================  =========  ============
 data macro 128 x 64 (each)        1.5 mW     2.4 mA
 tag macro 64 x 28                 0.4 mW     0.6 mA
-macros of one bank                6.4 mW     10.2 mA
-macros of four banks              25.6 mW    40.6 mA
+one bank, cells and macros        34.2 mW    54.3 mA
+ingress                           14.6 mW    23.1 mA
+top's own cells                   3.3 mW     5.2 mA
+whole block                       154.7 mW   245.5 mA
 ================================  =========  ============
 
-These macro figures are estimates, because the macro models carry no power. The cell
-power is to come from the activity of the testbench's ``workload`` run. No IR-drop
-analysis has been run yet.
+The macro figures are estimates, because the macro models carry no power. The cell
+power comes from the activity of the testbench's ``workload`` run, as sign-off's
+power check measures it. A bank draws 3.7 W/mm2 over its outline and the ingress
+0.6 W/mm2, so the banks set the grid.
 
 The partitions' grids use M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch,
 which reach the macros' M4 power pins, and have their supply pins on the M6 straps.
 The top's grid has the same rails and straps for its own cells, M7 straps at a
-10.8 um pitch across the whole L that join the partitions' M6 pins, and a mesh of M8
-and M9 at a 21.6 um pitch, with the supply pins on M9.
+10.368 um pitch across the whole L that join the partitions' M6 pins, and a mesh of
+M8 and M9 straps, 1.92 um wide at a 6.48 um pitch, with the supply pins on M9.
+Sign-off draws a partition's current at the middle of each of its M6 supply pins, and
+the middles of both partition columns lie on the same vertical lines (x 82.215 and
+248.103 um), 16 M7 pitches apart. A pair of M7 straps is centred on each, so the
+nearest M6-to-M7 via is within 0.6 um of every middle (run R12 found up to 4 um and
+a third of the drop in the thin M6 pins at a 10.8 um pitch).
+
+The bumps are placed from the same middles. Each rail has a bump array with a
+pitch of a quarter of the distance between the two columns' middles in x (41.472 um)
+and half the distance between bank1's and bank0's middles in y (35.688 um). The VDD
+array has a bump straight over the middle of bank1 and of bank0 and 1.6 um from the
+ingress's, and the VSS array is offset by half a pitch both ways, 27.4 um from its
+nearest VDD bumps. Each bump is a 16 um pad on the M9 strap of its net nearest to its
+place in the array, fed at nine points along the strap. Every partition then has
+about six bumps of each rail within its outline, about 4 mA for each.
 
 Layers and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

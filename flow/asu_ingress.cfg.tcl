@@ -6,7 +6,7 @@ set macro_lefs {}
 set macro_libs {}
 
 # Floorplan
-# The ingress is as wide as a bank, so that bank 0 stands on it and the
+# The ingress is as wide as a bank, so that bank 2 stands on it and the
 # two form the west column of the top; its height follows from its area.
 set utilization 0.50
 set utilization_tolerance 0.02
@@ -25,8 +25,11 @@ set pin_spacing 1
 
 # Pin regions: edge, start and end as shares of the edge, and ports.
 # Plane p takes the p-th eighth of the south edge, from west to east.
-# Bank 0 sits straight above, banks 2 and 3 beyond it, and bank 1 to the
-# east, whose bus runs under it from the lower part of the east edge.
+# Bank 2 sits straight above and bank 3 beyond it. Bank 1 and bank 0 are
+# stacked east of the ingress, and their buses leave the east edge, bank 1's
+# below the channel that runs under it and bank 0's level with the channel
+# between the two. The clock, reset and scan pins face the channel above,
+# at its west end, where the top's clock and scan pins enter.
 set pin_regions {}
 for {set plane 0} {$plane < 8} {incr plane} {
     set ports [list "plane_req_valid\[$plane\]" "plane_req_credit\[$plane\]" \
@@ -39,7 +42,7 @@ for {set plane 0} {$plane < 8} {incr plane} {
     }
     lappend pin_regions bottom [expr {$plane / 8.0}] [expr {($plane + 1) / 8.0}] $ports
 }
-foreach {bank edge start end} {2 top 0.02 0.32 0 top 0.35 0.65 3 top 0.68 0.98 1 right 0.02 0.45} {
+foreach {bank edge start end} {2 top 0.04 0.50 3 top 0.52 0.98 1 right 0.02 0.40 0 right 0.45 0.85} {
     set ports [list "bank_req_valid\[$bank\]" "bank_req_credit\[$bank\]" \
         "bank_rsp_valid\[$bank\]" "bank_rsp_credit\[$bank\]"]
     for {set bit 0} {$bit < 125} {incr bit} {
@@ -50,7 +53,7 @@ foreach {bank edge start end} {2 top 0.02 0.32 0 top 0.35 0.65 3 top 0.68 0.98 1
     }
     lappend pin_regions $edge $start $end $ports
 }
-lappend pin_regions right 0.50 0.70 {clk rst_n scan_en scan_in* scan_out*}
+lappend pin_regions top 0.005 0.025 {clk rst_n scan_en scan_in* scan_out*}
 
 # Timing
 set constant_outputs {}

@@ -11,20 +11,24 @@ set macro_libs [lmap partition $partitions { string cat $abstract_dir/${partitio
 # Floorplan
 # The outline is an L drawn around the partitions, with the HBM controller
 # in the notch at the north-east. The west column is the widest partition
-# with an edge margin on each side. The ingress, bank 0, bank 2 and bank 3
-# are stacked in it with channels between them, and the corner channel
-# under the notch opens into the south-east quarter, where bank 1 stands
-# over a routing margin and the top's own cells fill the rest.
+# with an edge margin on the west and a channel on the east. It holds the
+# ingress with bank 2 and bank 3 stacked above it. Bank 1 and bank 0 are
+# stacked in the south-east quarter, bank 1 over a routing margin for its
+# request and response buses, and the AXI unit fills a band between bank 0
+# and the notch edge that carries the AXI4 pins.
 set core_margin 0.54
 set macro_halo 1.08
 set partition_edge 5.0
 set partition_gap 12.0
-set corner_channel 12.0
 set bank1_margin 12.0
 
+# The AXI unit's band takes the four fill and eviction buses (about 820
+# wires) and the 674 AXI4 pins. 24 um holds its cells at the top's
+# placement density with room for those wires.
+set axi_band 24.0
+
 # The east side of the west column is a channel, not a margin. Bank 2's and
-# bank 3's buses come down it to the corner channel; with a 5 um margin
-# there, the first global route overflowed along bank 2's east edge.
+# bank 3's fill and eviction buses come down it to the AXI unit's band.
 set column_east_channel 12.0
 
 # Partition origins step by 0.432 um in x (sites and M5 tracks) and by
@@ -32,19 +36,20 @@ set column_east_channel 12.0
 set block_step_x 0.432
 set block_step_y 0.048
 
-# Instances and orientations. Bank 2 and bank 3 are mirrored so that their
-# fill and eviction ports face the corner channel.
+# Instances and orientations. Bank 3 is mirrored so that its fill and
+# eviction ports face bank 2's across the channel between them.
 set block_orientations {
     u_ingress R0
     u_bank0 R0
     u_bank1 R0
-    u_bank2 MX
+    u_bank2 R0
     u_bank3 MX
 }
 
 # Pins: the plane links lie under the matching ingress pins on the south
 # edge, the AXI4 port on the notch's south-facing edge, and the ring,
-# clocks, resets and scan on the west edge at the corner channel.
+# clocks, resets and scan on the west edge at the channel between the
+# ingress and bank 2.
 set pin_layers {M5 M4}
 set pin_depth 0.084
 set notch_pin_clearance 0.096
@@ -119,12 +124,12 @@ set macro_pin_strip_layers {}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Bumps
-# Each rail has a bump every 43.2 um in x and y on its M9 straps, the VSS
-# array offset by half a pitch both ways, so that each bump's nearest
-# neighbours are the other rail's, 30.5 um away. Sign-off feeds each bump
-# at nine points along its strap under the 16 um pad.
+# Each rail's array is derived from the middles of the west column, bank 1
+# and bank 0 (see top_bumps.tcl), with a 16 um pad on M9 fed at nine points
+# along its strap.
 set bump_layer M9
-set bump_pitch 43.2
 set bump_pad 16.0
 set bump_points 8
-set bump_first 10.8
+set bump_column_west u_ingress
+set bump_lower_bank u_bank1
+set bump_upper_bank u_bank0

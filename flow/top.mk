@@ -136,6 +136,10 @@ $(TOP)-final: $(TOP_BUILD)/10_final.odb
 $(TOP)-gds: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 $(TOP)-bumps: $(TOP_BUILD)/bumps.toml
 
+# Write the bump lists into the top's sign-off configuration
+$(TOP)-bump-sources: $(TOP_BUILD)/bumps.toml flow/scripts/bump_sources.py
+	python3 flow/scripts/bump_sources.py $(TOP_BUILD)/bumps.toml signoff/$(TOP).toml
+
 # Sign-off of the routed top: timing alone between layouts, and whole
 TOP_SIGNOFF_JOBS ?= 8
 $(TOP)-signoff-timing: $(TOP_BUILD)/final.def
@@ -144,7 +148,7 @@ $(TOP)-signoff-timing: $(TOP_BUILD)/final.def
 $(TOP)-signoff: $(TOP)-gds
 	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/$(TOP)-full
 
-.PHONY: $(TOP)-cts $(TOP)-repair $(TOP)-groute $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-bumps
+.PHONY: $(TOP)-cts $(TOP)-repair $(TOP)-groute $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-bumps $(TOP)-bump-sources
 .PHONY: $(TOP)-signoff-timing $(TOP)-signoff
 
 $(TOP)-synth: $(TOP_BUILD)/synth.v

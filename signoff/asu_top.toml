@@ -231,9 +231,11 @@ names = [
 ]
 reason = "request flit bits [127:122] are reserved, and bit 0 of bresp and rresp does not change whether a response is an error"
 
-# Supply bumps of the C4 array on the M9 straps. Each rail has a bump every
-# 43.2 um in x and y, the VSS array offset by half a pitch both ways, and
-# each bump feeds its strap at nine points under its 16 um pad.
+# Supply bumps on the M9 straps, an array of each rail derived from the
+# partitions' middles, each bump feeding its strap at nine points under its
+# 16 um pad. The sources lists are generated: make asu_top-bump-sources
+# writes them from the routed top (flow/scripts/top_bumps.tcl and
+# flow/scripts/bump_sources.py).
 [power]
 # Each partition draws the power of its own sign-off run on the workload,
 # named here so that the figure holds whichever of its GDS files was judged.

@@ -47,14 +47,15 @@ set bank_height [dict get $height asu_bank]
 set ingress_width [dict get $width asu_ingress]
 set ingress_height [dict get $height asu_ingress]
 
-# Derive the L. The south half holds the ingress, bank0 and the corner
-# channel, the north-west quarter bank2 and bank3. The die height b steps by
-# two rows and M4 tracks at once (2.16 um).
+# Derive the L. The west column holds the ingress, bank 2 and bank 3, and
+# sets the least height of the die. The south-east quarter holds bank 1 over
+# its routing margin, bank 0 and the AXI unit's band, and sets b. The die
+# height steps by two rows and M4 tracks at once (2.16 um).
 set column [expr {max($ingress_width, $bank_width)}]
 set a [snap_up [expr {$column + $partition_edge + $column_east_channel}] $block_step_x]
-set south [expr {$partition_edge + $ingress_height + $partition_gap + $bank_height + $corner_channel}]
-set north [expr {2 * $bank_height + $partition_gap + $partition_edge}]
-set b [snap_up [expr {max($south, $north)}] 2.16]
+set west [expr {$partition_edge + $ingress_height + 2 * ($partition_gap + $bank_height) + $partition_edge}]
+set south_east [expr {$partition_edge + $bank1_margin + 2 * $bank_height + $partition_gap + $axi_band}]
+set b [snap_up [expr {max($south_east, $west / 2)}] 2.16]
 set die [list 0 0 [expr {2 * $a}] 0 [expr {2 * $a}] $b $a $b $a [expr {2 * $b}] 0 [expr {2 * $b}]]
 set inner_left $core_margin
 set inner_bottom $core_margin
@@ -71,24 +72,22 @@ puts [format "L of 2a x 2b = %.3f x %.3f um with a %.3f x %.3f um notch (a = %.3
 initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
 source $platform/openRoad/make_tracks.tcl
 
-# Stack the west column from the corner channel outwards, snapping towards
-# the channels so that none is wider than the channel setting.
+# Stack the west column up from the south edge margin, and bank 1 and
+# bank 0 in the south-east quarter up from bank 1's routing margin,
+# snapping so that no channel is wider than the channel setting.
 set column_centre [expr {$partition_edge + $column / 2}]
 set bank_x [snap_near [expr {$column_centre - $bank_width / 2}] $block_step_x]
 set ingress_x [snap_near [expr {$column_centre - $ingress_width / 2}] $block_step_x]
-set bank2_y $b
-set bank0_y [snap_up [expr {$b - $corner_channel - $bank_height}] $block_step_y]
-set ingress_y [snap_up [expr {$bank0_y - $partition_gap - $ingress_height}] $block_step_y]
+set ingress_y [snap_up $partition_edge $block_step_y]
+set bank2_y [snap_down [expr {$ingress_y + $ingress_height + $partition_gap}] $block_step_y]
 set bank3_y [snap_down [expr {$bank2_y + $bank_height + $partition_gap}] $block_step_y]
-
-# Put bank1 one channel east of the ingress, over a routing margin for its
-# request and response buses.
 set bank1_x [snap_down [expr {$ingress_x + $ingress_width + $partition_gap}] $block_step_x]
 set bank1_y [snap_up [expr {$partition_edge + $bank1_margin}] $block_step_y]
+set bank0_y [snap_down [expr {$bank1_y + $bank_height + $partition_gap}] $block_step_y]
 
 set locations [dict create \
     u_ingress [list $ingress_x $ingress_y] \
-    u_bank0 [list $bank_x $bank0_y] \
+    u_bank0 [list $bank1_x $bank0_y] \
     u_bank1 [list $bank1_x $bank1_y] \
     u_bank2 [list $bank_x $bank2_y] \
     u_bank3 [list $bank_x $bank3_y]]
@@ -107,11 +106,11 @@ proc edge {name side} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
     um [$box $side]
 }
-foreach {lower upper width} [list u_ingress u_bank0 $partition_gap u_bank0 u_bank2 $corner_channel u_bank2 u_bank3 $partition_gap] {
+foreach {lower upper} {u_ingress u_bank2 u_bank2 u_bank3 u_bank1 u_bank0} {
     set gap [expr {[edge $upper yMin] - [edge $lower yMax]}]
     puts [format "Channel %s to %s: %.3f um" $lower $upper $gap]
-    if {$gap > $width + 1e-6} {
-        error "the channel between $lower and $upper is wider than $width um"
+    if {$gap > $partition_gap + 1e-6} {
+        error "the channel between $lower and $upper is wider than $partition_gap um"
     }
 }
 set gap [expr {[edge u_bank1 xMin] - [edge u_ingress xMax]}]
@@ -119,8 +118,11 @@ puts [format "Channel u_ingress to u_bank1: %.3f um" $gap]
 if {$gap > $partition_gap + 1e-6} {
     error "the channel between u_ingress and u_bank1 is wider than $partition_gap um"
 }
-puts [format "Channel east of the west column: %.3f um" [expr {$a - max([edge u_bank0 xMax], [edge u_ingress xMax])}]]
+puts [format "Channel east of the west column: %.3f um" [expr {$a - max([edge u_bank2 xMax], [edge u_ingress xMax])}]]
 puts [format "Routing margin under u_bank1: %.3f um" [edge u_bank1 yMin]]
+puts [format "AXI unit band over u_bank0: %.3f um" [expr {$b - [edge u_bank0 yMax]}]]
+puts [format "Free height over u_bank3: %.3f um" [expr {2 * $b - [edge u_bank3 yMax]}]]
+puts [format "Bounding box %.1f um2" [expr {4 * $a * $b}]]
 
 # Cut the rows around the partitions, keeping their halos free
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -219,9 +221,10 @@ foreach port $names {
 }
 puts [format "Placed %d AXI4 pins on the notch edge, %.3f um apart." [llength $names] $step]
 
-# Centre the ring, clock, reset and scan pins on the corner channel
+# Centre the ring, clock, reset and scan pins on the channel between the
+# ingress and bank 2
 set names [matching $west_pins]
-set channel_centre [expr {([edge u_bank0 yMax] + [edge u_bank2 yMin]) / 2}]
+set channel_centre [expr {([edge u_ingress yMax] + [edge u_bank2 yMin]) / 2}]
 set first [expr {$channel_centre - ([llength $names] - 1) * $west_pin_pitch / 2}]
 set index 0
 foreach port $names {

@@ -24,8 +24,8 @@ proc count_overflow {file} {
 }
 
 # Route signals on M2 to M7 and the clock trunks on M4 and up, and report
-# the tightest place, which is expected where the corner channel opens
-# to the east
+# the tightest place, which is expected where bank 2's and bank 3's buses
+# turn from the column's east channel into the AXI unit's band
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -verbose -congestion_report_file $build/9_congestion.rpt -guide_file $build/9_route.guide

@@ -55,12 +55,13 @@ proc edge {name side} {
     global block micron
     expr {double([[[$block findInst $name] getBBox] $side]) / $micron}
 }
-foreach {lower upper} {u_ingress u_bank0 u_bank0 u_bank2 u_bank2 u_bank3} {
+foreach {lower upper} {u_ingress u_bank2 u_bank2 u_bank3 u_bank1 u_bank0} {
     say [format "Channel %s to %s: %.3f um" $lower $upper [expr {[edge $upper yMin] - [edge $lower yMax]}]]
 }
 say [format "Channel u_ingress to u_bank1: %.3f um" [expr {[edge u_bank1 xMin] - [edge u_ingress xMax]}]]
 say [format "Channel east of bank 2: %.3f um" [expr {double($notch_x) / $micron - [edge u_bank2 xMax]}]]
 say [format "Routing margin under u_bank1: %.3f um" [edge u_bank1 yMin]]
+say [format "AXI unit band over u_bank0: %.3f um" [expr {double($notch_y) / $micron - [edge u_bank0 yMax]}]]
 
 # Count the pins on each edge of the L
 set sides {}
@@ -143,8 +144,8 @@ say [string trim $summary]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/7_detail_endpoints.rpt
 report_checks -path_delay max -path_group clk -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $build/7_detail_clk_paths.rpt
 
-# Route globally for a first look at the corner channel, without keeping
-# the routes
+# Route globally for a first look at the channels, without keeping the
+# routes
 set_routing_layers -signal $signal_layers
 with_output_to_variable routing {
     global_route -verbose -allow_congestion -congestion_report_file $build/7_detail_congestion.rpt
