@@ -554,7 +554,8 @@ Level            Scan flops  Other cells  Macros   U     Core um2  Core         
 ``asu_ingress``  5,699.7     5,803.0      none     0.50  23,005    153.0 x 150.4 um  0.500
 ===============  ==========  ===========  =======  ====  ========  ================  ========
 
-The other cells average 0.109 um2 in the bank and 0.129 um2 in the ingress, well above
+Synthesis counts a macro at its Liberty area (1,175.9 um2 for a bank's five), the
+outline at its footprint in the LEF (1,211.4 um2). The other cells average 0.109 um2 in the bank and 0.129 um2 in the ingress, well above
 the 0.08 um2 of the first estimate, while the scan flop is close to its estimate of
 0.36 um2.
 
@@ -562,8 +563,8 @@ The bank has its request and response ports on one long edge, facing the ingress
 its fill and eviction ports on the other, facing the AXI unit. Its core is therefore
 about 2.6 times as wide as it is high (height over width 0.38). The ingress takes the
 bank's width, so that the two form the west column of the top, and its height
-follows from its area. Widths are rounded up to whole sites (0.054 um) and heights to
-whole rows (0.27 um). Each outline adds a 0.54 um margin on every side, so the bank is
+follows from its area. Widths are rounded to whole sites (0.054 um) and heights to whole rows
+(0.27 um). Each outline adds a 0.54 um margin on every side, so the bank is
 154.062 x 59.40 um and the ingress 154.062 x 151.47 um.
 
 The bank's four data macros stand in two pairs, each pair facing the row logic
@@ -603,8 +604,8 @@ margin, bank1, a 12 um channel, bank0 and a 24 um band for the AXI unit. The ban
 takes the AXI unit's cells at the top's placement density of 0.55 and the four fill
 and eviction buses, about 820 wires, that turn into it.
 
-``b = 5 + 12 + 59.40 + 12 + 59.40 + 24 = 171.80 um``, rounded up to 2.16 um (two rows
-and M4 tracks), gives 172.80 um.
+``b = 5 + 12 + 59.40 + 12 + 59.40 + 24 = 171.80 um``, rounded up to 2.16 um (eight
+rows of 0.27 um and 45 M4 tracks), gives 172.80 um.
 
 The west column needs ``5 + 151.47 + 12 + 59.40 + 12 + 59.40 + 5 = 304.27 um``, less
 than ``2b``, so 46.3 um above bank3 stay free. The die is 342.144 x 345.60 um, a
@@ -666,7 +667,8 @@ notch        ``axi_*``, 674 pins on M5 on the notch's south-facing edge (y 172.8
 west         ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``,
              ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, 150 pins on M4 at a
              0.096 um pitch, centred on the channel between the ingress and bank2
-             (y 162.5 um)
+             (y 162.5 um). They span 14.3 um, a little more than the channel, and
+             the 5 um margin west of the partitions takes the outer ones to it.
 ===========  ==========================================================================
 
 The partitions' pins are on M4 and M5. The ingress gives each plane one eighth of
@@ -693,7 +695,9 @@ Place                             Wires      Route
 channel bank2 to bank3            410        east along the channel, 55% of its tracks
 east channel of the west column   410        south to the AXI unit's band, 53% of the
                                              vertical tracks
-ingress to bank2                  364        straight up across the 12 um channel
+ingress to bank2                  364        north across the 12 um channel, fanning
+                                             out from 77 um of ingress pins to the
+                                             bank's 139 um
 ingress to bank3                  364        north on M7 across bank2 and bank3
 margin under bank1                364        east from the ingress's east edge, 49%
 channel bank1 to bank0            364        east from the ingress's east edge, with
@@ -706,12 +710,21 @@ A bus that has to cross a partition does so on M7, which the partitions leave to
 the top. A partition's 154 um width gives about 2,400 M7 tracks, of which the power
 grid's straps take about a tenth, so the 364 wires of bank3's bus and the 205 of
 bank1's use a sixth of what crosses bank2 and bank0. The repeaters of these buses sit
-in the channels. The corner where bank2's and bank3's buses turn from the column's
-east channel into the AXI unit's band is the tightest place.
+in the channels.
 
-At the top's placement (run R13) the global route has no overflow, and its tightest
-spot is at 116% of what detailed routing can fill, at x 172 um, y 167 um, at that
-corner.
+The corner where bank2's and bank3's buses turn from the column's east channel into
+the AXI unit's band is the tightest place. Counted on M4 and M6 alone, since M2 and
+M3 serve the pins of the cells placed there, the 410 wires take 94% of the channel
+between bank2 and bank3, and on M5 and M7 alone nearly all of the east channel. The
+AXI4 pins therefore start 16 um east of the notch's inner corner, and soft placement
+blockages keep the top's cells out of the east channel and of the band's first 16 um,
+so that those tracks serve the buses.
+
+At the top's first placement (run R13) the global route had no overflow, and its
+tightest spot was at 116% of what detailed routing can fill, at x 172 um, y 167 um,
+in that corner. With the pins moved and the blockages, the tightest spot is 108%, at
+x 113 um, y 229 um in the channel between bank2 and bank3, and no gcell of the corner
+is above 100%.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -733,13 +746,26 @@ Clocking
 ~~~~~~~~
 
 ``clk`` enters on the west edge at the channel between the ingress and bank2. The
-top's tree runs along that channel and the others between partitions to each partition's clock pin
-and to the top's own flops, with insertion delays matched so that the leaf clocks of
-different partitions agree within about 40 ps. A boundary path starts at a flop with
-about 40 ps of clock-to-output at the fast corner and crosses top-level wire, so 40 ps
-of skew needs no hold buffers at the boundary. ``ring_clk`` has a small tree local to
-the ring node. The top's tree is not built yet. Within a partition, the tree keeps
-the port registers within 30 ps of the mean arrival.
+top's tree runs along that channel and the others between partitions to each
+partition's clock pin and to the top's own flops. The ingress and bank2 have their
+clock pins on that channel. Bank3, mirrored, has its clock pin on its north edge,
+which its branch reaches up the column's east channel, and bank1 has its pin on its
+south edge, reached along the routing margin under it. The tree builder adds the
+insertion delay that each partition's timing view gives to its clock pin, so that
+the leaf clocks of different partitions agree within about 40 ps. ``ring_clk`` has a
+small tree local to the ring node.
+
+Within a partition, the tree keeps the port registers within 30 ps of the mean
+arrival, and every port is constrained from that mean. An input's minimum delay of 0
+makes the partition repair hold inside itself up to data that changes at its own
+mean clock edge. A boundary path therefore has the launching flop's clock-to-output
+(about 40 ps at the fast corner) and the top's wire to cover the difference between
+the two partitions' mean leaf clocks, the port registers' 30 ps and the 8 ps of hold
+uncertainty. That does not hold for every pair in the worst case: with 40 ps between
+the partitions' means and both port registers 30 ps off in the wrong directions, a
+path is 67 ps short. The top's hold repair mends such paths with delay cells in the
+channels, and flat timing across the hierarchy at the fast corner checks every
+boundary path with the real arrivals.
 
 The data macros need about 58 ps of hold at their inputs at the fast corner, and a
 flop gives about 40 ps. With 8 ps of hold uncertainty, each input path is about 26 ps
@@ -768,9 +794,9 @@ Source                            Power      Current at
 data macro 128 x 64 (each)        1.5 mW     2.4 mA
 tag macro 64 x 28                 0.4 mW     0.6 mA
 one bank, cells and macros        34.2 mW    54.3 mA
-ingress                           14.6 mW    23.1 mA
+ingress                           14.6 mW    23.2 mA
 top's own cells                   3.3 mW     5.2 mA
-whole block                       154.7 mW   245.5 mA
+whole block                       154.6 mW   245.4 mA
 ================================  =========  ============
 
 The macro figures are estimates, because the macro models carry no power. The cell

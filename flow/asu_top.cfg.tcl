@@ -27,6 +27,13 @@ set bank1_margin 12.0
 # placement density with room for those wires.
 set axi_band 24.0
 
+# Bank 2's and bank 3's fill and eviction buses turn from the column's east
+# channel into the AXI unit's band at the notch's inner corner, which was the
+# tightest spot of the first global route (116%). The AXI4 pins start this
+# far east of the corner, and a soft blockage keeps the top's cells out of
+# the corner and the east channel, so that the tracks there serve the buses.
+set corner_keepout 16.0
+
 # The east side of the west column is a channel, not a margin. Bank 2's and
 # bank 3's fill and eviction buses come down it to the AXI unit's band.
 set column_east_channel 12.0

@@ -124,6 +124,21 @@ puts [format "AXI unit band over u_bank0: %.3f um" [expr {$b - [edge u_bank0 yMa
 puts [format "Free height over u_bank3: %.3f um" [expr {2 * $b - [edge u_bank3 yMax]}]]
 puts [format "Bounding box %.1f um2" [expr {4 * $a * $b}]]
 
+# Keep the top's cells out of the inner corner and the column's east
+# channel, where the fill and eviction buses of bank 2 and bank 3 turn
+proc dbu {value} {
+    global micron
+    expr {round($value * $micron)}
+}
+foreach box [list \
+    [list [edge u_bank2 xMax] [edge u_bank0 yMax] [expr {$a + $corner_keepout}] $b] \
+    [list [edge u_bank2 xMax] $b $a [edge u_bank3 yMin]]] {
+    lassign $box x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    $blockage setSoft
+    puts [format "Soft placement blockage x %.3f to %.3f, y %.3f to %.3f" $x1 $x2 $y1 $y2]
+}
+
 # Cut the rows around the partitions, keeping their halos free
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -207,11 +222,12 @@ dict for {plane unused} $leftover {
 }
 
 # Spread the AXI4 pins along the notch's south-facing edge on M5 tracks,
-# 2 um clear of the corners. The router takes the notch for an obstruction,
-# so each pin stops short of the edge by the M5 spacing to wide metal.
+# from the corner keep-out to 2 um short of the east edge. The router takes
+# the notch for an obstruction, so each pin stops short of the edge by the
+# M5 spacing to wide metal.
 set names [matching $notch_pins]
-set first [expr {$a + 2.0}]
-set step [expr {($a - 4.0) / ([llength $names] - 1)}]
+set first [expr {$a + $corner_keepout}]
+set step [expr {($a - $corner_keepout - 2.0) / ([llength $names] - 1)}]
 set index 0
 foreach port $names {
     set pin_x [on_track [expr {$first + $index * $step}] 0.012 0.048]
