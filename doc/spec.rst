@@ -661,7 +661,7 @@ Edge         Ports
 south        ``plane_*``, 1,576 pins on M5 under the ingress (x 5.2 to 159.2 um), plane
              0 to 7 from west to east, each straight under the ingress pin of its net.
              The 20 unused bits of each plane (request bits [127:122] and response bits
-             [63:50]) follow their plane's last pin.
+             [63:50]) take free tracks between their plane's first and last pins.
 notch        ``axi_*``, 674 pins on M5 on the notch's south-facing edge (y 172.80 um,
              x 173.1 to 340.1 um)
 west         ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``,
@@ -672,7 +672,7 @@ west         ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``
 ===========  ==========================================================================
 
 The partitions' pins are on M4 and M5. The ingress gives each plane one eighth of
-its south edge, about 19.3 um or 400 M5 tracks, for its 197 pins. Its north edge
+its south edge, about 19.3 um or 400 M5 tracks, for its 177 pins. Its north edge
 carries the bus of bank2 over its western half and that of bank3 over its eastern
 half, with the clock, reset and scan pins at its west end. Its east edge carries
 bank1's bus over its lowest 40% and bank0's from 45% to 85% of its height. A bank
@@ -717,8 +717,8 @@ the AXI unit's band is the tightest place. Counted on M4 and M6 alone, since M2 
 M3 serve the pins of the cells placed there, the 410 wires take 94% of the channel
 between bank2 and bank3, and on M5 and M7 alone nearly all of the east channel. The
 AXI4 pins therefore start 16 um east of the notch's inner corner, and soft placement
-blockages keep the top's cells out of the east channel and of the band's first 16 um,
-so that those tracks serve the buses.
+blockages keep the top's logic out of the east channel and of the band's first 16 um,
+so that those tracks serve the buses. The buses' own repeaters still stand there.
 
 At the top's first placement (run R13) the global route had no overflow, and its
 tightest spot was at 116% of what detailed routing can fill, at x 172 um, y 167 um,

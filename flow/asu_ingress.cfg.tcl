@@ -20,7 +20,8 @@ set macro_channel 10.0
 set pin_script ""
 set pin_layers {M5 M4}
 
-# Each plane has 197 pins on an eighth of the south edge, one a track.
+# Each plane has 177 pins (122 request and 50 response flit bits that the
+# ingress uses, and five controls) on an eighth of the south edge, one a track.
 set pin_spacing 1
 
 # Pin regions: edge, start and end as shares of the edge, and ports.
@@ -34,11 +35,11 @@ set pin_regions {}
 for {set plane 0} {$plane < 8} {incr plane} {
     set ports [list "plane_req_valid\[$plane\]" "plane_req_credit\[$plane\]" \
         "plane_rsp_valid\[$plane\]" "plane_rsp_credit\[$plane\]" "plane_link_up\[$plane\]"]
-    for {set bit 0} {$bit < 128} {incr bit} {
-        lappend ports "plane_req_flit\[[expr {128 * $plane + $bit}]\]"
+    for {set bit 0} {$bit < 122} {incr bit} {
+        lappend ports "plane_req_flit\[[expr {122 * $plane + $bit}]\]"
     }
-    for {set bit 0} {$bit < 64} {incr bit} {
-        lappend ports "plane_rsp_flit\[[expr {64 * $plane + $bit}]\]"
+    for {set bit 0} {$bit < 50} {incr bit} {
+        lappend ports "plane_rsp_flit\[[expr {50 * $plane + $bit}]\]"
     }
     lappend pin_regions bottom [expr {$plane / 8.0}] [expr {($plane + 1) / 8.0}] $ports
 }

@@ -30,8 +30,10 @@ set axi_band 24.0
 # Bank 2's and bank 3's fill and eviction buses turn from the column's east
 # channel into the AXI unit's band at the notch's inner corner, which was the
 # tightest spot of the first global route (116%). The AXI4 pins start this
-# far east of the corner, and a soft blockage keeps the top's cells out of
+# far east of the corner, and soft blockages keep global placement out of
 # the corner and the east channel, so that the tracks there serve the buses.
+# Repair still puts the buses' repeaters there. Hard blockages would cover
+# the rows' tap cells, which detailed placement refuses.
 set corner_keepout 16.0
 
 # The east side of the west column is a channel, not a margin. Bank 2's and

@@ -161,4 +161,9 @@ $(TOP)-stitch: $(TOP_BUILD)/6_stitch.odb
 $(TOP)-detail: $(TOP_BUILD)/7_detail.odb
 $(TOP)-picture: $(TOP_BUILD)/7_detail.png
 
+# Floorplan check of the placed top, from the DEF that detailed placement writes
+$(TOP)-check-floorplan: $(TOP_BUILD)/7_detail.odb
+	CHECK_DEF=$(TOP_BUILD)/7_detail.def openroad -exit -no_init scripts/check_top_floorplan.tcl
+
 .PHONY: $(TOP)-synth $(TOP)-abstracts $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-place $(TOP)-stitch $(TOP)-detail $(TOP)-picture
+.PHONY: $(TOP)-check-floorplan

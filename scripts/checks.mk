@@ -59,6 +59,7 @@ CHECK_RUNS = $(foreach level,$(CHECK_LEVELS),check-scan/$(level)) check-xreset/a
              $(foreach level,$(CHECK_LEVELS),check-xreset-netlist/$(level)) \
              $(foreach level,$(CHECK_LEVELS),check-vt/$(level))
 CHECK_RUNS += check-flat-timing/asu_top check-clock-tree/asu_top check-utilization/asu_top check-ir/asu_top
+CHECK_RUNS += asu_top-check-floorplan/asu_top
 checks:
 	@failed=""; \
 	for run in $(CHECK_RUNS); do \
@@ -105,9 +106,23 @@ check-bad-ir:
 	python3 tests/checks/make_ir_reports.py $(CHECK_BAD)/ir_reports
 	$(call expect_miss,python3 scripts/check_ir.py --reports $(CHECK_BAD)/ir_reports)
 
-check-bad: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir
+# A plane pin moved to the west edge, and bank 1 moved 2.16 um east, which
+# widens its channel to the ingress to 14 um, each in a copy of the placed top.
+# The top can fail its check for other reasons, so each run must also name
+# the fault that was put in.
+TOP_PLACED_DEF = build/asu_top/7_detail.def
+TOP_FLOORPLAN_CHECK = openroad -exit -no_init scripts/check_top_floorplan.tcl
+check-bad-top-floorplan:
+	python3 tests/checks/move_pin_west.py $(TOP_PLACED_DEF) $(CHECK_BAD)/asu_top_plane_pin_west.def 'plane_req_flit[0]' 100
+	$(call expect_miss,CHECK_DEF=$(CHECK_BAD)/asu_top_plane_pin_west.def $(TOP_FLOORPLAN_CHECK) > $(CHECK_BAD)/top_floorplan_pin_west.log)
+	grep '^FAIL: .* off the south edge, such as plane_req_flit\[0\] ' $(CHECK_BAD)/top_floorplan_pin_west.log
+	python3 tests/checks/move_partition.py $(TOP_PLACED_DEF) $(CHECK_BAD)/asu_top_placed_wide_channel.def u_bank1 2.16
+	$(call expect_miss,CHECK_DEF=$(CHECK_BAD)/asu_top_placed_wide_channel.def $(TOP_FLOORPLAN_CHECK) > $(CHECK_BAD)/top_floorplan_wide_channel.log)
+	grep '^FAIL: channel u_ingress to u_bank1 .* wider than' $(CHECK_BAD)/top_floorplan_wide_channel.log
+
+check-bad: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir check-bad-top-floorplan
 
 .PHONY: check-scan check-xreset check-xreset-netlist check-vt checks
 .PHONY: check-bad-scan check-bad-xreset check-bad-vt check-bad
 .PHONY: check-flat-timing check-clock-tree check-utilization check-ir
-.PHONY: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir
+.PHONY: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir check-bad-top-floorplan

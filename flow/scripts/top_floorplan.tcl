@@ -176,6 +176,7 @@ proc track_of {x} {
 }
 set ingress [$block findInst u_ingress]
 set used_tracks {}
+set plane_starts {}
 set plane_ends {}
 set leftover {}
 set placed 0
@@ -198,6 +199,9 @@ foreach port [matching {plane_*}] {
     place_pin -pin_name $port -layer $vertical_layer -location [list $pin_x [expr {$pin_depth / 2}]] \
         -pin_size [list $pin_width $pin_depth]
     dict set used_tracks [track_of $pin_x] 1
+    if {![dict exists $plane_starts $plane] || [dict get $plane_starts $plane] > [track_of $pin_x]} {
+        dict set plane_starts $plane [track_of $pin_x]
+    }
     if {![dict exists $plane_ends $plane] || [dict get $plane_ends $plane] < [track_of $pin_x]} {
         dict set plane_ends $plane [track_of $pin_x]
     }
@@ -206,19 +210,23 @@ foreach port [matching {plane_*}] {
 puts "Placed $placed plane pins on the south edge under the ingress pins."
 
 # Put the plane bits that the ingress does not use (reserved request bits,
-# and response bits that the top ties) on free tracks after their plane's
-# last pin
+# and response bits that the top ties) on the free tracks between their
+# plane's first and last pins, so that every plane keeps its own stretch
+# of the edge
 dict for {plane unused} $leftover {
-    set track [dict get $plane_ends $plane]
+    set track [dict get $plane_starts $plane]
     foreach port $unused {
         while {[dict exists $used_tracks $track]} {
             incr track
+        }
+        if {$track > [dict get $plane_ends $plane]} {
+            error "plane $plane has no free track left between its pins for $port"
         }
         place_pin -pin_name $port -layer $vertical_layer -location [list [expr {0.012 + $track * 0.048}] [expr {$pin_depth / 2}]] \
             -pin_size [list $pin_width $pin_depth]
         dict set used_tracks $track 1
     }
-    puts "Placed [llength $unused] unused pins of plane $plane after its last pin."
+    puts "Placed [llength $unused] unused pins of plane $plane between its pins."
 }
 
 # Spread the AXI4 pins along the notch's south-facing edge on M5 tracks,
