@@ -5,8 +5,11 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and recomputed its
 budgets, and reported faults R1 to R15, each with a failing case. A second review,
 of the rules that the specification and the models added, found six more cases, S1
-to S6. The testbench found T1. The plan and the specification were changed for every
-finding.
+to S6. The testbench found T1. The second floorplan of the top, which stacks bank0
+over bank1, was reviewed in the same way after its first placement and before it was
+routed, by a reader with only the requirements and its floorplan section, and gave F1
+to F9. The plan and the
+specification were changed for every finding.
 
 Each row names what covers it: runs of the testbench, case files in ``tests/cases``
 (replayed by the testbench's ``cases`` run), properties of the two models in
@@ -244,3 +247,79 @@ passed. R10 waits for the ECO's own test.
        the plane output register.
      - Run ``latency``, lone hits 10 cycles, ``hit_latency_int_cycles`` 12 and
        ``hit_latency_fp_cycles`` 12.
+   * - F1
+     - Bank2's and bank3's fill and eviction buses, 410 wires, turn from the west
+       column's 11.8 um east channel into the AXI unit's band at the notch's inner
+       corner. On M4 and M6 alone they take 94% of the channel between bank2 and
+       bank3, and on M5 and M7 nearly all of the east channel, where the first
+       AXI4 pins, the top's cells and the clock trunk also land. The first global
+       route read 116% there.
+     - serious
+     - The AXI4 pins start 16 um east of the corner, and soft blockages keep
+       global placement out of the east channel and the band's first 16 um.
+     - Run R13, global route at placement: tightest spot 109%, in the channel
+       between bank2 and bank3, no gcell of the corner over 100%, no overflow.
+   * - F2
+     - An ingress port register drives a bank2 port register across the 12 um
+       channel. With 40 ps between the partitions' mean leaf clocks and each port
+       register up to 30 ps off its mean, the path is 67 ps short of hold at the
+       fast corner, against the plan's claim that 40 ps of skew needs no hold
+       buffers.
+     - serious
+     - The claim is withdrawn. Partition inputs are constrained with a minimum
+       delay of 0 from the partition's mean clock, so hold inside each partition
+       holds up to that point, and the top's hold repair mends the boundary paths
+       that remain short.
+     - Flat timing across the hierarchy at the fast corner (``check-flat-timing``)
+       and sign-off's hold at the top.
+   * - F3
+     - The plan gave each partition about six bumps of 4 mA, 24 mA, where a bank
+       draws 54.3 mA. Counted on the stated arrays, bank1 and bank0 have three VDD
+       bumps inside their outlines, 18 mA each, and every VSS column lies 20.7 um
+       off the lines where sign-off draws the partitions' current.
+     - serious
+     - The text gives the counts of the built array, and the top's IR drop is
+       judged with the bumps of the routed layout before they are taken as final.
+     - Sign-off's IR drop of the top with the partitions' power drawn.
+   * - F4
+     - Four VSS pads of the row at y 171.6 um and five VDD pads of the column at
+       x 165.2 um would reach past the notch edge into the HBM controller's area.
+     - minor
+     - The bump script keeps only pads that lie wholly inside the L, after each is
+       moved onto its strap. The text now says so.
+     - ``top_bumps.tcl`` output of the routed top.
+   * - F5
+     - The 150 west pins at a 0.096 um pitch span 14.3 um, more than the 12 um
+       channel between the ingress and bank2 that they face.
+     - minor
+     - None needed: the 5 um margin west of the partitions takes the outer pins'
+       wires to the channel. The text says so.
+     - Routed top, no router violation.
+   * - F6
+     - The plan said the tree runs along the channels between partitions, but
+       bank3's clock pin faces the free strip above it and bank1's the margin
+       under it.
+     - minor
+     - The clocking text names each branch's route.
+     - Top clock tree, ``check-clock-tree``.
+   * - F7
+     - Bank2's request bus does not go straight up: the ingress's pins for it span
+       77 um and the bank's 139 um, so 182 wires run sideways in the channel.
+     - minor
+     - Text corrected; the channel has the tracks for it.
+     - Run R13, global route.
+   * - F8
+     - Arithmetic: the bank's macros are counted at 1,175.9 um2 in one table and
+       1,211.4 um2 in another, 2.16 um is eight rows and not two, and the ingress
+       draws 23.2 mA, not 23.1 mA.
+     - minor
+     - Text corrected; the two macro areas are the Liberty area and the LEF
+       footprint, and both are named.
+     - None needed.
+   * - F9
+     - No check holds the top to its floorplan targets: the L and its quarter
+       notch, pin sides, channels of at most 12 um, signal layers.
+     - minor
+     - ``scripts/check_top_floorplan.tcl`` (``make asu_top-check-floorplan``),
+       which also found the plane pins out of plane order on the first new top.
+     - ``make checks`` and ``make check-bad-top-floorplan``.
