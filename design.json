@@ -89,6 +89,7 @@
       "+test=core_reset",
       "+test=ring",
       "+test=random",
+      "+test=hotspot",
       "+test=cases"
     ]
   },

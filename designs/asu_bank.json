@@ -79,6 +79,7 @@
       "+test=core_reset",
       "+test=ring",
       "+test=random",
+      "+test=hotspot",
       "+test=cases"
     ],
     "instance": "dut.u_bank0"

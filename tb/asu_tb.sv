@@ -2363,6 +2363,212 @@ module asu_tb;
     end
   endtask
 
+  // Hot spot on one index
+
+  localparam int HOT_BANK = 2;
+  localparam int HOT_INDEX = 37;
+  localparam int HOT_LINES = 4;
+
+  typedef struct {
+    int line;
+    int word;
+    logic [3:0] opcode;
+    logic [31:0] operand;
+    logic [31:0] compare;
+  } hot_request_t;
+
+  hot_request_t hot_traffic [PLANES][$];
+
+  // AXI4 bursts of one phase, counted at the port
+  bit burst_watch = 0;
+  int watched_reads = 0;
+  int watched_writes = 0;
+  int lines_read_again = 0;
+  int refills_waiting = 0;
+  longint last_read_cycle [logic [33:0]];
+  int line_requests [logic [33:0]][$];
+
+  // A read of a line is a refill with atomics waiting when an atomic for that
+  // line that was sent before the previous read of it is still unanswered.
+  // The fill of that previous read came and went without serving it.
+  always @(posedge clk) begin
+    if (burst_watch && rst_n && axi_awvalid && axi_awready) begin
+      watched_writes++;
+    end
+    if (burst_watch && rst_n && axi_arvalid && axi_arready) begin
+      logic [33:0] line;
+      line = axi_araddr[39:6];
+      watched_reads++;
+      if (last_read_cycle.exists(line)) begin
+        lines_read_again++;
+        if (waiting_since(line, last_read_cycle[line])) begin
+          refills_waiting++;
+        end
+      end
+      last_read_cycle[line] = cycle;
+    end
+  end
+
+  // Drop the answered requests of a line, then look for one sent before the cycle given
+  function automatic bit waiting_since(logic [33:0] line, longint since);
+    int kept [$];
+    bit waiting;
+    waiting = 0;
+    if (!line_requests.exists(line)) begin
+      return 0;
+    end
+    foreach (line_requests[line][i]) begin
+      int id;
+      id = line_requests[line][i];
+      if (!check.log[id].done) begin
+        kept.push_back(id);
+        if (check.log[id].issued && check.log[id].sent < since) begin
+          waiting = 1;
+        end
+      end
+    end
+    line_requests[line] = kept;
+    return waiting;
+  endfunction
+
+  // Place the lines on the hot index, or each on an index of its own
+  function automatic logic [39:0] hot_address(int line, int word, bit spread);
+    return line_address(HOT_BANK, spread ? HOT_INDEX + line : HOT_INDEX, 500 + line, word);
+  endfunction
+
+  // Draw the traffic once, so that every revision gets the same atomics on each plane
+  function automatic void make_hot_traffic(int per_plane);
+    hot_request_t r;
+    for (int p = 0; p < PLANES; p++) begin
+      hot_traffic[p].delete();
+      for (int k = 0; k < per_plane; k++) begin
+        r.line = random_below(HOT_LINES);
+        r.word = random_below(16);
+        r.compare = small_operand();
+        if (r.word >= 14) begin
+          r.opcode = random_below(3) == 0 ? OP_BFADD : OP_FADD;
+          r.operand = random_float(120, 127);
+        end else if (random_below(10) < 7) begin
+          r.opcode = OP_ADD;
+          r.operand = random32() | 32'd1;
+        end else begin
+          r.opcode = random_int_op();
+          r.operand = small_operand();
+        end
+        hot_traffic[p].push_back(r);
+      end
+    end
+  endfunction
+
+  // Every plane keeps two atomics queued for the whole phase. A phase fails
+  // when no answer comes for 2,000 cycles or the drain times out.
+  task automatic hotspot_phase(string label, bit spread, int cycles, output int atomics,
+                               output int rate);
+    int next [PLANES];
+    longint start;
+    longint window_start;
+    longint window_answers;
+    longint first_answers;
+    longint last_answers;
+    longint last_answer_cycle;
+
+    last_read_cycle.delete();
+    line_requests.delete();
+    watched_reads = 0;
+    watched_writes = 0;
+    lines_read_again = 0;
+    refills_waiting = 0;
+    next = '{default: 0};
+    first_answers = answers_so_far();
+    last_answers = first_answers;
+    window_answers = first_answers;
+    start = cycle;
+    last_answer_cycle = cycle;
+    window_start = start + 500;
+    burst_watch = 1;
+
+    // send from every plane
+    while (cycle < start + cycles) begin
+      @(negedge clk);
+      if (cycle == window_start) begin
+        window_answers = answers_so_far();
+      end
+      if (answers_so_far() != last_answers) begin
+        last_answers = answers_so_far();
+        last_answer_cycle = cycle;
+      end else if (outstanding > 0 && cycle - last_answer_cycle > 2000) begin
+        fail($sformatf("%s: no answer for 2000 cycles, %0d requests outstanding", label,
+                       outstanding));
+        u_memory.report_state();
+        report_outstanding();
+        break;
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 2) begin
+          hot_request_t r;
+          logic [39:0] addr;
+          int id;
+          r = hot_traffic[p][next[p] % hot_traffic[p].size()];
+          next[p]++;
+          addr = hot_address(r.line, r.word, spread);
+          id = send(p, r.opcode, addr, r.operand, r.compare);
+          line_requests[addr[39:6]].push_back(id);
+        end
+      end
+    end
+    rate = 0;
+    if (cycle > window_start) begin
+      rate = int'((answers_so_far() - window_answers) * 1000 / (cycle - window_start));
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+
+    // settle the serial order, still counting bursts
+    drain(label, 20000);
+    burst_watch = 0;
+    atomics = int'(answers_so_far() - first_answers);
+    $display("  %s: %0d atomics, %0d read and %0d write bursts, %0d reads of a line read before",
+             label, atomics, watched_reads, watched_writes, lines_read_again);
+    $display("  %s: %0d of those reads with an atomic waiting since the previous read", label,
+             refills_waiting);
+  endtask
+
+  task automatic run_hotspot();
+    int atomics;
+    int rate;
+
+    $display("hotspot: %0d lines of index %0d in bank %0d from every plane, then spread", HOT_LINES,
+             HOT_INDEX, HOT_BANK);
+    u_memory.fill_delay = 30;
+    u_memory.write_delay = 20;
+    make_hot_traffic(1000);
+
+    // all lines on one index
+    hotspot_phase("hot spot", 0, 4000, atomics, rate);
+    if (atomics == 0) begin
+      fail("hot spot: no atomic answered");
+    end else begin
+      $display("FIGURE hotspot_ops_per_kcycle %0d", rate);
+      $display("FIGURE hotspot_fills_per_katomic %0d", watched_reads * 1000 / atomics);
+      $display("FIGURE hotspot_writebacks_per_katomic %0d", watched_writes * 1000 / atomics);
+      $display("FIGURE hotspot_refills_waiting %0d", refills_waiting);
+      $display("FIGURE hotspot_refills_waiting_per_katomic %0d",
+               refills_waiting * 1000 / atomics);
+    end
+
+    // the same lines spread over indices, where no line is evicted
+    hotspot_phase("spread", 1, 1500, atomics, rate);
+    $display("FIGURE hotspot_spread_ops_per_kcycle %0d", rate);
+    if (lines_read_again > 0) begin
+      fail($sformatf("spread: %0d lines read again, none of them has another line on its index",
+                     lines_read_again));
+    end
+
+    set_memory_defaults();
+    read_back("hotspot");
+  endtask
+
   // Case files
 
   // Drop the 0x of hexadecimal numbers, which %h does not take
@@ -2591,6 +2797,7 @@ module asu_tb;
       "core_reset": run_core_reset();
       "ring": run_ring();
       "random": run_random();
+      "hotspot": run_hotspot();
       "cases": run_cases();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

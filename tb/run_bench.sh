@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 bench_dir=${BENCH_DIR:-build/tb}
 build=$bench_dir/obj
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-runs=(workload same_address latency misses replay_full axi credits core_reset ring random cases)
+runs=(workload same_address latency misses replay_full axi credits core_reset ring random hotspot cases)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
