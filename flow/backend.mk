@@ -17,7 +17,7 @@ define run_view
 endef
 
 define backend_rules
-build/$(1)/8_cts.odb: build/$(1)/7_detail.odb flow/scripts/cts.tcl flow/scripts/corners.tcl flow/$(1).cfg.tcl
+build/$(1)/8_cts.odb: build/$(1)/7_detail.odb flow/scripts/cts.tcl flow/scripts/corners.tcl flow/$(1).cfg.tcl flow/scripts/scan_leaf_stitch.tcl
 	$$(call run_stage,$(1),cts,8_cts)
 
 build/$(1)/8_repair.odb: build/$(1)/8_cts.odb flow/scripts/repair_timing.tcl

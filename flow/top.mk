@@ -98,7 +98,7 @@ $(TOP_BUILD)/7_detail.png: $(TOP_BUILD)/7_detail.odb flow/scripts/picture.tcl
 TOP_CORNER_SETUP = flow/scripts/top_corners.tcl $(TOP_ALL_VIEWS)
 TOP_PARTITION_GDS = $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/final.gds)
 
-$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_detail.odb flow/scripts/top_cts.tcl $(TOP_CORNER_SETUP)
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_detail.odb flow/scripts/top_cts.tcl $(TOP_CORNER_SETUP) flow/scripts/scan_leaf_stitch.tcl
 	$(call run_top_stage,top_cts,8_cts)
 
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/8_cts.odb flow/scripts/top_repair.tcl

@@ -80,6 +80,9 @@ estimate_parasitics -placement
 detailed_placement
 check_placement
 
+# Stitch the scan chains again by clock leaf
+source flow/scripts/scan_leaf_stitch.tcl
+
 # Report the tree with its own latencies, and the macros' arrivals
 # against the registers' mean
 estimate_parasitics -placement

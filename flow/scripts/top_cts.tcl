@@ -44,6 +44,9 @@ read_flow_constraints
 detailed_placement
 check_placement
 
+# Stitch the scan chains again by clock leaf
+source flow/scripts/scan_leaf_stitch.tcl
+
 # Report the trees and the partitions' leaf clocks against the top's
 estimate_parasitics -placement
 report_clock_skew
