@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/top.mk
 -include model/model.mk
+include eco/eco.mk
 
 help:
 	@echo "make bench       testbench runs on the RTL"

@@ -17,7 +17,7 @@ Each row names what covers it: runs of the testbench, case files in ``tests/case
 with the pool bypass of T1, and the ``cases`` run passes all 25 case files. Every
 model property named here holds in ``make model``, and each counterexample run named
 here fails with the expected error. A row is closed when all that covers it has
-passed. R10 waits for the ECO's own test.
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +125,12 @@ passed. R10 waits for the ECO's own test.
      - The ECO's hold is released when the replay queue is full, and after at most
        three cycles in a row.
      - ``pipeline.m`` in the ``pipeline_eco`` run, "eviction waits too long" and
-       "replay queue drains", which ``pipeline_eco_no_release`` breaks. Case
-       ``model_pipeline_eco_release`` passes on the base revision. The ECO's own
-       testbench run comes with the ECO.
+       "replay queue drains", which ``pipeline_eco_no_release`` breaks; the model
+       holds the rule of the ECO's patch, and a chosen eviction issues within 17
+       cycles. Case ``model_pipeline_eco_release`` passes on both revisions. Run
+       ``hotspot`` passes on both revisions, with 131 refills of a line with
+       atomics waiting per 1,000 atomics on the ECO revision against 147 on the
+       base.
    * - R11
      - Two banks' 256-bit fill and eviction buses are about 1,180 wires, and a 12 um
        channel mouth has 748 horizontal tracks on M2, M4 and M6.

@@ -368,6 +368,39 @@ A plane that holds back response credits       Its requests to a bank wait once 
                                                fill stops until the fabric grants credits.
 =============================================  ====================================================
 
+Revisions
+---------
+
+The block is delivered in two revisions, the base revision and the ECO revision with
+deferred evictions. They differ only in the cases below. The ports, formats, rules of
+the AXI4 port and the five throughput and latency figures are the same.
+
+=============================================  ====================================  ====================================
+Case                                           Base revision                         ECO revision
+=============================================  ====================================  ====================================
+A new request to a line whose eviction has     Waits until the eviction has issued.  Up to three such requests in a row,
+been chosen (the victim), while the victim is  It then misses and is served after    at the head of the bank's input
+dirty                                          the line is read again.               queue, issue before the eviction and
+                                                                                     hit. The rest behave as in the base
+                                                                                     revision.
+A new request to a third line of that index    Waits until the eviction has issued,  May issue before the eviction in the
+                                               then misses.                          same way, and misses.
+A new request to the missed line               Waits until the eviction has issued,  The same.
+                                               then misses.
+Write-back of the victim                       Carries the updates of the atomics    Also carries those of the requests
+                                               issued before the eviction was        let in, and can come up to 10
+                                               chosen.                               cycles later.
+Read of the missed line                        Follows the eviction.                 Follows the eviction, up to 10
+                                                                                     cycles later.
+Write-back and later read of one line          Write-back first.                     The same.
+Reads of a line soon after its write-back      As the traffic demands.               Fewer when requests to the victim
+                                                                                     wait at the bank's input.
+=============================================  ====================================  ====================================
+
+At the planes a request let in answers as a hit, with the latency of a hit, where the
+base revision answers it after a fill. Every word still has one serial order, and
+requests from different planes still have no order between them.
+
 Scan chains
 -----------
 

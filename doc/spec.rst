@@ -217,6 +217,127 @@ dirty and wakes the entries with an error. Each of them issues with a response
 credit, returns status 1 with old value 0, writes nothing and frees its entry. The
 tag stays written, so the next atomic to the line misses and requests it again.
 
+Deferred eviction, ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision changes only the bank's issue stage. Under hot-spot traffic the base
+revision evicts a line while requests to it still wait in the bank's input queue. The
+index hold keeps those requests back until the eviction has issued, so they miss, and
+the line is read again shortly after its write-back. In the ECO revision the first
+eviction operation gives way for up to three cycles to a request at the head of the
+input queue that targets the victim, and that request issues past the index hold and
+hits.
+
+A request at the head of the input queue counts as targeting the victim when its
+index is the chosen eviction's, its tag differs from that of the requested line, and
+the victim is valid and dirty. The victim's tag is held only in the tag macro, which
+eviction 1 reads, so the request's tag is compared with the requested line's instead.
+A request to a third line of the index therefore counts too. It misses and waits in
+the replay queue, as it would have done after the eviction. A clean victim is never
+held. The check reuses the victim's dirty state that the miss unit reads for the
+eviction buffer, and a line that a known atomic has executed on since its fill is
+dirty.
+
+=============================  ==========================================================
+Atomics to the victim          Effect on the eviction
+=============================  ==========================================================
+head of the input queue        compared as above, and can start the hold
+further back in the queue      none until they reach the head, because the queue is
+                               served in order
+IS to write-hold               none from the ECO, because the eviction already waits for
+                               every operation to its index in these stages
+replay queue                   none from the ECO. An entry of a present line is woken
+                               and issues ahead of the eviction, or is in flight
+=============================  ==========================================================
+
+In a cycle of the hold, eviction 1 does not issue, and the request at the head may
+issue although its index is held. It still needs a response credit, its replay
+reservation and the FP same-word slot, so a held cycle can also leave the slot empty.
+The hold follows three rules:
+
+- It is not applied while the replay queue is full, because no new request can
+  issue then.
+- It lasts three cycles in a row at most.
+- Once a cycle of the eviction's wait passes without it, it is spent until the next
+  eviction.
+
+A two-bit counter in the issue stage, cleared whenever the miss unit is not waiting to
+issue an eviction, counts the held cycles and marks the hold as spent. Every request
+let in restarts the drain of the index, so a chosen eviction issues within 17 cycles,
+against 7 in the base revision: 7 for the drain, 3 of hold and 7 for the request let
+in last. The index hold then applies as in the base revision.
+
+The change adds two flops and about 110 gates to the bank. A synthesis of each
+revision with the same script gives 16,769 cells for the base and 16,878 for the ECO,
+and 6,225 and 6,227 flops.
+
+Eviction order
+^^^^^^^^^^^^^^
+
+The rules of the AXI4 port stay as they are. A write-back of a line precedes any
+later read of that line, and other reads and writes are issued independently. The
+ECO changes when an eviction's transactions come and which lines are read again. Up
+to three atomics to the victim execute after the eviction was chosen, so the victim's
+write-back carries their updates. The eviction, and with it the write-back and the
+read of the missed line that follows eviction 2, can come up to 10 cycles later than
+in the base revision. Under hot-spot traffic fewer lines are read again soon after
+their write-back. This order needs the approval of the HBM controller's owner, so the
+base revision is delivered without the ECO.
+
+The testbench's ``hotspot`` run sends from every plane to four lines of one index in
+bank 2 for 3,000 cycles, then spreads the same lines over four indices. Both
+revisions pass every testbench run, with the same five figures of the interface
+guide.
+
+======================================================  ======  ======
+Figure                                                  Base    ECO
+======================================================  ======  ======
+``hit_ops_per_kcycle``                                  4,000   4,000
+``same_address_int_ops_per_kcycle``                     1,000   1,000
+``same_address_fp_ops_per_kcycle``                      333     333
+``hit_latency_int_cycles``                              12      12
+``hit_latency_fp_cycles``                               12      12
+atomics in the hot-spot phase                           433     478
+read and write bursts in the hot-spot phase             68, 67  67, 66
+``hotspot_ops_per_kcycle``                              88      100
+``hotspot_fills_per_katomic``                           157     140
+``hotspot_writebacks_per_katomic``                      154     138
+``hotspot_refills_waiting``                             64      63
+``hotspot_refills_waiting_per_katomic``                 147     131
+``hotspot_spread_ops_per_kcycle``                       993     994
+======================================================  ======  ======
+
+The hot spot completes 10% more atomics with the same number of fills. Nearly every
+read is still a refill with an atomic waiting, because a request to the victim that is
+not at the head of the input queue, or that arrives after the hold is spent, still
+misses.
+
+Model of the ECO
+^^^^^^^^^^^^^^^^
+
+The pipeline model holds the ECO's rule exactly as above, and ``make model`` runs it
+as ``pipeline_eco``. The model has two lines on index 0, so it has no third line of an
+index.
+
+==============================  ===========  ================================================
+Run                             States       Result
+==============================  ===========  ================================================
+``pipeline_eco``                783,706      no error in 30 s: every hit reads the newest
+                                             value of its word, the replay queue never
+                                             overflows, no entry misses its wake, a chosen
+                                             eviction issues within 17 cycles, and the
+                                             replay queue and the input can always empty
+``pipeline_eco_no_release``     454,594      "eviction waits too long", as expected: without
+                                             its release the hold lets a hot line keep the
+                                             eviction back
+==============================  ===========  ================================================
+
+A hold that could start again after letting go allowed a hot line to restart the drain
+once per held cycle, and the model found a chosen eviction still waiting after 24
+cycles. That is why the hold is spent once it lets go. The message model needs no
+change. Its miss unit chooses and evicts in one step, and hits to the victim may
+come in any order before that step, which includes the order of the ECO.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
@@ -229,7 +350,7 @@ and that every atomic retires. ``model/pipeline.m`` covers the bank pipeline cyc
 cycle with the stalls and bypasses of this section, the single write-hold register
 included. It checks that every hit reads the newest value of its word, that the
 replay queue never overflows, that no entry misses its wake, that a chosen eviction
-issues within 7 cycles (10 with the ECO) and that the replay queue drains.
+issues within 7 cycles (17 with the ECO) and that the replay queue drains.
 
 ``make model`` runs three design configurations (``messages``, ``pipeline`` and
 ``pipeline_eco``), which pass, and eleven runs that each remove one rule of this
@@ -370,9 +491,12 @@ Edge   Step
 
 A bank therefore needs 9 credits to issue every cycle while its responses pass the
 pool, and 10 when each response waits one cycle in the pool. A plane counts a request
-from its grant at edge 2 until its response leaves at edge 9, so 7 outstanding
-requests keep one plane at one request per cycle to one bank, and the cap of 10
-leaves 3 for the issue stage's short holds. The pool is the cap plus the longer loop,
+from its grant at edge 2 until its response leaves at edge 9. The count falls on the
+edge at which the response leaves, one edge after the allocator has decided the next
+grant, so 8 outstanding requests keep one plane at one request per cycle to one bank,
+and 9 when each response waits one cycle in the pool. The cap of 10 leaves 1 to 2 for
+the issue stage's short holds. A copy of the RTL with a cap of 7 took 73 cycles for 64
+hits on one plane and bank, against 64 cycles at the cap of 10. The pool is the cap plus the longer loop,
 10 + 10 = 20, so one plane held at its cap still leaves the bank a full loop of
 credits.
 

@@ -11,8 +11,9 @@ const
   ECO : false;
 
   -- A chosen eviction waits for the seven stages from IS to write-hold to
-  -- drain, plus the ECO's hold.
-  EVICTION_WAIT_LIMIT : 7 + (ECO ? ECO_HOLD_LIMIT : 0);
+  -- drain. The ECO's hold can start as the drain ends, and the request that
+  -- it lets in during its last cycle needs another drain.
+  EVICTION_WAIT_LIMIT : 7 + (ECO ? ECO_HOLD_LIMIT + 7 : 0);
 
   -- Each switch removes one rule of the design, to reproduce its failing case.
   EX3_BYPASS : true;
@@ -236,22 +237,16 @@ begin
   return REPLAY_DEPTH;
 end;
 
--- Check the ECO's victim against queued and waiting atomics
+-- Check the request at the input against the ECO's victim: the chosen
+-- eviction's index, another line, and a valid and dirty victim
 function victim_targeted() : boolean;
 var index : IndexId;
 begin
-  index := index_of(eviction_line);
-  if !valid[index] then
+  if !eviction_chosen | !head.present then
     return false;
   end;
-  for i := 0 to REPLAY_DEPTH - 1 do
-    if i < replay_count then
-      if replay[i].line = tag[index] then
-        return true;
-      end;
-    end;
-  end;
-  return head.present & head.line = tag[index];
+  index := index_of(eviction_line);
+  return index_of(head.line) = index & head.line != eviction_line & valid[index] & dirty[index];
 end;
 
 function eco_holds() : boolean;
@@ -409,9 +404,13 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
   var index : IndexId;
   var woke : boolean;
   var line : LineId;
+  var chosen : boolean;
+  var held : boolean;
   begin
     current := pipe;
     issued := bubble();
+    chosen := eviction_chosen;
+    held := eco_holds();
 
     -- Choose the operation for the issue slot
     if evict_second_next then
@@ -435,7 +434,7 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
       issued.replay := true;
       replay[slot].in_flight := true;
       replay[slot].woken := false;
-    elsif eviction_chosen & !index_busy(index_of(eviction_line)) & !eco_holds() then
+    elsif eviction_chosen & !index_busy(index_of(eviction_line)) & !held then
       issued.kind := EVICT_FIRST;
       issued.line := eviction_line;
       eviction_chosen := false;
@@ -443,7 +442,7 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
     elsif head.present
           & replay_count + new_atomics_in_flight() + (FULL_RESERVATION ? 1 : 0) <= REPLAY_DEPTH
           & !fp_held(head.line, head.word)
-          & !(INDEX_HOLD & eviction_chosen & index_of(head.line) = index_of(eviction_line)) then
+          & !(INDEX_HOLD & eviction_chosen & index_of(head.line) = index_of(eviction_line) & !held) then
       issued.kind := ATOMIC;
       issued.line := head.line;
       issued.word := head.word;
@@ -453,21 +452,21 @@ ruleset choice : 0..REQUEST_CHOICES; data_returns : boolean do
       head.present := false;
     end;
 
-    -- Count held eviction cycles
+    -- Count waiting cycles, and the ECO's hold cycles of this eviction. A
+    -- hold that lets go is spent until the next eviction.
     if eviction_chosen then
       if eviction_wait <= EVICTION_WAIT_LIMIT then
         eviction_wait := eviction_wait + 1;
       end;
-      if ECO & victim_targeted() then
-        if eco_hold_count < ECO_HOLD_LIMIT then
-          eco_hold_count := eco_hold_count + 1;
-        end;
-      else
-        eco_hold_count := 0;
-      end;
     else
       eviction_wait := 0;
+    end;
+    if !chosen then
       eco_hold_count := 0;
+    elsif held & eco_hold_count < ECO_HOLD_LIMIT then
+      eco_hold_count := eco_hold_count + 1;
+    elsif !held & eco_hold_count > 0 then
+      eco_hold_count := ECO_HOLD_LIMIT;
     end;
 
     -- Wake the queued entries of a filled line
