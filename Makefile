@@ -58,11 +58,14 @@ model: model-tools
 signoff:
 	rm -rf build/asu_bank build/asu_ingress build/asu_top build/signoff build/checks
 	$(MAKE) asu_bank-backend asu_ingress-backend
-	$(MAKE) asu_top-gds
+	$(MAKE) asu_top-gds asu_top-bumps
+	python3 flow/scripts/bump_sources.py build/asu_top/bumps.toml signoff/asu_top.toml
+	git diff --exit-code signoff/asu_top.toml \
+	  || { echo "signoff: the rebuilt top's bumps differ from those in signoff/asu_top.toml"; exit 1; }
 	@failed=""; \
 	for level in asu_bank asu_ingress asu_top; do \
 	  echo "== sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level-full || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j 8 --record --out build/signoff/$$level-full || failed="$$failed $$level"; \
 	done; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \

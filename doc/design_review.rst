@@ -8,13 +8,16 @@ of the rules that the specification and the models added, found six more cases, 
 to S6. The testbench found T1. The second floorplan of the top, which stacks bank0
 over bank1, was reviewed in the same way after its first placement and before it was
 routed, by a reader with only the requirements and its floorplan section, and gave F1
-to F9. The plan and the
-specification were changed for every finding.
+to F9. A reader with the specification and the pool's RTL worked cases through the
+response-pool bypass of T1 and gave B1 to B4, and a reader with only the requirements
+and the bank pipeline section reviewed the deferred-eviction ECO's rule and gave E1 to
+E9. The plan and the specification were changed for every finding, except where a
+row gives the reason for none.
 
 Each row names what covers it: runs of the testbench, case files in ``tests/cases``
 (replayed by the testbench's ``cases`` run), properties of the two models in
 ``model/``, and runs of the flow. Every testbench run named here passes on the RTL
-with the pool bypass of T1, and the ``cases`` run passes all 25 case files. Every
+with the pool bypass of T1, and the ``cases`` run passes all 30 case files. Every
 model property named here holds in ``make model``, and each counterexample run named
 here fails with the expected error. A row is closed when all that covers it has
 passed.
@@ -326,3 +329,104 @@ passed.
      - ``scripts/check_top_floorplan.tcl`` (``make asu_top-check-floorplan``),
        which also found the plane pins out of plane order on the first new top.
      - ``make checks`` and ``make check-bad-top-floorplan``.
+   * - B1
+     - An integer atomic one cycle behind an FP add to the same word answers in 13
+       cycles when a response from another bank for the same plane reaches the
+       plane's arbiter in the same cycle and is served first (FADD on plane 0, the
+       exchange on plane 1 a cycle later, a hit on plane 1 to another bank two
+       cycles after that).
+     - minor
+     - The interface guide is to give the 12- and 14-cycle bounds for a plane with
+       no other response ready in the same cycle.
+     - None yet; the testbench does not measure the contended case.
+   * - B2
+     - The allocator sees a plane's count fall one edge after it decides the next
+       grant, so 7 outstanding requests do not keep a plane at full rate: a copy
+       with a cap of 7 took 73 cycles for 64 hits.
+     - minor
+     - The specification derives 8 (9 with a cycle in the pool); the cap of 10
+       leaves 1 to 2 for issue holds. The RTL is unchanged.
+     - Run ``credits``, and the reviewer's run of a copy with a cap of 7.
+   * - B3
+     - Case ``r8_withheld_credits`` never runs plane 3 out of response credits: the
+       plane still holds 32 granted credits, so every response passes the pool.
+     - minor
+     - New cases use up a plane's credits after it stops granting before the
+       traffic that must wait.
+     - Cases ``bypass_no_credit`` and ``bypass_bank_credits``.
+   * - B4
+     - The testbench saw neither the order within a pool list nor a bank's response
+       credit count: a pool in which each arrival overtakes its list passed every
+       run, and one that lost a credit when a bypass and a list send coincide passed
+       every case file.
+     - minor
+     - The testbench is to check at every quiet point that each bank's response
+       credits are back at 20, and that every plane's responses to one word arrive
+       in the word's serial order.
+     - None yet; the testbench checks are not written.
+   * - E1
+     - The ECO's text did not say when the three-cycle hold can start. Read as
+       written ("once a cycle of the eviction's wait passes without it, it is
+       spent"), the hold is spent before the victim is dirty and does nothing in the
+       hot-spot case.
+     - serious
+     - The text now states the rule that the patch implements: the hold can start
+       in any cycle of the wait in which the head targets a dirty victim, a cycle
+       without such a request neither starts nor spends it, and the hold is spent
+       once a run of held cycles ends.
+     - ``pipeline.m`` in the ``pipeline_eco`` run, which holds the patch's rule.
+   * - E2
+     - A request to a third line of the victim's index counts as targeting the
+       victim, is let in, misses, and delays eviction 1 by a drain.
+     - minor
+     - None: the victim's tag is only in the tag macro, and a register of it would
+       take 28 flops. Listed as a weakness of the ECO revision.
+     - None.
+   * - E3
+     - A woken replay entry of the victim that has no response credit does not hold
+       the eviction, which then issues, and the entry misses.
+     - minor
+     - None in this revision; listed as a weakness. Holding eviction 1 while a woken
+       entry of its index waits would cost about 60 gates.
+     - None.
+   * - E4
+     - The hold applies when the head request cannot issue for want of a response
+       credit, a replay reservation or the FP same-word slot, so up to three slots
+       can stay empty.
+     - minor
+     - None in this revision; listed as a weakness. The conditions exist in the
+       issue stage and could qualify the hold.
+     - None.
+   * - E5
+     - The bound of 17 cycles from the choice is false once woken replays of the
+       index issue after the choice.
+     - minor
+     - The bound is stated as at most 10 cycles later than the base revision, and
+       17 only without woken replays.
+     - ``pipeline.m``, "eviction waits too long" with the limit 7 + 3 + 7.
+   * - E6
+     - With the ECO two lines of one index can share the pipeline, which the
+       forwarding network's key of address bits [11:2] assumed never happens.
+     - minor
+     - The text states why forwarding stays correct: only operations that hit are
+       marked as writing, and only they forward.
+     - Runs ``hotspot`` and ``same_address`` on the ECO revision, and the model's
+       "atomic read a stale value".
+   * - E7
+     - The model has no third line of an index, so the branch where the ECO lets a
+       third line in is not model-checked.
+     - minor
+     - None; stated in the specification's model section.
+     - Run ``hotspot`` on the ECO revision, whose four lines share an index.
+   * - E8
+     - Only the head of the input queue is compared, so a request to the victim
+       behind one to another index still misses.
+     - minor
+     - None; listed as a weakness. Comparing the second entry too would cost about
+       40 gates.
+     - None.
+   * - E9
+     - The hot-spot figures did not fit the stated 3,000-cycle phase.
+     - minor
+     - The text gives the 4,000-cycle phase, the measuring window and the rounding.
+     - Run ``hotspot``.

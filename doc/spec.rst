@@ -255,17 +255,26 @@ issue although its index is held. It still needs a response credit, its replay
 reservation and the FP same-word slot, so a held cycle can also leave the slot empty.
 The hold follows three rules:
 
+- It can start in any cycle from the choice of the eviction until eviction 1 issues,
+  whether or not the index has drained yet, and the victim's dirty bit is read in
+  that cycle. A cycle in which no request at the head targets the victim neither
+  starts nor spends it.
 - It is not applied while the replay queue is full, because no new request can
   issue then.
 - It lasts three cycles in a row at most.
-- Once a cycle of the eviction's wait passes without it, it is spent until the next
-  eviction.
+- Once a run of held cycles ends, the hold is spent until the next eviction.
 
 A two-bit counter in the issue stage, cleared whenever the miss unit is not waiting to
 issue an eviction, counts the held cycles and marks the hold as spent. Every request
-let in restarts the drain of the index, so a chosen eviction issues within 17 cycles,
-against 7 in the base revision: 7 for the drain, 3 of hold and 7 for the request let
-in last. The index hold then applies as in the base revision.
+let in restarts the drain of the index, so eviction 1 issues at most 10 cycles later
+than in the base revision: 3 of hold and 7 for the drain of the request let in last.
+Without woken replays of the index, that is within 17 cycles of the choice, against 7
+in the base revision. The index hold then applies as in the base revision.
+
+A request let in can share the pipeline with operations to another line of the same
+index, which the base revision never allows. Forwarding stays correct, because only
+an operation that hits is marked as writing, and only writing operations forward, so
+two forwarding operations of one index are always of the line that is present.
 
 The change adds two flops and about 110 gates to the bank. A synthesis of each
 revision with the same script gives 16,769 cells for the base and 16,878 for the ECO,
@@ -285,7 +294,9 @@ their write-back. This order needs the approval of the HBM controller's owner, s
 base revision is delivered without the ECO.
 
 The testbench's ``hotspot`` run sends from every plane to four lines of one index in
-bank 2 for 3,000 cycles, then spreads the same lines over four indices. Both
+bank 2 for 4,000 cycles, then spreads the same lines over four indices. Its
+throughput is counted over the phase's measuring window and the per-atomic figures
+over every atomic answered, drain included, rounded down. Both
 revisions pass every testbench run, with the same five figures of the interface
 guide.
 
