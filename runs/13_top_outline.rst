@@ -31,7 +31,7 @@ a plane where its ports carry 122 and 50, and the top's unused plane pins follow
 their plane's last pin into the next plane's stretch. With both fixed the check
 passes and the tightest spot reads 109%, in the channel between bank2 and bank3.
 
-Routed with the partitions' routed views (commit 0d7a3c1 and its parents), the top
+Routed with the partitions' routed views, all built from commit 0948ab1, the top
 has no router or antenna violation, and the router's own final report reads setup
 +92.2 ps and hold +10.6 ps::
 

@@ -24,8 +24,13 @@ R09    bb82000   asu_top      routed, GDS     +108.5  0      +7.9   0         0 
 R10    bb82000   asu_bank     sign-off PASS   +19     0      +3.8   0         0      4,006       ``10_bank_pass.rst``
 R11    c5c3e30   asu_ingress  sign-off PASS   +15     0      +8.5   0         0      13,515      ``11_ingress_pass.rst``
 R12    f1a39bc   asu_top      routed, IR      +80     0      -0.6   0         0      --          ``12_top_ir_grid.rst``
+R13    a57a90d   asu_top      placement       +186    0      --     0         --     1,811       ``13_top_outline.rst``
+R13    0948ab1   asu_top      routed, GDS     +92.2   0      +10.6  0         0      2,210       ``13_top_outline.rst``
+R14    0948ab1   asu_bank     routed, GDS     +8.4    0      +8.4   0         0      3,799       ``14_scan_leaf.rst``
+R14    0948ab1   asu_ingress  routed, GDS     +3.9    0      +8.0   0         0      13,340      ``14_scan_leaf.rst``
+R15    0948ab1   asu_top      routed, IR      --      --     --     --        --     --          ``15_top_ir.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11 are sign-off's, with parasitics it extracted
-itself; R12's are the router's own report.
+itself; R12's to R15's are the router's own report.
