@@ -72,11 +72,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-# Layout pictures for the documents, scaled down from the routed layouts
+# Layout pictures for the documents, scaled down from the routed layouts and
+# from the placed ones, which show macros, halos and cells
 pictures:
 	mkdir -p doc/images
 	for level in asu_bank asu_ingress asu_top; do \
 	  convert build/$$level/final.png -resize 640x640 -strip -colors 128 doc/images/$$level.png; \
+	  convert build/$$level/7_detail.png -resize 800x800 -strip -colors 64 doc/images/$${level}_placed.png; \
 	done
 
 .PHONY: signoff pictures
