@@ -674,6 +674,26 @@ once, one per plane. The bank's storage accounts for its flops in the same way: 
 input queue (8 x 125), the replay queue (16 x 129) and the fill and eviction buffers
 (2 x 512) hold 4,088 of the 6,225.
 
+After placement, the clock tree, hold repair and routing the levels hold the cells
+below (taps and fill left out; the router's final report of each level, commit
+0948ab1). Delay cells are those that hold repair added.
+
+===============  ========  =========  ======  ===========  =====================================
+Level            Estimate  Synthesis  Routed  Delay cells  Added mostly by
+===============  ========  =========  ======  ===========  =====================================
+``asu_bank``     22,000    16,769     20,779  2,064        clock tree, hold repair at the macros
+``asu_ingress``  22,000    60,787     79,968  6,017        hold repair, repeaters of the crossbars
+top own logic    9,000     6,339      18,681  2,370        repeaters of the buses across the L
+whole block      119,000              181,765
+===============  ========  =========  ======  ===========  =====================================
+
+The planned size of the ingress is therefore 61,000 cells after synthesis and about
+80,000 placed, not 22,000. Its buffers, which the credit loops of the interface size,
+hold 15,637 flops, and reading every request buffer at four queue heads and every
+pool at eight list heads is most of its logic. Nothing was added or removed to move
+a count. The top's own logic is twice its estimate because the bank buses cross up
+to 300 um of the L to the ingress and the AXI unit and take repeaters.
+
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
