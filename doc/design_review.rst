@@ -336,9 +336,12 @@ passed.
        exchange on plane 1 a cycle later, a hit on plane 1 to another bank two
        cycles after that).
      - minor
-     - The interface guide is to give the 12- and 14-cycle bounds for a plane with
-       no other response ready in the same cycle.
-     - None yet; the testbench does not measure the contended case.
+     - The interface guide gives the 12- and 14-cycle bounds for a plane with no
+       other response ready in the same cycle, and one cycle more for each
+       competing response served first.
+     - Run ``latency``, figure ``hit_latency_int_contended_cycles`` (13), which is
+       reported and not judged, since the specification's limits are for a plane
+       with no other response ready.
    * - B2
      - The allocator sees a plane's count fall one edge after it decides the next
        grant, so 7 outstanding requests do not keep a plane at full rate: a copy
@@ -360,10 +363,12 @@ passed.
        run, and one that lost a credit when a bypass and a list send coincide passed
        every case file.
      - minor
-     - The testbench is to check at every quiet point that each bank's response
-       credits are back at 20, and that every plane's responses to one word arrive
-       in the word's serial order.
-     - None yet; the testbench checks are not written.
+     - The testbench checks at every quiet point that each bank's response credits
+       are back at 20, and in every run that a plane's responses to one word reach
+       it in the word's serial order, which the interface guide now promises.
+     - Testbench checks in every run. A copy whose arrivals overtake their list
+       fails ``credits`` and the five ``bypass_*`` cases; a copy that returns one
+       credit for two fails nine runs.
    * - E1
      - The ECO's text did not say when the three-cycle hold can start. Read as
        written ("once a cycle of the eviction's wait passes without it, it is

@@ -203,7 +203,10 @@ Latency is counted at the pins, from the cycle in which ``plane_req_valid[p]`` i
 with the request (cycle 0) to the cycle in which ``plane_rsp_valid[p]`` is high with
 its response. With no other traffic, a hit answers in cycle 10. An integer atomic
 issued one or two cycles behind a floating-point atomic to the same word waits, and
-answers in 12 cycles at most. A floating-point atomic that hits answers in 14 cycles at
+answers in 12 cycles at most while no response from another bank for the same plane is
+ready in the same cycle. Each such response that the plane's arbiter serves first
+delays it by one cycle, so with one competing hit it answers in 13. A floating-point
+atomic that hits answers in 14 cycles at
 most while no more than two other floating-point atomics to its word are ahead of it;
 each further one adds three cycles.
 
@@ -339,7 +342,9 @@ Two atomics to one word                        Executed one after the other in t
 Two atomics to one word from one plane         The order between them is free: the ingress may
                                                send them to the bank in any order
                                                (requests from different planes have no order
-                                               either).
+                                               either). Their responses reach the plane's port
+                                               in the order in which the bank executed them,
+                                               which is the word's serial order.
 Two atomics to the two words of one 64-bit      Independent. Each writes only its own word.
 macro entry, or to different words of a line
 Two atomics to different lines of one index    The first to arrive is served. A miss for the

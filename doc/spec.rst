@@ -585,6 +585,12 @@ The run reports ``hit_latency_int_cycles`` 12 and ``hit_latency_fp_cycles`` 12, 
 worst of its lone hits and pairs, and 10 cycles for a lone hit of each of the 16
 opcodes. It shows the three FP atomics apart from these figures.
 
+The limits hold for a plane with no other response ready. A response from another
+bank that the plane's arbiter serves first delays a hit by one cycle: with an FADD on
+plane 0, an exchange to the same word on plane 1 a cycle later and a hit on plane 1 to
+another bank two cycles after that, the exchange answers in 13 cycles
+(``hit_latency_int_contended_cycles``, reported and not judged).
+
 The old value is final at EX1 for every opcode, so FP and integer hits answer alike
 unless the FP same-word hold delays them. Each held atomic also delays the requests
 behind it in its bank's input queue. An atomic of any kind queued behind two held FP

@@ -34,7 +34,10 @@ package asu_tb_pkg;
     int errors = 0;
     int settled_ops = 0;
     int longest_chain = 0;
+    int plane_pairs = 0;
     longint search_limit = 4000000;
+    bit placed[int];
+    int earlier[int];
 
     function int add_request(int plane, logic [3:0] opcode, logic [39:0] addr,
                              logic [31:0] operand, logic [31:0] compare, longint earliest);
@@ -97,56 +100,64 @@ package asu_tb_pkg;
       return apply(log[id].opcode, old, log[id].operand, log[id].compare);
     endfunction
 
-    // Depth-first search over the answers of one word. An answer whose
-    // operation leaves the value unchanged is placed without branching,
-    // because moving it earlier never breaks a valid order.
-    function bit settle_word(logic [37:0] word, output string reason);
-      word_history h;
+    // Depth-first search over the answers of one word for an order in which
+    // each old value is the value left by the answer before it. With by_plane
+    // set, the answers of one plane also keep the order in which they reached
+    // its port. An answer whose operation leaves the value unchanged is placed
+    // without branching, because moving it earlier never breaks a valid order.
+    // Returns 1 with the order in path, 0 when there is none and -1 at the
+    // search limit.
+    function int search_order(word_history h, bit by_plane, output int path[$]);
       int bucket[logic [31:0]][$];
-      int path[$];
-      int choice[$];
+      int position[$];
+      bit forced[$];
       logic [31:0] values[$];
       logic [31:0] value;
       longint steps;
       int count;
       int pick;
       int id;
-      bit forced;
-      bit resumed;
+      bit unchanged;
+      int last_on_plane[int];
 
-      reason = "";
-      h = words[word];
+      path.delete();
+      placed.delete();
+      earlier.delete();
       count = h.pending.size();
-      if (count == 0) begin
-        return 1;
-      end
 
+      // pending holds the answers in the order they reached the ports
       foreach (h.pending[i]) begin
-        bucket[log[h.pending[i]].old].push_back(h.pending[i]);
+        id = h.pending[i];
+        bucket[log[id].old].push_back(id);
+        earlier[id] = -1;
+        if (by_plane && last_on_plane.exists(log[id].plane)) begin
+          earlier[id] = last_on_plane[log[id].plane];
+        end
+        last_on_plane[log[id].plane] = id;
       end
 
       value = h.value;
       steps = 0;
       while (path.size() < count) begin
+        bit resumed;
         steps++;
         if (steps > search_limit) begin
-          reason = "search limit reached";
-          return 0;
+          return -1;
         end
 
         // choose an answer whose old value is the current value
         pick = -1;
-        forced = 0;
+        unchanged = 0;
         if (bucket.exists(value)) begin
           foreach (bucket[value][k]) begin
-            if (new_value(bucket[value][k], value) == value) begin
+            if (may_place(bucket[value][k]) && new_value(bucket[value][k], value) == value) begin
               pick = k;
-              forced = 1;
+              unchanged = 1;
               break;
             end
           end
-          if (pick < 0 && bucket[value].size() > 0) begin
-            pick = 0;
+          if (pick < 0) begin
+            pick = next_placeable(bucket[value], 0);
           end
         end
 
@@ -154,29 +165,37 @@ package asu_tb_pkg;
           id = bucket[value][pick];
           bucket[value].delete(pick);
           path.push_back(id);
-          choice.push_back(forced ? -1 : pick);
+          placed[id] = 1;
+          position.push_back(pick);
+          forced.push_back(unchanged);
           values.push_back(value);
           value = new_value(id, value);
           continue;
         end
 
-        // step back to the last free choice and try the next answer there
+        // step back to the last free choice and try the next answer there.
+        // Every answer goes back to its own place in the bucket, so the
+        // choices below it are counted the same way again.
         resumed = 0;
         while (path.size() > 0 && !resumed) begin
           logic [31:0] previous;
-          int position;
+          int at;
+          bit was_forced;
           id = path.pop_back();
-          position = choice.pop_back();
+          placed.delete(id);
+          at = position.pop_back();
+          was_forced = forced.pop_back();
           previous = values.pop_back();
-          if (position < 0) begin
-            bucket[previous].push_back(id);
-          end else begin
-            bucket[previous].insert(position, id);
-            if (position + 1 < bucket[previous].size()) begin
-              id = bucket[previous][position + 1];
-              bucket[previous].delete(position + 1);
+          bucket[previous].insert(at, id);
+          if (!was_forced) begin
+            pick = next_placeable(bucket[previous], at + 1);
+            if (pick >= 0) begin
+              id = bucket[previous][pick];
+              bucket[previous].delete(pick);
               path.push_back(id);
-              choice.push_back(position + 1);
+              placed[id] = 1;
+              position.push_back(pick);
+              forced.push_back(0);
               values.push_back(previous);
               value = new_value(id, previous);
               resumed = 1;
@@ -184,18 +203,103 @@ package asu_tb_pkg;
           end
         end
         if (!resumed) begin
-          reason = first_unplaced(h);
           return 0;
         end
       end
+      return 1;
+    endfunction
 
-      h.value = value;
-      settled_ops += count;
-      if (count > longest_chain) begin
-        longest_chain = count;
+    // An answer may be placed once the earlier answer of its plane is placed
+    function bit may_place(int id);
+      return earlier[id] < 0 || placed.exists(earlier[id]);
+    endfunction
+
+    function int next_placeable(int ids[$], int from);
+      for (int k = from; k < ids.size(); k++) begin
+        if (may_place(ids[k])) begin
+          return k;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Apply one order and count the answers of one plane that follow another
+    function void apply_order(word_history h, int path[$]);
+      bit seen[int];
+      foreach (path[i]) begin
+        h.value = new_value(path[i], h.value);
+        if (seen.exists(log[path[i]].plane)) begin
+          plane_pairs++;
+        end
+        seen[log[path[i]].plane] = 1;
+      end
+      settled_ops += path.size();
+      if (path.size() > longest_chain) begin
+        longest_chain = path.size();
       end
       h.pending.delete();
-      return 1;
+    endfunction
+
+    // Name the first answer that reached its plane's port ahead of an answer
+    // that the order found for the values puts before it
+    function string plane_order_fault(int path[$]);
+      int latest[int];
+      foreach (path[i]) begin
+        int plane;
+        int id;
+        id = path[i];
+        plane = log[id].plane;
+        if (latest.exists(plane) && log[latest[plane]].answered > log[id].answered) begin
+          return $sformatf("plane %0d received %s before %s, which comes first in the serial order",
+                           plane, describe(id), describe(latest[plane]));
+        end
+        if (!latest.exists(plane) || log[id].answered > log[latest[plane]].answered) begin
+          latest[plane] = id;
+        end
+      end
+      return "answers of one plane out of serial order";
+    endfunction
+
+    function string describe(int id);
+      return $sformatf("[%s %08h old %08h answered %0d]", op_name(log[id].opcode),
+                       log[id].operand, log[id].old, log[id].answered);
+    endfunction
+
+    // Settle one word. Its answers must have one serial order that explains
+    // every old value, and each plane must have received its own answers in
+    // that order.
+    function bit settle_word(logic [37:0] word, output string reason);
+      word_history h;
+      int path[$];
+      int found;
+
+      reason = "";
+      h = words[word];
+      if (h.pending.size() == 0) begin
+        return 1;
+      end
+
+      found = search_order(h, 1, path);
+      if (found == 1) begin
+        apply_order(h, path);
+        return 1;
+      end
+      if (found < 0) begin
+        reason = "search limit reached";
+        return 0;
+      end
+
+      // tell an order fault at a plane port from a wrong old value
+      found = search_order(h, 0, path);
+      if (found == 1) begin
+        reason = plane_order_fault(path);
+        apply_order(h, path);
+      end else if (found < 0) begin
+        reason = "answers of one plane out of order, search limit reached without it";
+      end else begin
+        reason = first_unplaced(h);
+      end
+      return 0;
     endfunction
 
     // Describe the greedy chain's dead end for the error message
