@@ -8,6 +8,7 @@ include scripts/checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/top.mk
+include flow/handoff.mk
 -include model/model.mk
 include eco/eco.mk
 

@@ -1,4 +1,4 @@
-# Views of the routed partition for the top
+# Timing views, abstract and netlist of a routed level
 
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
@@ -18,6 +18,10 @@ foreach flavour {LVT SLVT} {
     }
 }
 read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${code}_nldm_2*.lib]] 0]
+# A top reads its partitions' views of the same corner
+if {[info exists partitions]} {
+    set macro_libs [lmap partition $partitions { string cat $abstract_dir/${partition}_$corner.lib }]
+}
 foreach macro_lib $macro_libs {
     read_liberty $macro_lib
 }
