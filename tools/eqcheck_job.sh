@@ -1,5 +1,6 @@
 #!/bin/sh
-# Equivalence of a stitched netlist with the RTL, by eqcheck
+# Equivalence of a netlist with the RTL, by eqcheck
+#   tools/eqcheck_job.sh LEVEL NETLIST RTL...   in build/LEVEL, or in $EQUIVALENCE_BUILD
 set -e
 
 level=$1
@@ -10,7 +11,8 @@ platform=$FLOW_HOME/platforms/asap7
 
 # eqcheck refuses paths through links and inputs in its working folder, so
 # the job runs in the real build folder with its inputs one folder below.
-work=$(readlink -f build/$level)/eqcheck
+folder=${EQUIVALENCE_BUILD:-build/$level}
+work=$(readlink -f "$folder")/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -42,8 +44,8 @@ text = re.sub(r"\boutput (\[\d+:\d+\] )?scan_out;", r"wire \1scan_out;", text, c
 open(sys.argv[2], "w").write(text)
 PYTHON
 
-if [ -d "build/$level/stages" ]; then
-    cp -r "build/$level/stages" "$work/in/stages"
+if [ -d "$folder/stages" ]; then
+    cp -r "$folder/stages" "$work/in/stages"
     hints="hints: ['in/stages']"
 else
     hints=""
@@ -75,7 +77,7 @@ eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -n 20 run.log
 cd "$root"
 if [ $status -ne 0 ]; then
-    echo "FAIL: $level netlist is not proved equal to its RTL (exit $status)"
+    echo "FAIL: $netlist is not proved equal to the RTL of $level (exit $status)"
     exit 1
 fi
-echo "pass: $level netlist is proved equal to its RTL"
+echo "pass: $netlist is proved equal to the RTL of $level"
