@@ -28,3 +28,111 @@ eco-bench: eco-rtl
 	BENCH_DIR=$(ECO_BUILD)/tb BENCH_FILES=$(ECO_BUILD)/bench.f tb/run_bench.sh
 
 .PHONY: eco-rtl eco-bench
+
+# The ECO revision of the bank is built from the routed base database and
+# the synthesis of the patched RTL, in a build folder of its own
+ECO_LEVEL := asu_bank
+ECO_BASE := build/$(ECO_LEVEL)
+ECO_DIR := build/asu_bank_eco
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(call design_files,$(ECO_LEVEL)))
+ECO_ENV = FLOW_LEVEL=$(ECO_LEVEL) FLOW_BUILD=$(ECO_DIR)
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+             $(firstword $(sort $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*))))) \
+           $(firstword $(sort $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib))) \
+           $(macro_libs_$(ECO_LEVEL))
+
+# Run one ECO step in the router, logging beside its database
+# $(1) script, $(2) log
+define run_eco_step
+	mkdir -p $(ECO_DIR)
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_DIR)/eco_change.txt $(ROUTER) $(1) > $(ECO_DIR)/$(2).log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/$(2).log; exit 1; }
+endef
+
+# Synthesize the patched bank with the base script and settings
+$(ECO_DIR)/synth.v: $(ECO_PATCH) $(RTL_$(ECO_LEVEL)) $(macro_libs_$(ECO_LEVEL)) flow/constraints/$(ECO_LEVEL).func.sdc tools/synth.tcl
+	$(MAKE) --no-print-directory eco-rtl
+	mkdir -p $(ECO_DIR)
+	$(SYNTHESIZE) $(ECO_LEVEL) $(ECO_DIR) flow/constraints/$(ECO_LEVEL).func.sdc $(slvt_$(ECO_LEVEL)) "$(macro_libs_$(ECO_LEVEL))" "" -- $(ECO_RTL) \
+	  > $(ECO_DIR)/1_synth.log 2>&1 || { tail -n 40 $(ECO_DIR)/1_synth.log; exit 1; }
+	tclsh tools/synth_summary.tcl $(ECO_LEVEL)_eco $(ECO_DIR) > $(ECO_DIR)/synth_summary.txt
+	cat $(ECO_DIR)/synth_summary.txt
+
+# Derive the change from the routed netlist to the patched one, proved end
+# by end before the layout is touched
+$(ECO_DIR)/eco_change.txt: $(ECO_BASE)/final.v $(ECO_DIR)/synth.v eco/netlist_diff.py
+	python3 eco/netlist_diff.py --base $(ECO_BASE)/final.v --patched $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_LIBS) --constant scan_en=0 --out $@ --report $(ECO_DIR)/eco_diff.txt \
+	  > $(ECO_DIR)/eco_diff.log 2>&1 || { tail -n 40 $(ECO_DIR)/eco_diff.log; exit 1; }
+	head -n 11 $(ECO_DIR)/eco_diff.txt
+
+# Apply it to a copy of the routed database, repair the touched paths and
+# route them, then finish the layout as the base flow does
+$(ECO_DIR)/10_route.odb: $(ECO_BASE)/10_final.odb $(ECO_DIR)/eco_change.txt eco/apply_change.tcl tools/eco_hooks.tcl flow/$(ECO_LEVEL).cfg.tcl
+	$(call run_eco_step,eco/apply_change.tcl,10_eco)
+	cat $(ECO_DIR)/eco_summary.txt
+
+$(ECO_DIR)/10_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/10_route.odb flow/scripts/finish.tcl
+	$(call run_eco_step,flow/scripts/finish.tcl,10_final)
+	cat $(ECO_DIR)/10_final_summary.txt
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/scripts/gds.py
+	$(KLAYOUT) -r flow/scripts/gds.py -rd level=$(ECO_LEVEL) -rd build=$(ECO_DIR) -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(ECO_DIR)/11_gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/11_gds.log; exit 1; }
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.gds flow/scripts/layout_picture.py
+	$(KLAYOUT) -r flow/scripts/layout_picture.py -rd gds=$(ECO_DIR)/final.gds -rd image=$(ECO_DIR)/final.png \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(ECO_DIR)/11_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/11_picture.log; exit 1; }
+
+# Timing views, one corner a session
+define run_eco_view
+	mkdir -p $(ECO_DIR)/12_views
+	$(ECO_ENV) VIEW_CORNER=$(1) $(ROUTER) flow/scripts/views.tcl > $(ECO_DIR)/12_views/$(1).log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/12_views/$(1).log; exit 1; }
+endef
+
+$(ECO_DIR)/12_views/$(ECO_LEVEL).lef $(ECO_DIR)/12_views/$(ECO_LEVEL).v $(ECO_DIR)/12_views/$(ECO_LEVEL)_slow.lib &: $(ECO_DIR)/10_final.odb flow/scripts/views.tcl
+	$(call run_eco_view,slow)
+
+$(ECO_DIR)/12_views/$(ECO_LEVEL)_typical.lib: $(ECO_DIR)/10_final.odb flow/scripts/views.tcl
+	$(call run_eco_view,typical)
+
+$(ECO_DIR)/12_views/$(ECO_LEVEL)_fast.lib: $(ECO_DIR)/10_final.odb flow/scripts/views.tcl
+	$(call run_eco_view,fast)
+
+# Design description of the patched copy, for sign-off
+designs/asu_bank_eco.json: designs/$(ECO_LEVEL).json eco/design_json.py
+	python3 eco/design_json.py designs/$(ECO_LEVEL).json $(ECO_SOURCE) $@
+
+asu_bank_eco-synth: $(ECO_DIR)/synth.v
+asu_bank_eco-change: $(ECO_DIR)/eco_change.txt
+asu_bank_eco-route: $(ECO_DIR)/10_route.odb
+asu_bank_eco-final: $(ECO_DIR)/10_final.odb
+asu_bank_eco-gds: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+asu_bank_eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/12_views/$(ECO_LEVEL)_$(corner).lib)
+asu_bank_eco-backend: asu_bank_eco-gds asu_bank_eco-views
+
+# Prove the final netlist of the ECO revision equal to the patched RTL
+asu_bank_eco-equivalence: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory eco-rtl
+	EQUIVALENCE_BUILD=$(ECO_DIR) $(EQUIVALENCE) $(ECO_LEVEL) $(ECO_DIR)/final.v $(ECO_RTL)
+
+# Sign-off of the ECO revision: timing alone between layouts, and whole
+asu_bank_eco-signoff-timing: $(ECO_DIR)/final.def designs/asu_bank_eco.json
+	signoff run signoff/asu_bank_eco.toml -j $(SIGNOFF_JOBS) --only slack,electrical,clocks --out build/signoff/asu_bank_eco-timing
+
+asu_bank_eco-signoff: asu_bank_eco-gds designs/asu_bank_eco.json
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/asu_bank_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/asu_bank_eco-full
+
+.PHONY: asu_bank_eco-synth asu_bank_eco-change asu_bank_eco-route asu_bank_eco-final asu_bank_eco-gds
+.PHONY: asu_bank_eco-views asu_bank_eco-backend asu_bank_eco-equivalence
+.PHONY: asu_bank_eco-signoff-timing asu_bank_eco-signoff
+
+# Hold the power grid: the supply wiring must equal the base's
+asu_bank_eco-check-grid: $(ECO_DIR)/final.def
+	python3 eco/check_grid.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def
+
+.PHONY: asu_bank_eco-check-grid

@@ -1,0 +1,122 @@
+# Bank partition, deferred-eviction ECO revision
+include = ["signoff/asu_bank.limits.toml"]
+name = "asu_bank_eco"
+design = "designs/asu_bank_eco.json"
+
+[files]
+synth = "build/asu_bank_eco/synth.v"
+def = "build/asu_bank_eco/final.def"
+gds = "build/asu_bank_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/asu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/asu_bank.shift.sdc"]
+
+# The kit's views, with the project's own models
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["macros/fakeram7_64x28.sv"]
+
+# The top's clock tree drives the clock pin.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+# Port budgets as in the base revision: every port is registered inside,
+# and the top adds one cycle of wire between partitions.
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "evict_*"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "stat_miss"
+modes = ["func"]
+output_ns = [0.0, 0.850]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched by location after global placement"
+
+# The ECO is a change of the routed base layout. Its outline, pins, macros
+# and every other placed cell, and the clock tree stay as they are. The
+# exceptions are the two new flops of the deferral counter, which join an
+# existing leaf of the clock tree, and the two cells of the old eviction
+# gating, which the new logic leaves without loads. The power grid shares
+# its layers with rerouted signal wires, so it is held by the ECO's own
+# comparison of the supply wiring (make asu_bank_eco-check-grid).
+[frozen]
+start = "build/asu_bank/final.def"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["u_issue.defer_count_q*", "_17890_", "_18017_"]
+reason = "the deferral counter's two flops are added on clock leaf clknet_leaf_66_clk; _17890_ and _18017_ formed the old eviction gating and are removed"
+
+# Cells added or moved by the ECO
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 400
