@@ -57,16 +57,20 @@ model: model-tools
 # Every level from an empty build folder to GDS, then sign-off of each level
 # and the project's own checks. Every step runs; the target fails if any did.
 signoff:
-	rm -rf build/asu_bank build/asu_ingress build/asu_top build/signoff build/checks
+	rm -rf build/asu_bank build/asu_ingress build/asu_top build/asu_bank_eco build/asu_top_eco build/eco
+	rm -rf build/signoff build/checks
 	$(MAKE) asu_bank-backend asu_ingress-backend
 	$(MAKE) asu_top-gds asu_top-bumps
 	python3 flow/scripts/bump_sources.py build/asu_top/bumps.toml signoff/asu_top.toml
 	git diff --exit-code signoff/asu_top.toml \
 	  || { echo "signoff: the rebuilt top's bumps differ from those in signoff/asu_top.toml"; exit 1; }
+	$(MAKE) asu_bank_eco-backend asu_top_eco-gds designs/asu_bank_eco.json designs/asu_top_eco.json signoff/asu_top_eco.toml
+	git diff --exit-code designs/asu_bank_eco.json designs/asu_top_eco.json signoff/asu_top_eco.toml \
+	  || { echo "signoff: the ECO revision's generated configuration differs from the committed one"; exit 1; }
 	@failed=""; \
-	for level in asu_bank asu_ingress asu_top; do \
-	  echo "== sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j 8 --record --out build/signoff/$$level-full || failed="$$failed $$level"; \
+	for config in asu_bank asu_ingress asu_top asu_bank_eco asu_top_eco; do \
+	  echo "== sign-off of $$config"; \
+	  signoff run signoff/$$config.toml -j 8 --record --out build/signoff/$$config-full || failed="$$failed $$config"; \
 	done; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \

@@ -136,3 +136,35 @@ asu_bank_eco-check-grid: $(ECO_DIR)/final.def
 	python3 eco/check_grid.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def
 
 .PHONY: asu_bank_eco-check-grid
+
+# The top of the ECO revision keeps the base top's layout and takes the ECO
+# bank's views and layout in place of the base bank's
+ECO_TOP_DIR := build/asu_top_eco
+
+# Power of the ECO bank on the workload, from its own whole sign-off run
+ECO_BANK_MW ?= 34.57
+
+$(ECO_TOP_DIR)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/final.gds \
+    $(ECO_DIR)/12_views/$(ECO_LEVEL).lef build/asu_ingress/final.gds flow/scripts/top_gds.py
+	mkdir -p $(ECO_TOP_DIR)/abstracts
+	cp $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/12_views/$(ECO_LEVEL).lef $(ECO_TOP_DIR)/abstracts/
+	klayout -zz -r flow/scripts/top_gds.py -rd level=$(TOP) -rd build=$(ECO_TOP_DIR) -rd def_build=$(TOP_BUILD) \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd views=$(ECO_TOP_DIR)/abstracts -rd partitions='$(TOP_PARTITIONS)' \
+	  -rd allow_empty='fake.*' -rd partition_layouts='$(ECO_LEVEL)=$(ECO_DIR)/final.gds' \
+	  > $(ECO_TOP_DIR)/11_gds.log 2>&1 || { tail -n 20 $(ECO_TOP_DIR)/11_gds.log; exit 1; }
+
+# Design description and sign-off configuration of the ECO top, generated
+# from the base top's
+designs/asu_top_eco.json: design.json eco/design_json.py
+	python3 eco/design_json.py design.json $(ECO_SOURCE) $@
+
+signoff/asu_top_eco.toml: signoff/$(TOP).toml eco/top_config.py
+	python3 eco/top_config.py signoff/$(TOP).toml $(ECO_BANK_MW) $@
+
+asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds
+
+asu_top_eco-signoff: asu_top_eco-gds designs/asu_top_eco.json signoff/asu_top_eco.toml
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/asu_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/asu_top_eco-full
+
+.PHONY: asu_top_eco-gds asu_top_eco-signoff

@@ -1,6 +1,6 @@
 # Bank partition, deferred-eviction ECO revision
 include = ["signoff/asu_bank.limits.toml"]
-name = "asu_bank_eco"
+name = "asu_bank-eco"
 design = "designs/asu_bank_eco.json"
 
 [files]

@@ -7,8 +7,11 @@ import sys
 import pya
 
 # The variables level, build, platform, views, partitions and allow_empty
-# come from KLayout's -rd options.
-def_file = os.path.join(build, "final.def")
+# come from KLayout's -rd options. A revision that keeps the top's layout
+# and changes a partition's gives def_build, the folder of the top's DEF,
+# and partition_layouts, as "NAME=GDS" pairs.
+def_file = os.path.join(globals().get("def_build", build), "final.def")
+partition_layouts = dict(pair.split("=", 1) for pair in globals().get("partition_layouts", "").split())
 gds_file = os.path.join(build, "final.gds")
 allowed_empty = re.compile(allow_empty)
 partition_names = partitions.split()
@@ -48,7 +51,7 @@ for name in sorted(os.listdir(gds_folder)):
 # with content (standard cells and vias of the same name) are emptied in
 # the partition's copy first, so that reading it adds nothing to them.
 for name in partition_names:
-    source = os.path.join("build", name, "final.gds")
+    source = partition_layouts.get(name, os.path.join("build", name, "final.gds"))
     print(f"Reading {source}")
     partition = pya.Layout()
     partition.read(source)
