@@ -10,12 +10,17 @@ receives.
 Hand-off views
 --------------
 
-The Makefile is to build every view below for both revisions, the base revision and
-the one with the deferred-eviction ECO. The ECO changes only the bank partition, so
-the ECO revision differs from the base in the bank's views and in every top-level view
-that contains the bank. The flow runs every level through placement and builds the
-partitions' abstracts that the top needs. The routed views and the ECO revision are
-not built yet.
+The block comes in two revisions, the base revision and the one with the
+deferred-eviction ECO, which changes only the bank partition. The ECO revision
+therefore differs from the base in the bank's views and in the top's GDS and timing,
+which contain the bank; the top's own layout, the ingress and every pin are the same.
+What differs at the ports is the eviction order, given in the interface guide's
+section "Revisions". ``make handoff`` puts the views of the base revision into
+``build/handoff/base/LEVEL``. The ECO revision's bank is built by ``make
+asu_bank_eco-backend`` into ``build/asu_bank_eco`` (database, GDS, LEF, Liberty at
+every corner, netlist and SPEF) and its top GDS by ``make asu_top_eco-gds`` into
+``build/asu_top_eco``; the hand-off target does not yet collect them. ASAP7 has one
+set of extraction rules, so the SPEF of every corner is the same extraction.
 
 ==========  ==========================================  ====================================
 View        ``asu_top``                                 ``asu_bank``, ``asu_ingress``
@@ -37,22 +42,20 @@ delivered for flat timing and for any later ECO.
 Outline and pins
 ----------------
 
-``asu_top`` is an L, a rectangle of 342.144 x 479.52 um less a notch of 171.072 x
-239.76 um at its north-east corner. Place the HBM controller in the notch, beside its
+``asu_top`` is an L, a rectangle of 342.144 x 345.60 um less a notch of 171.072 x
+172.80 um at its north-east corner. Place the HBM controller in the notch, beside its
 PHY. The outline is derived from the partitions' sizes, as the specification's
-floorplan section shows. These figures come from the top's placement run. When the
-top is next derived from the ingress of this revision, the block grows to 342.144 x
-483.84 um and the notch to 171.072 x 241.92 um, and the AXI4 pins move 2.16 um north.
+floorplan section shows.
 
 =====================  ====================================================================
 Edge                   Ports
 =====================  ====================================================================
 south                  ``plane_*``, plane 0 to 7 from west to east, on M5 between x 5.2 and
                        about 159 um
-notch, facing south    ``axi_*``, on M5 at y = 239.76 um, from x 173.1 to 340.1 um
+notch, facing south    ``axi_*``, on M5 at y = 172.80 um, from x 187.1 to 340.1 um
 west                   ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``ring_node_id``, ``clk``,
-                       ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, on M4 near
-                       y = 234 um
+                       ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, on M4 from
+                       y 155.4 to 169.7 um
 =====================  ====================================================================
 
 Request flit bits [127:122] of every plane are not read, and response flit bits
@@ -136,10 +139,15 @@ static IR-drop limit of 3% per rail is shared as 1% inside each partition and 2%
 the top's grid, measured from the block's M9 pins. The chip grid's own drop to those
 pins comes on top and must be budgeted by chip integration.
 
-The macros' power is estimated at 1.5 mW per 128 x 64 data macro and 0.4 mW per 64 x
-28 tag macro, 25.6 mW for the block's 20 macros at full load. These are estimates,
-because the macro models carry no power. The cell power is to come from the activity
-of the testbench's workload run. No power or IR-drop analysis has been run yet.
+The block draws about 154 mW on the testbench's workload run at 900 MHz, 245 mA at
+0.63 V: 34.6 mW in each bank, 15.0 mW in the ingress and 3.3 mW in the top's own
+cells. The macros' part is estimated at 1.5 mW per 128 x 64 data macro and 0.4 mW
+per 64 x 28 tag macro, because the macro models carry no power. Feed the M9 pins from
+bumps placed as the specification's power section gives: each rail's array has a
+41.472 x 35.688 um pitch, the VDD array with a bump over the middle of bank1 and
+bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS bumps of
+16 um. With those bumps the top's grid drops 1.34% on VDD and 1.88% on VSS (run R15),
+within its 2% share.
 
 Scan
 ----
