@@ -38,5 +38,9 @@ no violation, and its setup margin fell by 2 ps. Two other orders were measured 
 the placed databases and not taken: keeping sibling leaves together (bank 912 delay
 cells, ingress 2,492, but 91 mm of scan wire and twice the global-route overflow in
 the ingress), and splitting leaves at 5 um gaps in the ingress (6,914 delay cells,
-42 mm). Power was not measured for the old order; sign-off's whole runs give it for
-the new one.
+42 mm). Power was not measured for the old order on this RTL. Sign-off's whole runs
+of the new order (R16) read 34.57 mW for the bank and 15.02 mW for the ingress on the
+workload, against 34.19 and 14.56 mW in the whole runs R10 and R11 of the old order,
+whose RTL and floorplan were older; the longer scan wires load every flop's output,
+which toggles in functional mode too, and the bank's two port input registers now
+load on every edge.
