@@ -29,8 +29,11 @@ R13    0948ab1   asu_top      routed, GDS     +92.2   0      +10.6  0         0 
 R14    0948ab1   asu_bank     routed, GDS     +8.4    0      +8.4   0         0      3,799       ``14_scan_leaf.rst``
 R14    0948ab1   asu_ingress  routed, GDS     +3.9    0      +8.0   0         0      13,340      ``14_scan_leaf.rst``
 R15    0948ab1   asu_top      routed, IR      --      --     --     --        --     --          ``15_top_ir.rst``
+R16    57b0e48   asu_bank     sign-off PASS   +4.2    0      +8.1   0         0      3,799       ``16_clean_signoff.rst``
+R16    57b0e48   asu_ingress  sign-off PASS   +8.3    0      +7.6   0         0      13,340      ``16_clean_signoff.rst``
+R16    57b0e48   asu_top      sign-off PASS   +92.4   0      +10.1  0         0      2,211       ``16_clean_signoff.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS and hold of R07 to R11 are sign-off's, with parasitics it extracted
+area is that of its own cells. WNS and hold of R07 to R11 and R16 are sign-off's, with parasitics it extracted
 itself; R12's to R15's are the router's own report.

@@ -2,34 +2,70 @@ name,figure,value
 asu_bank-base,bench_hit_latency_fp_cycles,12
 asu_bank-base,bench_hit_latency_int_cycles,12
 asu_bank-base,bench_hit_ops_per_kcycle,4000
+asu_bank-base,bench_hotspot_fills_per_katomic,157
+asu_bank-base,bench_hotspot_ops_per_kcycle,88
+asu_bank-base,bench_hotspot_refills_waiting,64
+asu_bank-base,bench_hotspot_refills_waiting_per_katomic,147
+asu_bank-base,bench_hotspot_spread_ops_per_kcycle,993
+asu_bank-base,bench_hotspot_writebacks_per_katomic,154
 asu_bank-base,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-base,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-base,cell_area_um2,4006.15
+asu_bank-base,cell_area_um2,3798.59
 asu_bank-base,core_area_um2,8921.91
 asu_bank-base,die_area_um2,9151.28
 asu_bank-base,excepted_endpoints,0
 asu_bank-base,exceptions,1
-asu_bank-base,hold_slack_ns,0.003773
+asu_bank-base,hold_slack_ns,0.008114
 asu_bank-base,period_ns,1.111
-asu_bank-base,power_mw,34.1908
-asu_bank-base,setup_slack_ns,0.019141
-asu_bank-base,synth_cells,16732
-asu_bank-base,timed_endpoints,32908
-asu_bank-base,wire_length_um,151771
+asu_bank-base,power_mw,34.5662
+asu_bank-base,setup_slack_ns,0.004176
+asu_bank-base,synth_cells,16769
+asu_bank-base,timed_endpoints,32902
+asu_bank-base,wire_length_um,156837
 asu_ingress-base,bench_hit_latency_fp_cycles,12
 asu_ingress-base,bench_hit_latency_int_cycles,12
 asu_ingress-base,bench_hit_ops_per_kcycle,4000
+asu_ingress-base,bench_hotspot_fills_per_katomic,157
+asu_ingress-base,bench_hotspot_ops_per_kcycle,88
+asu_ingress-base,bench_hotspot_refills_waiting,64
+asu_ingress-base,bench_hotspot_refills_waiting_per_katomic,147
+asu_ingress-base,bench_hotspot_spread_ops_per_kcycle,993
+asu_ingress-base,bench_hotspot_writebacks_per_katomic,154
 asu_ingress-base,bench_same_address_fp_ops_per_kcycle,333
 asu_ingress-base,bench_same_address_int_ops_per_kcycle,1000
-asu_ingress-base,cell_area_um2,13515.3
+asu_ingress-base,cell_area_um2,13340.3
 asu_ingress-base,core_area_um2,23007
 asu_ingress-base,die_area_um2,23335.8
 asu_ingress-base,excepted_endpoints,0
 asu_ingress-base,exceptions,1
-asu_ingress-base,hold_slack_ns,0.008464
+asu_ingress-base,hold_slack_ns,0.007624
 asu_ingress-base,period_ns,1.111
-asu_ingress-base,power_mw,14.5648
-asu_ingress-base,setup_slack_ns,0.015405
+asu_ingress-base,power_mw,15.0239
+asu_ingress-base,setup_slack_ns,0.008268
 asu_ingress-base,synth_cells,60787
 asu_ingress-base,timed_endpoints,80545
-asu_ingress-base,wire_length_um,835666
+asu_ingress-base,wire_length_um,933165
+asu_top-base,bench_hit_latency_fp_cycles,12
+asu_top-base,bench_hit_latency_int_cycles,12
+asu_top-base,bench_hit_ops_per_kcycle,4000
+asu_top-base,bench_hotspot_fills_per_katomic,157
+asu_top-base,bench_hotspot_ops_per_kcycle,88
+asu_top-base,bench_hotspot_refills_waiting,64
+asu_top-base,bench_hotspot_refills_waiting_per_katomic,147
+asu_top-base,bench_hotspot_spread_ops_per_kcycle,993
+asu_top-base,bench_hotspot_writebacks_per_katomic,154
+asu_top-base,bench_same_address_fp_ops_per_kcycle,333
+asu_top-base,bench_same_address_int_ops_per_kcycle,1000
+asu_top-base,cell_area_um2,2210.72
+asu_top-base,core_area_um2,117503
+asu_top-base,die_area_um2,118245
+asu_top-base,excepted_endpoints,324
+asu_top-base,exceptions,21
+asu_top-base,hold_slack_ns,0.010092
+asu_top-base,max_delays_ns,7.7
+asu_top-base,period_ns,1.111
+asu_top-base,power_mw,153.84
+asu_top-base,setup_slack_ns,0.092385
+asu_top-base,synth_cells,6339
+asu_top-base,timed_endpoints,16001
+asu_top-base,wire_length_um,256976
