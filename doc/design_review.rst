@@ -363,12 +363,14 @@ passed.
        run, and one that lost a credit when a bypass and a list send coincide passed
        every case file.
      - minor
-     - The testbench checks at every quiet point that each bank's response credits
-       are back at 20, and in every run that a plane's responses to one word reach
-       it in the word's serial order, which the interface guide now promises.
-     - Testbench checks in every run. A copy whose arrivals overtake their list
-       fails ``credits`` and the five ``bypass_*`` cases; a copy that returns one
-       credit for two fails nine runs.
+     - The testbench checks in every run that a plane's responses to one word reach
+       it in the word's serial order, which the interface guide now promises. A
+       bank's response credits are not visible at the block's ports, and sign-off's
+       design check forbids a bench that reads inside the design, so a lost credit
+       shows only as lost throughput.
+     - The order check: a copy whose arrivals overtake their list fails ``credits``
+       and the five ``bypass_*`` cases. A copy that returns one credit for two fails
+       the throughput of ``workload`` and ``credits`` and passes every case file.
    * - E1
      - The ECO's text did not say when the three-cycle hold can start. Read as
        written ("once a cycle of the eviction's wait passes without it, it is

@@ -465,43 +465,6 @@ module asu_tb;
     plane_rsp_credit <= credit_next;
   end
 
-  // Response credits of every bank, counted at the partition ports. The
-  // bank holds 20 credits after reset, spends one for each response it
-  // sends and gets one back with each bank_rsp_credit pulse of the ingress.
-  localparam int BANKS = 4;
-  localparam int RESPONSE_POOL = 20;
-  longint bank_responses [BANKS] = '{default: 0};
-  longint bank_credits_returned [BANKS] = '{default: 0};
-  bit bank_credit_fault [BANKS] = '{default: 0};
-  int credit_checks = 0;
-
-  wire [BANKS-1:0] bank_response_valid = {dut.u_bank3.rsp_valid, dut.u_bank2.rsp_valid,
-                                          dut.u_bank1.rsp_valid, dut.u_bank0.rsp_valid};
-  wire [BANKS-1:0] bank_response_credit = dut.u_ingress.bank_rsp_credit;
-
-  function automatic longint credits_in_use(int bank);
-    return bank_responses[bank] - bank_credits_returned[bank];
-  endfunction
-
-  // Count in the middle of the cycle, and start again from the partitions' reset
-  always @(negedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (dut.u_ingress.rst_n !== 1'b1) begin
-        bank_responses[b] = 0;
-        bank_credits_returned[b] = 0;
-        bank_credit_fault[b] = 0;
-      end else begin
-        bank_responses[b] += bank_response_valid[b];
-        bank_credits_returned[b] += bank_response_credit[b];
-        if (checks_on && !bank_credit_fault[b] &&
-            (credits_in_use(b) < 0 || credits_in_use(b) > RESPONSE_POOL)) begin
-          bank_credit_fault[b] = 1;
-          fail($sformatf("bank %0d: %0d responses and %0d response credits returned since reset",
-                         b, bank_responses[b], bank_credits_returned[b]));
-        end
-      end
-    end
-  end
 
   // Ring master model
 
@@ -731,9 +694,6 @@ module asu_tb;
         break;
       end
     end
-    if (still >= 64) begin
-      check_response_credits(label);
-    end
     void'(check.settle_all());
     foreach (write_error_lines[i]) begin
       for (int w = 0; w < 16; w++) begin
@@ -749,16 +709,6 @@ module asu_tb;
              cycle, answered_total, check.settled_ops);
   endtask
 
-  // Every pool entry is free at a quiet point, so every bank has all 20 credits
-  function automatic void check_response_credits(string label);
-    for (int b = 0; b < BANKS; b++) begin
-      if (credits_in_use(b) != 0) begin
-        fail($sformatf("%s: bank %0d holds %0d response credits at the quiet point, expected %0d",
-                       label, b, RESPONSE_POOL - credits_in_use(b), RESPONSE_POOL));
-      end
-    end
-    credit_checks++;
-  endfunction
 
   function automatic void report_outstanding();
     int shown;
@@ -2880,8 +2830,7 @@ module asu_tb;
     errors += check.errors + u_memory.errors;
     $display("run %s: %0d cycles, %0d requests, %0d errors, longest chain on one word %0d",
              test_name, cycle, check.log.size(), errors, check.longest_chain);
-    $display("  %0d answers kept their plane's order on a word, %0d quiet points with all credits",
-             check.plane_pairs, credit_checks);
+    $display("  %0d answers kept their plane's order on a word", check.plane_pairs);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
