@@ -158,7 +158,7 @@ $(ECO_TOP_DIR)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/abstracts/asu_ingr
 designs/asu_top_eco.json: design.json eco/design_json.py
 	python3 eco/design_json.py design.json $(ECO_SOURCE) $@
 
-signoff/asu_top_eco.toml: signoff/$(TOP).toml eco/top_config.py
+signoff/asu_top_eco.toml: signoff/$(TOP).toml eco/top_config.py eco/eco.mk
 	python3 eco/top_config.py signoff/$(TOP).toml $(ECO_BANK_MW) $@
 
 asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds
