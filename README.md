@@ -11,114 +11,144 @@ L-shaped top with one ingress partition and four copies of the bank partition.
 
 <img src="doc/images/asu_top.png" alt="Routed top level" width="320">
 
-The routed top level: the ingress under the plane pins at the south-west, bank0 above
-it, bank2 and bank3 in the north-west quarter, bank1 in the south-east corner, and the
+The routed top level, 342.1 x 345.6 um: the ingress under the plane pins at the
+south-west with bank2 and bank3 stacked above it, bank1 and bank0 stacked in the
+south-east quarter, the AXI unit in the band between bank0 and the notch, and the
 notch for the HBM controller at the north-east, with the AXI4 pins on its south edge.
+Placed views of every level, which show macros, halos and cells, are in
+[doc/images](doc/images).
 
-**The design is not signed off.** Every level is routed and has its GDS. Both
-partitions give SIGNOFF PASS; the top does not yet, and what fails is listed in
-[signoff/pending](signoff/pending) and below.
+**The base revision is signed off.** One `make signoff` on a clean checkout of commit
+57b0e48 gave SIGNOFF PASS for `asu_bank`, `asu_ingress` and `asu_top`, and every
+own check passed (run R16). The deferred-eviction ECO revision's bank, built as a
+scripted change of that routed bank, gives SIGNOFF PASS too (run R18); its top is
+listed below under what is open.
 
 ## Targets and results
 
-Figures are from commit bb82000 (whose RTL is that of e200d77), except the
-mutant scores of the ingress and the top, which are from the testbench of 0a0e334,
-and the top's IR drop, which is from its power grid of f1a39bc; each comes from the
-run named in the last column ([runs/](runs/README.rst) has the records). Slack is at the slow corner (SS,
-0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV and the
-specification's uncertainty, from sign-off's own extraction. SRAM timing is an
-estimate, because the macros have a typical view only.
+Every figure in this table comes from one `make signoff` on a clean checkout of
+commit 57b0e48 (run R16 in [runs/](runs/README.rst)), unless its last column says
+otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner for hold, with 5% OCV and the specification's uncertainty, from sign-off's own
+extraction. SRAM timing and power are estimates, because the macros have a typical
+view only and no power.
 
-| Target | Specification | asu_bank | asu_ingress | asu_top | Run |
+| Target | Specification | asu_bank | asu_ingress | asu_top | Source |
 |---|---|---|---|---|---|
-| Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +19.1 ps | +15.4 ps | +108.5 ps | sign-off, each level |
-| Hold slack, FF | ≥ 0 | +3.8 ps | +8.5 ps | +7.9 ps | sign-off, each level |
-| Setup TNS, SS | 0 | 0 | 0 | 0 | sign-off, each level |
-| Stage reached | GDS | routed, GDS, views | routed, GDS, views | routed, GDS | runs R07 to R09 |
-| Global-route overflow | 0 | 0 | 0 | 0 | runs R07 to R09 |
-| Cell area, routed (macros apart) | | 4,006 um2 | 13,515 um2 | 2,516 um2 own | sign-off `placement` |
-| Die | | 154.1 x 59.4 um | 154.1 x 151.5 um | L of 342.1 x 483.8 um less a 171.1 x 241.9 um notch | sign-off `placement` |
-| Shift mode at 100 MHz, setup and hold | ≥ 0 | met | met | met | sign-off, each level |
-| Flat timing across the levels, func and shift (own check) | ≥ 0 | | | setup +49.8 ps, hold +2.1 ps | `check-flat-timing` |
+| Sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R16 |
+| Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +4.2 ps | +8.3 ps | +92.4 ps | sign-off `slack` |
+| Hold slack, FF | ≥ 0 | +8.1 ps | +7.6 ps | +10.1 ps | sign-off `slack` |
+| Shift mode at 100 MHz, setup / hold | ≥ 0 | +3.45 ns / +8.1 ps | +2.45 ns / +7.6 ps | +0.80 ns / +10.1 ps | sign-off `slack` |
+| Flat timing across the levels, func: setup SS / hold FF (own check) | ≥ 0 | | | +33.6 / +4.9 ps | `check-flat-timing` |
+| Flat timing, shift: setup SS / hold FF (own check) | ≥ 0 | | | +795.9 / +4.9 ps | `check-flat-timing` |
 | Port budgets: planes 540 ps, AXI4 390 ps, ring 1.6 ns | as specified | derived, met | derived, met | met | sign-off `sdc`, `slack` |
-| SLVT share | ≤ 25% | 3.2% | 5.6% | 3.4% | `check-vt` |
-| Utilization at the floorplan | 52%, 50% | 51.8% | 50.0% | 49.2% of the L | `check-utilization` |
-| Scan shift through every chain, four-state reset (own checks) | pass | pass | pass | pass (22 chains) | `check-scan`, `check-xreset` |
-| Clock skew of the levels' mean leaf clocks (own check) | ≤ 40 ps | | | 18.1 ps slow, 18.9 ps fast | `check-clock-tree` |
-| Channels between partitions | ≤ 12 um | | | 11.8 to 12.0 um | `check-utilization` |
+| Clock skew at port registers | ≤ 55.6 ps | 13.3 ps | 27.7 ps | 21.7 ps | sign-off `clocks` |
+| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | | 20.7 ps slow, 7.8 ps fast | `check-clock-tree` |
+| Die | | 154.1 x 59.4 um | 154.1 x 151.5 um | L of 342.1 x 345.6 um less a 171.1 x 172.8 um notch | sign-off `placement` |
+| Die area (bounding box at the top) | 9,000-9,300; 23,000-23,700; ≤ 125,000 um2 | 9,151 um2 | 23,336 um2 | 118,245 um2 | sign-off `goals` |
+| Utilization at the floorplan | 52%, 50% | 51.8% | 50.0% | 68.9% of the L | `check-utilization` |
+| Channels between partitions | ≤ 12 um | | | 11.8 to 12.0 um | `check-utilization`, `check-top-floorplan` |
+| Cells, routed (taps and fill apart) | estimate 22,000, 22,000, 9,000 | 20,780 | 79,969 | 18,709 own | sign-off `placement` |
+| Cell area, routed (macros apart) | | 3,799 um2 | 13,340 um2 | 2,211 um2 own | sign-off `placement` |
+| SLVT share | ≤ 25% | 1.2% | 5.9% | 3.0% | `check-vt` |
 | Signal layers | M1-M6, M1-M7 | met | met | met | sign-off `routing` |
-| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.24% | **2.006%** with the partitions' power, on the M7 grid of f1a39bc (3.36% before it) | sign-off `ir`, runs R12, R09 |
-| Hit latency, integer | ≤ 12 cycles | | | 12 | bench `latency` |
-| Hit latency, floating point | ≤ 14 cycles | | | 12 | bench `latency` |
+| DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.29% | 1.34% VDD, 1.88% VSS | sign-off `ir` |
+| IR drop of a partition under the top (own check) | ≤ 3% | 2.74% | 2.17% | | `check-ir` |
+| Power on the workload run | | 34.6 mW | 15.0 mW | 153.8 mW in all | sign-off `power` |
+| Scan shift through every chain, four-state reset (own checks) | pass | pass | pass | pass (22 chains) | `check-scan`, `check-xreset` |
+| Hit latency, integer / floating point | ≤ 12 / ≤ 14 cycles | | | 12 / 12 | bench `latency` |
 | Hits, all planes and banks | 4 per cycle | | | 4000 per 1,000 cycles | bench `workload` |
 | One word, integer / FP | 1 per cycle / 1 per 3 | | | 1000 / 333 per 1,000 cycles | bench `same_address` |
-| Cells (estimate) | 22,000, 22,000, 9,000 | 16,732 | 60,787 | 6,339 own | synthesis |
-| `REPLAY_DEPTH` | 4 to 16 | 16 | | | runs R02 |
-| Placed WNS / TNS, ideal clocks | ≥ −56 ps | +76 / 0 ps | +12 / 0 ps | +182 / 0 ps | runs R03, R06, R04 |
-| DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
-| Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 93 / 90% | 90 / 80% | sign-off `mutants`, runs R10, R11, `fn` |
-| Power of the workload | | 34.2 mW | 14.6 mW | 3.3 mW own | sign-off `power` |
-| Sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | FAIL | runs R10, R11, R09 |
+| Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 93 / 90% | 90 / 80% | sign-off `mutants` |
+
+The ECO revision of the bank (`asu_bank-eco`, run R18, built by `make
+asu_bank_eco-backend` from R16's routed bank at commit 18f6bd1):
+
+| Target | Limit | ECO bank |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **PASS** |
+| Cells added or moved in the bank master | ≤ 400 | 180 added, 0 moved (2 removed, 201 swapped in Vt) |
+| Frozen outline, pins, pin order, placement, clock tree | unchanged | unchanged but the two new flops on an existing leaf |
+| Power grid (own check, `make asu_bank_eco-check-grid`) | unchanged | unchanged |
+| Equivalence to the patched RTL | proved | proved |
+| Setup / hold slack | ≥ 0 | +5.3 / +8.1 ps |
+| IR drop | ≤ 1% | 0.86% |
+| Mutants, all / control | ≥ 85% / 70% | 93 / 90% |
+| Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 |
+
+Its testbench figures are the base's five. The top's IR drop with the partitions'
+power of R16 is 1.35% on VDD and 1.90% on VSS (run R17).
 
 ## What is closed and what is open
 
-**RTL freeze.** The RTL is frozen at commit e200d77. From there on, an RTL change needs
-a reason from a sign-off report, a review or a failing test, written in its commit.
-
 Closed:
 
-- Every level is synthesized at full size, placed on its designed floorplan, given its
-  clock tree, routed and merged to GDS, with LEF and Liberty views of both partitions
-  for the top. The top is the L of the specification, pins on the edges it names.
-- Setup and hold are met at the slow and fast corners in both modes at every level,
-  and across the hierarchy by flat timing. DRC, LVS and routing are clean at every
-  level, and the partitions' IR drop is within their share.
-- The testbench's eleven runs pass, and its five figures meet their goals. The two
-  protocol models pass (`make model`). Every own check passes but the IR drop across
-  the levels, which cannot run until the top's whole run counts the partitions'
-  power.
-- Both partitions are signed off: whole runs on clean checkouts give SIGNOFF PASS,
-  the bank on bb82000 (run R10) and the ingress on c5c3e30 (run R11). The top's
-  mutant draw is caught at 27 of 30.
+- Both revisions' RTL, the specification and interface guide, the review table (R1 to
+  R15, S1 to S6, T1, F1 to F9 for the second floorplan, B1 to B4 for the response-pool
+  bypass, E1 to E9 for the ECO), two Murphi models and a self-checking testbench of 12
+  runs and 30 case files, which pass on both revisions.
+- The base revision is signed off at every level from one clean run (R16): the L of
+  118,245 um2 with bank0 and bank1 stacked in the south-east quarter (R13), scan chains
+  stitched again by clock leaf after the tree, which took the hold cells from 5,798 to
+  2,064 in the bank and from 13,835 to 6,017 in the ingress (R14), the bank's two port
+  input registers loaded without clock gates, and bumps placed from the partitions'
+  middles, which bring the top's drop within its share (R15).
+- `make handoff` builds the base revision's views of every level.
 
-Open (each row is in [signoff/pending](signoff/pending) with its figure):
+Open:
 
-- `asu_top`: IR drop 2.006% on VDD against its 2% share with the partitions' power
-  drawn at their pins, on the M7 grid of f1a39bc (run R12; 3.36% before it), whose
-  layout shows -0.6 ps of hold in the router's own report and has not been timed by
-  sign-off; `constrained` on the 20 partition scan outputs, fixed in the partitions'
-  views and not yet judged again by a whole run; `record`.
-- The IR check across levels (own check) cannot run until the top's whole run counts
-  the partitions' power; with the figures of run R12 the bank and the top together
-  drop 2.86%, within the specification's 3%.
-- `make signoff` exists but has not yet been run whole from a clean checkout; the
-  figures above come from the stage targets and separate sign-off runs.
-- The deferred-eviction ECO revision is not started.
-- Weaknesses seen and not yet acted on: about a quarter of the partitions' cells are
-  hold buffers on scan-shift paths between flops on different clock branches; two
-  clock-gate enables of the bank come straight from ports, so the back end delays
-  those gates' clocks; 109 um of the north-west quarter above bank3 is unused,
-  because the ingress sets the L's height; the response pool bypass, which fixed the
-  latency, has had no independent review of its own.
+- The ECO revision's top (`asu_top-eco`: the base top's layout with the ECO bank) has
+  not yet had its whole sign-off run. `make signoff` now builds and signs off both
+  revisions; its last clean run (R16) predates that, and the ECO bank's run (R18) was
+  made in R16's checkout at a later commit, on R16's base database.
+- After R16 the testbench gained a per-word response order check and a contended
+  latency figure, and the ECO and hand-off targets were added; the base revision's
+  RTL, constraints and flow scripts are those of R16, except the top's timing views
+  and GDS merge scripts, which gained options that the base does not use.
+- Release 1.0 is not made: `signoff run --release` has not been run, since the ECO
+  top's whole run is still to come.
+- The own scan check cannot yet simulate the ECO bank, whose chain 1 holds two more
+  flops than the base's record; a simulation outside the repository shifted all four
+  chains.
+- `make handoff` collects only the base revision; the ECO bank's views are in
+  `build/asu_bank_eco` and its top's GDS in `build/asu_top_eco`.
+- The top's sign-off in R16 drew 34.19 mW for each bank and 14.56 mW for the ingress,
+  the figures of their earlier runs; R16's own partitions draw 34.57 and 15.02 mW.
+  With the new figures the top drops 1.35% and 1.90% (run R17, power and IR alone).
+- Weaknesses: the bank's setup slack is 4.2 ps; the ingress's scan wire grew from 23.6
+  to 62.7 mm with the leaf order; an integer hit behind an FP hit answers in 13 cycles
+  when another bank's response for the same plane is served first (reported, not
+  judged, since the limits are for a plane with no other response ready); a bank's
+  response credits are not visible at the ports, so the testbench sees a lost credit
+  only as lost throughput; the top's VSS drop leaves 0.1 points of its share; the ECO
+  holds only for the head of the input queue and also for a third line of the index,
+  and lets a woken replay of the victim miss (E2 to E4, E8); and the `axi` run fails
+  on 2 or 3 of 40 random seeds ("bank 3 waited through 17 reads of other banks, limit
+  16") on both revisions, with its fixed seed passing.
 - SRAM timing and power are estimates, because the macros have typical views only.
 
 ## Using the repository
 
 You need the installed tools named in [tools/README.rst](tools/README.rst)
 (synthesis, the router, the simulator and the equivalence checker), OpenROAD,
-Verilator, KLayout, the ASAP7 platform under `$FLOW_HOME`, and the `signoff`
-command, which is the project's sign-off. The test command is `make ci`.
+Verilator, KLayout, the ASAP7 platform under `$FLOW_HOME`, the `z3` solver for the
+ECO's netlist comparison, and the `signoff` command, which is the project's sign-off.
+The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | Sign-off's function checks of the top (lock, design, bench, coverage, mutants) and of both partitions (lock, design), the bank's flow through placement with its equivalence proof and floorplan check, and sign-off's early checks of every level. CI runs it through `.ci/run`. |
 | `make bench` | The testbench's runs on the RTL |
+| `make eco-bench` | The testbench's runs on the ECO revision's patched copy of the RTL |
 | `make model` | The two protocol models (outside CI) |
-| `make LEVEL-STAGE` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `detail`, `cts`, `repair`, `groute`, `route`, `final`, `gds`; `views` for the partitions |
-| `make checks` | The project's own checks: scan shift through every chain, the four-state reset check, SLVT share, flat timing, clock tree across levels, utilization and channels, IR drop across levels |
+| `make LEVEL-STAGE` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `detail`, `cts`, `repair`, `groute`, `route`, `final`, `gds`, `views` |
+| `make asu_bank_eco-backend`, `make asu_top_eco-gds` | The ECO revision of the bank, as a change of the routed base bank, and the top with it |
+| `make handoff` | Hand-off views of every level: routed database, GDS, LEF, slow and fast Liberty, netlist, SPEF and both modes' SDC, in `build/handoff` |
+| `make checks` | The project's own checks: scan shift through every chain, the four-state reset check, SLVT share, flat timing, clock tree across levels, utilization and channels, the top's floorplan, IR drop across levels |
 | `make check-bad` | Each own check on its bad input, which it must fail |
-| `make signoff` | Every level from an empty build folder to GDS, then sign-off of each level and the own checks |
+| `make signoff` | Both revisions of every level from an empty build folder to GDS, then sign-off of each with `--record`, and the own checks |
 
 | Folder | Contents |
 |---|---|
@@ -128,6 +158,7 @@ command, which is the project's sign-off. The test command is `make ci`.
 | `tests/cases/` | Case files that the testbench replays; `tests/checks/` holds the own checks' bad inputs |
 | `model/` | Murphi models of the bank's messages and pipeline |
 | `flow/` | Constraints by level and mode, stage scripts and settings |
+| `eco/` | The deferred-eviction ECO: RTL patch, netlist comparison and change scripts |
 | `tools/` | Everything that names the in-house tools, with their versions |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, the locked limits, and the open items |
