@@ -16,10 +16,9 @@ therefore differs from the base in the bank's views and in the top's GDS and tim
 which contain the bank; the top's own layout, the ingress and every pin are the same.
 What differs at the ports is the eviction order, given in the interface guide's
 section "Revisions". ``make handoff`` puts the views of the base revision into
-``build/handoff/base/LEVEL``. The ECO revision's bank is built by ``make
-asu_bank_eco-backend`` into ``build/asu_bank_eco`` (database, GDS, LEF, Liberty at
-every corner, netlist and SPEF) and its top GDS by ``make asu_top_eco-gds`` into
-``build/asu_top_eco``; the hand-off target does not yet collect them. ASAP7 has one
+``build/handoff/base/LEVEL`` and ``make handoff-eco`` those of the ECO revision into
+``build/handoff/eco/LEVEL``. The ECO revision's top database, netlist and SPEF are the
+base top's, and its GDS and Liberty views are made with the ECO bank's. ASAP7 has one
 set of extraction rules, so the SPEF of every corner is the same extraction.
 
 ==========  ==========================================  ====================================

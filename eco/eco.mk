@@ -163,6 +163,37 @@ signoff/asu_top_eco.toml: signoff/$(TOP).toml eco/top_config.py eco/eco.mk
 
 asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds
 
+# Timing views of the ECO top: the base top's database and parasitics with
+# the ECO bank's views, each corner in a session of its own
+define run_eco_top_view
+	FLOW_LEVEL=$(TOP) FLOW_BUILD=$(ECO_TOP_DIR) VIEW_CORNER=$(1) VIEW_ABSTRACTS=$(ECO_TOP_DIR)/abstracts \
+	  $(ROUTER) flow/scripts/views.tcl > $(ECO_TOP_DIR)/12_views_$(1).log 2>&1 \
+	  || { tail -n 20 $(ECO_TOP_DIR)/12_views_$(1).log; exit 1; }
+endef
+
+$(ECO_TOP_DIR)/10_final.odb: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v \
+    $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/12_views/$(ECO_LEVEL)_$(corner).lib) $(ECO_TOP_DIR)/final.gds
+	cp $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/final.spef $(TOP_BUILD)/final.v $(ECO_TOP_DIR)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/abstracts/asu_ingress_$(corner).lib) $(ECO_TOP_DIR)/abstracts/
+	cp $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/12_views/$(ECO_LEVEL)_$(corner).lib) $(ECO_TOP_DIR)/abstracts/
+
+$(ECO_TOP_DIR)/12_views/$(TOP)_slow.lib: $(ECO_TOP_DIR)/10_final.odb flow/scripts/views.tcl
+	$(call run_eco_top_view,slow)
+
+$(ECO_TOP_DIR)/12_views/$(TOP)_fast.lib: $(ECO_TOP_DIR)/10_final.odb flow/scripts/views.tcl
+	$(call run_eco_top_view,fast)
+
+asu_top_eco-views: $(ECO_TOP_DIR)/12_views/$(TOP)_slow.lib $(ECO_TOP_DIR)/12_views/$(TOP)_fast.lib
+
+# Hand-off views of the ECO revision; the ingress is the base's
+handoff-eco: asu_bank_eco-backend asu_top_eco-views asu_ingress-backend
+	rm -rf $(HANDOFF)/eco
+	$(call handoff_level,eco,$(ECO_LEVEL),$(ECO_DIR))
+	$(call handoff_level,eco,asu_ingress,build/asu_ingress)
+	$(call handoff_level,eco,$(TOP),$(ECO_TOP_DIR))
+
+.PHONY: asu_top_eco-views handoff-eco
+
 asu_top_eco-signoff: asu_top_eco-gds designs/asu_top_eco.json signoff/asu_top_eco.toml
 	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/asu_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/asu_top_eco-full

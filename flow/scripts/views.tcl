@@ -18,7 +18,11 @@ foreach flavour {LVT SLVT} {
     }
 }
 read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${code}_nldm_2*.lib]] 0]
-# A top reads its partitions' views of the same corner
+# A top reads its partitions' views of the same corner, from the folder
+# that VIEW_ABSTRACTS names if a revision gives its own
+if {[info exists ::env(VIEW_ABSTRACTS)]} {
+    set abstract_dir $::env(VIEW_ABSTRACTS)
+}
 if {[info exists partitions]} {
     set macro_libs [lmap partition $partitions { string cat $abstract_dir/${partition}_$corner.lib }]
 }

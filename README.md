@@ -95,7 +95,8 @@ Closed:
   2,064 in the bank and from 13,835 to 6,017 in the ingress (R14), the bank's two port
   input registers loaded without clock gates, and bumps placed from the partitions'
   middles, which bring the top's drop within its share (R15).
-- `make handoff` builds the base revision's views of every level.
+- `make handoff` and `make handoff-eco` build the views of every level of both
+  revisions.
 
 Open:
 
@@ -112,8 +113,6 @@ Open:
 - The own scan check cannot yet simulate the ECO bank, whose chain 1 holds two more
   flops than the base's record; a simulation outside the repository shifted all four
   chains.
-- `make handoff` collects only the base revision; the ECO bank's views are in
-  `build/asu_bank_eco` and its top's GDS in `build/asu_top_eco`.
 - The top's sign-off in R16 drew 34.19 mW for each bank and 14.56 mW for the ingress,
   the figures of their earlier runs; R16's own partitions draw 34.57 and 15.02 mW.
   With the new figures the top drops 1.35% and 1.90% (run R17, power and IR alone).
@@ -145,7 +144,7 @@ The test command is `make ci`.
 | `make model` | The two protocol models (outside CI) |
 | `make LEVEL-STAGE` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `detail`, `cts`, `repair`, `groute`, `route`, `final`, `gds`, `views` |
 | `make asu_bank_eco-backend`, `make asu_top_eco-gds` | The ECO revision of the bank, as a change of the routed base bank, and the top with it |
-| `make handoff` | Hand-off views of every level: routed database, GDS, LEF, slow and fast Liberty, netlist, SPEF and both modes' SDC, in `build/handoff` |
+| `make handoff`, `make handoff-eco` | Hand-off views of every level of the base and the ECO revision: routed database, GDS, LEF, slow and fast Liberty, netlist, SPEF and both modes' SDC, in `build/handoff/base` and `build/handoff/eco` |
 | `make checks` | The project's own checks: scan shift through every chain, the four-state reset check, SLVT share, flat timing, clock tree across levels, utilization and channels, the top's floorplan, IR drop across levels |
 | `make check-bad` | Each own check on its bad input, which it must fail |
 | `make signoff` | Both revisions of every level from an empty build folder to GDS, then sign-off of each with `--record`, and the own checks |
