@@ -147,6 +147,7 @@ ECO_BANK_MW ?= 34.59
 $(ECO_TOP_DIR)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/final.gds \
     $(ECO_DIR)/12_views/$(ECO_LEVEL).lef build/asu_ingress/final.gds flow/scripts/top_gds.py
 	mkdir -p $(ECO_TOP_DIR)/abstracts
+	cp $(TOP_BUILD)/final.def $(ECO_TOP_DIR)/final.def
 	cp $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/12_views/$(ECO_LEVEL).lef $(ECO_TOP_DIR)/abstracts/
 	klayout -zz -r flow/scripts/top_gds.py -rd level=$(TOP) -rd build=$(ECO_TOP_DIR) -rd def_build=$(TOP_BUILD) \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd views=$(ECO_TOP_DIR)/abstracts -rd partitions='$(TOP_PARTITIONS)' \
