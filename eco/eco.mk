@@ -195,6 +195,15 @@ handoff-eco: asu_bank_eco-backend asu_top_eco-views asu_ingress-backend
 
 .PHONY: asu_top_eco-views handoff-eco
 
+# Hold the ECO top to the base top's layout. Sign-off's frozen check refuses a
+# final layout equal to its start, which is what a frozen top is.
+asu_top_eco-check-frozen: $(ECO_TOP_DIR)/final.gds
+	cmp $(TOP_BUILD)/final.def $(ECO_TOP_DIR)/final.def \
+	  && echo "frozen: the ECO top's layout is the base top's, byte for byte" \
+	  || { echo "frozen: FAIL, the ECO top's layout differs from the base top's"; exit 1; }
+
+.PHONY: asu_top_eco-check-frozen
+
 asu_top_eco-signoff: asu_top_eco-gds designs/asu_top_eco.json signoff/asu_top_eco.toml
 	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/asu_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/asu_top_eco-full
