@@ -147,7 +147,6 @@ ECO_BANK_MW ?= 34.59
 $(ECO_TOP_DIR)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/final.gds \
     $(ECO_DIR)/12_views/$(ECO_LEVEL).lef build/asu_ingress/final.gds flow/scripts/top_gds.py
 	mkdir -p $(ECO_TOP_DIR)/abstracts
-	cp $(TOP_BUILD)/final.def $(ECO_TOP_DIR)/final.def
 	cp $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/12_views/$(ECO_LEVEL).lef $(ECO_TOP_DIR)/abstracts/
 	klayout -zz -r flow/scripts/top_gds.py -rd level=$(TOP) -rd build=$(ECO_TOP_DIR) -rd def_build=$(TOP_BUILD) \
 	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd views=$(ECO_TOP_DIR)/abstracts -rd partitions='$(TOP_PARTITIONS)' \
@@ -162,7 +161,12 @@ designs/asu_top_eco.json: design.json eco/design_json.py
 signoff/asu_top_eco.toml: signoff/$(TOP).toml eco/top_config.py eco/eco.mk
 	python3 eco/top_config.py signoff/$(TOP).toml $(ECO_BANK_MW) $@
 
-asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds
+# The ECO top's layout is a copy of the base top's
+$(ECO_TOP_DIR)/final.def: $(TOP_BUILD)/final.def
+	mkdir -p $(ECO_TOP_DIR)
+	cp $< $@
+
+asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.def
 
 # Timing views of the ECO top: the base top's database and parasitics with
 # the ECO bank's views, each corner in a session of its own
@@ -197,7 +201,7 @@ handoff-eco: asu_bank_eco-backend asu_top_eco-views asu_ingress-backend
 
 # Hold the ECO top to the base top's layout. Sign-off's frozen check refuses a
 # final layout equal to its start, which is what a frozen top is.
-asu_top_eco-check-frozen: $(ECO_TOP_DIR)/final.gds
+asu_top_eco-check-frozen: $(ECO_TOP_DIR)/final.def
 	cmp $(TOP_BUILD)/final.def $(ECO_TOP_DIR)/final.def \
 	  && echo "frozen: the ECO top's layout is the base top's, byte for byte" \
 	  || { echo "frozen: FAIL, the ECO top's layout differs from the base top's"; exit 1; }
