@@ -34,6 +34,7 @@ R16    57b0e48   asu_ingress  sign-off PASS   +8.3    0      +7.6   0         0 
 R16    57b0e48   asu_top      sign-off PASS   +92.4   0      +10.1  0         0      2,211       ``16_clean_signoff.rst``
 R17    18f6bd1   asu_top      IR              --      --     --     --        --     --          ``17_top_ir_power.rst``
 R18    18f6bd1   asu_bank     ECO, PASS       +5.3    0      +8.1   0         0      3,819       ``18_eco_bank.rst``
+R19    dfa5d7b   asu_top      ECO, OPEN       +92.4   0      +10.1  0         0      2,211       ``19_eco_top.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's

@@ -22,6 +22,31 @@ asu_bank-base,setup_slack_ns,0.004176
 asu_bank-base,synth_cells,16769
 asu_bank-base,timed_endpoints,32902
 asu_bank-base,wire_length_um,156837
+asu_bank-eco,bench_hit_latency_fp_cycles,12
+asu_bank-eco,bench_hit_latency_int_contended_cycles,13
+asu_bank-eco,bench_hit_latency_int_cycles,12
+asu_bank-eco,bench_hit_ops_per_kcycle,4000
+asu_bank-eco,bench_hotspot_fills_per_katomic,140
+asu_bank-eco,bench_hotspot_ops_per_kcycle,100
+asu_bank-eco,bench_hotspot_refills_waiting,63
+asu_bank-eco,bench_hotspot_refills_waiting_per_katomic,131
+asu_bank-eco,bench_hotspot_spread_ops_per_kcycle,994
+asu_bank-eco,bench_hotspot_writebacks_per_katomic,138
+asu_bank-eco,bench_same_address_fp_ops_per_kcycle,333
+asu_bank-eco,bench_same_address_int_ops_per_kcycle,1000
+asu_bank-eco,cell_area_um2,3818.65
+asu_bank-eco,core_area_um2,8921.91
+asu_bank-eco,die_area_um2,9151.28
+asu_bank-eco,eco_cells_added_or_moved,180
+asu_bank-eco,excepted_endpoints,0
+asu_bank-eco,exceptions,1
+asu_bank-eco,hold_slack_ns,0.008092
+asu_bank-eco,period_ns,1.111
+asu_bank-eco,power_mw,34.5923
+asu_bank-eco,setup_slack_ns,0.00526
+asu_bank-eco,synth_cells,16878
+asu_bank-eco,timed_endpoints,32912
+asu_bank-eco,wire_length_um,158170
 asu_ingress-base,bench_hit_latency_fp_cycles,12
 asu_ingress-base,bench_hit_latency_int_cycles,12
 asu_ingress-base,bench_hit_ops_per_kcycle,4000
@@ -69,3 +94,28 @@ asu_top-base,setup_slack_ns,0.092385
 asu_top-base,synth_cells,6339
 asu_top-base,timed_endpoints,16001
 asu_top-base,wire_length_um,256976
+asu_top-eco,bench_hit_latency_fp_cycles,12
+asu_top-eco,bench_hit_latency_int_contended_cycles,13
+asu_top-eco,bench_hit_latency_int_cycles,12
+asu_top-eco,bench_hit_ops_per_kcycle,4000
+asu_top-eco,bench_hotspot_fills_per_katomic,140
+asu_top-eco,bench_hotspot_ops_per_kcycle,100
+asu_top-eco,bench_hotspot_refills_waiting,63
+asu_top-eco,bench_hotspot_refills_waiting_per_katomic,131
+asu_top-eco,bench_hotspot_spread_ops_per_kcycle,994
+asu_top-eco,bench_hotspot_writebacks_per_katomic,138
+asu_top-eco,bench_same_address_fp_ops_per_kcycle,333
+asu_top-eco,bench_same_address_int_ops_per_kcycle,1000
+asu_top-eco,cell_area_um2,2210.72
+asu_top-eco,core_area_um2,117503
+asu_top-eco,die_area_um2,118245
+asu_top-eco,excepted_endpoints,324
+asu_top-eco,exceptions,21
+asu_top-eco,hold_slack_ns,0.010092
+asu_top-eco,max_delays_ns,7.7
+asu_top-eco,period_ns,1.111
+asu_top-eco,power_mw,155.9
+asu_top-eco,setup_slack_ns,0.092385
+asu_top-eco,synth_cells,6339
+asu_top-eco,timed_endpoints,16001
+asu_top-eco,wire_length_um,256976
