@@ -21,8 +21,11 @@ Placed views of every level, which show macros, halos and cells, are in
 **The base revision is signed off.** One `make signoff` on a clean checkout of commit
 57b0e48 gave SIGNOFF PASS for `asu_bank`, `asu_ingress` and `asu_top`, and every
 own check passed (run R16). The deferred-eviction ECO revision's bank, built as a
-scripted change of that routed bank, gives SIGNOFF PASS too (run R18); its top is
-listed below under what is open.
+scripted change of that routed bank, gives SIGNOFF PASS too (run R18). The ECO
+revision's top passes every check but `frozen`, which sign-off refuses for a top
+whose layout is by rule the base top's (SIGNOFF OPEN, run R19, listed in
+[signoff/pending](signoff/pending) with its tool reason), so the ECO revision is not
+signed off.
 
 ## Targets and results
 
@@ -78,8 +81,11 @@ asu_bank_eco-backend` from R16's routed bank at commit 18f6bd1):
 | Mutants, all / control | ≥ 85% / 70% | 93 / 90% |
 | Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 |
 
-Its testbench figures are the base's five. The top's IR drop with the partitions'
-power of R16 is 1.35% on VDD and 1.90% on VSS (run R17).
+Its testbench figures are the base's five. The ECO revision's top (`asu_top-eco`,
+run R19) has the base top's layout and timing (setup +92.4 ps, hold +10.1 ps), drops
+1.35% on VDD and 1.90% on VSS with the ECO bank's power, passes `levels` on the ECO
+bank's run, DRC and LVS, and is OPEN on `frozen` alone. The base top's IR drop with
+the partitions' power of R16 is 1.35% and 1.90% too (run R17).
 
 ## What is closed and what is open
 
@@ -100,16 +106,20 @@ Closed:
 
 Open:
 
-- The ECO revision's top (`asu_top-eco`: the base top's layout with the ECO bank) has
-  not yet had its whole sign-off run. `make signoff` now builds and signs off both
-  revisions; its last clean run (R16) predates that, and the ECO bank's run (R18) was
-  made in R16's checkout at a later commit, on R16's base database.
+- `asu_top-eco:frozen`: sign-off stops its frozen check with "frozen.start is the
+  final layout itself", since the ECO top's layout equals the base top's by rule;
+  `make asu_top_eco-check-frozen` compares the two DEFs byte for byte in its place.
+  This is a fault of the command for a frozen level, so the item stays open and the
+  ECO revision is not signed off.
+- `make signoff` now builds and signs off both revisions, but has not been run whole
+  with them: R16 predates that, and the ECO runs R18 and R19 were made in R16's
+  checkout at later commits, on R16's base database.
 - After R16 the testbench gained a per-word response order check and a contended
   latency figure, and the ECO and hand-off targets were added; the base revision's
   RTL, constraints and flow scripts are those of R16, except the top's timing views
   and GDS merge scripts, which gained options that the base does not use.
-- Release 1.0 is not made: `signoff run --release` has not been run, since the ECO
-  top's whole run is still to come.
+- Release 1.0 is not made: `signoff run --release` has not been run, since an item
+  is pending and `make signoff` has not yet run both revisions whole.
 - The own scan check cannot yet simulate the ECO bank, whose chain 1 holds two more
   flops than the base's record; a simulation outside the repository shifted all four
   chains.
