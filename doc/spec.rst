@@ -651,6 +651,14 @@ top, ring   1       133              1.3 us
 
 The ring-domain chain is clocked by ``ring_clk`` in shift mode and timed on it.
 
+The chains are first stitched by location after global placement, so that their
+ends lie near the scan pins, and stitched again after the clock tree is built, with
+each domain's flops grouped by the leaf of the tree that clocks them. A chain then
+changes leaf only between groups, and the shift paths between flops of one leaf need
+no hold cells. A partition moves its scan pins along their edge to the new chain
+ends; the top keeps its own. In the ECO revision chain 1 of the bank holds the two
+new flops, so it is 1,558 flops long.
+
 Floorplan
 ---------
 
