@@ -166,5 +166,6 @@ top, ``clk``       1      1,906            19.1 us
 top, ``ring_clk``  1      133              1.3 us
 =================  =====  ===============  ====================
 
-The chains are not balanced, so a full load takes 39.1 us. The top-level chains of
+In the ECO revision chain 1 of each bank holds its two new flops and is 1,558 flops
+long. The chains are not balanced, so a full load takes 39.1 us. The top-level chains of
 the two clock domains are separate, so a pattern needs both clocks.
