@@ -56,7 +56,15 @@ model: model-tools
 
 # Every level from an empty build folder to GDS, then sign-off of each level
 # and the project's own checks. Every step runs; the target fails if any did.
+# Configurations with no row in signoff/pending are run with the release
+# bars; the others are run without, since a release allows nothing open.
+OPEN_CONFIGS := asu_top_eco
+RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco
 signoff:
+	@for config in $(RELEASE_CONFIGS); do \
+	  name=$$(python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); print(c["name"].replace("$$variant", c.get("vars", {}).get("variant", "")))' signoff/$$config.toml); \
+	  if grep -q "^$$name:" signoff/pending; then echo "signoff: $$config ($$name) has a pending row: move it to OPEN_CONFIGS"; exit 1; fi; \
+	done
 	rm -rf build/asu_bank build/asu_ingress build/asu_top build/asu_bank_eco build/asu_top_eco build/eco
 	rm -rf build/signoff build/checks
 	$(MAKE) asu_bank-backend asu_ingress-backend
@@ -68,8 +76,12 @@ signoff:
 	git diff --exit-code designs/asu_bank_eco.json designs/asu_top_eco.json signoff/asu_top_eco.toml \
 	  || { echo "signoff: the ECO revision's generated configuration differs from the committed one"; exit 1; }
 	@failed=""; \
-	for config in asu_bank asu_ingress asu_top asu_bank_eco asu_top_eco; do \
-	  echo "== sign-off of $$config"; \
+	for config in $(RELEASE_CONFIGS); do \
+	  echo "== sign-off of $$config, with the release bars"; \
+	  signoff run signoff/$$config.toml -j 8 --release --record --out build/signoff/$$config-full || failed="$$failed $$config"; \
+	done; \
+	for config in $(OPEN_CONFIGS); do \
+	  echo "== sign-off of $$config, which has a pending row and so cannot be released"; \
 	  signoff run signoff/$$config.toml -j 8 --record --out build/signoff/$$config-full || failed="$$failed $$config"; \
 	done; \
 	echo "== own checks"; \
