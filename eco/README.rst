@@ -30,6 +30,7 @@ Target                          Result
 ``asu_bank_eco-backend``        all of the above
 ``asu_bank_eco-equivalence``    proof of ``final.v`` against the patched RTL
 ``asu_bank_eco-check-grid``     comparison of the supply wiring with the base
+``asu_bank_eco-check-scan``     scan shift through every chain of ``final.v``
 ``asu_bank_eco-signoff``        sign-off with ``signoff/asu_bank_eco.toml``
 ==============================  ==================================================
 
@@ -81,7 +82,8 @@ writes the changed database to the ECO folder:
 #. Each new cell is placed at the middle of the cells it connects to, and
    legalized with every other cell locked. The new registers join the clock
    leaf of the nearest flop clocked straight from ``clk`` and its scan chain,
-   between that flop and the next one on the same leaf.
+   between that flop and the next one on the same leaf. The log names that
+   chain and the flops it gains (``Chain 1 gains 2 scan flops.``).
 #. The touched paths, from the new cells up to registers and macros, are
    repaired on their global routes while every other cell and net is held
    as it is. The routed cells on them may only change threshold voltage, so
@@ -103,3 +105,10 @@ with the rerouted signal wires, so ``asu_bank_eco-check-grid`` holds it
 instead. The names under ``except`` follow from the last derived change;
 when the base layout is rebuilt you must check them against
 ``eco_cells.txt`` and the leaf that ``10_eco.log`` reports.
+
+The scan check, ``asu_bank_eco-check-scan``, shifts a pattern through every
+chain of ``final.v``. It takes the chain lengths from the base's stitch log
+(``build/asu_bank/6_stitch.log``) and adds the flops that ``10_eco.log``
+reports for each chain, so no length is measured from the netlist under
+test. If the log does not put every new register on a chain, the check
+cannot run and fails.

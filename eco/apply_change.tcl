@@ -268,6 +268,39 @@ proc scan_successor {flop} {
     return ""
 }
 
+# Find the chain that a flop is on, back through the shift path to its
+# scan input
+proc scan_input {flop} {
+    global block
+    set net [[$flop findITerm SI] getNet]
+    set limit [llength [$block getInsts]]
+    for {set step 0} {$step < $limit && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+                return $index
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set net [[$driver findITerm SI] getNet]
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Put the new registers on the leaf of the nearest flop clocked straight
 # from the clock port, and into its scan chain between that flop and the
 # next one on the same leaf. Each new register feeds the next.
@@ -315,6 +348,13 @@ if {[llength $registers]} {
     }
     $successor disconnect
     $successor connect $scan_net
+
+    # Report the chain they joined, which the scan check adds to its length
+    set chain [scan_input [lindex $registers 0]]
+    if {$chain eq ""} {
+        error "the new registers reach no scan input"
+    }
+    puts "Chain $chain gains [llength $registers] scan flops."
 }
 
 # Time the change on its global routes

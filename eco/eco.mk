@@ -135,7 +135,24 @@ asu_bank_eco-signoff: asu_bank_eco-gds designs/asu_bank_eco.json
 asu_bank_eco-check-grid: $(ECO_DIR)/final.def
 	python3 eco/check_grid.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def
 
-.PHONY: asu_bank_eco-check-grid
+# Scan shift through the ECO bank's chains. Their lengths are the base's
+# stitch record plus the flops that the change put on each chain, so that no
+# length is measured from the netlist under test.
+asu_bank_eco-check-scan: $(ECO_DIR)/final.v
+	python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(ECO_DIR)/final.v --eco-log $(ECO_DIR)/10_eco.log \
+	  --out $(CHECK_BUILD)/scan_asu_bank_eco
+
+# The ECO bank's netlist with the scan input of its first new flop open, and
+# a copy of its ECO log that puts the new flops on a neighbouring chain
+asu_bank_eco-check-bad-scan: $(ECO_DIR)/final.v
+	python3 tests/checks/cut_eco_scan.py $(ECO_DIR)/final.v $(ECO_DIR)/eco_change.txt $(CHECK_BAD)/asu_bank_eco_cut.v
+	$(call expect_miss,python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(CHECK_BAD)/asu_bank_eco_cut.v \
+	  --eco-log $(ECO_DIR)/10_eco.log --out $(CHECK_BAD)/scan_eco_cut)
+	python3 tests/checks/move_eco_flops.py $(ECO_DIR)/10_eco.log $(CHECK_BAD)/asu_bank_eco_moved.log
+	$(call expect_miss,python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(ECO_DIR)/final.v \
+	  --eco-log $(CHECK_BAD)/asu_bank_eco_moved.log --out $(CHECK_BAD)/scan_eco_moved)
+
+.PHONY: asu_bank_eco-check-grid asu_bank_eco-check-scan asu_bank_eco-check-bad-scan
 
 # The top of the ECO revision keeps the base top's layout and takes the ECO
 # bank's views and layout in place of the base bank's

@@ -28,6 +28,23 @@ def chain_record(level):
     return {}, None
 
 
+def eco_gains(log):
+    """Scan flops that the ECO stage put on each chain, which must hold every new register."""
+    if not log.exists():
+        support.fail_to_run(f"no ECO log {support.shown(log)}")
+    text = log.read_text()
+    registers = re.search(r"^The change list adds \d+ cells, (\d+) of them registers\.$", text, re.M)
+    if not registers:
+        support.fail_to_run(f"{support.shown(log)} gives no count of new registers")
+    gains = {}
+    for index, count in re.findall(r"^Chain (\d+) gains (\d+) scan flops\.$", text, re.M):
+        gains[int(index)] = gains.get(int(index), 0) + int(count)
+    if sum(gains.values()) != int(registers.group(1)):
+        support.fail_to_run(f"{support.shown(log)} puts {sum(gains.values())} of its "
+                            f"{registers.group(1)} new registers on a chain")
+    return gains
+
+
 def partition_chain(index):
     """Partition and chain behind a chain of the top (Banyoles-ASU interface, Scan chains)."""
     if index < 16:
@@ -94,6 +111,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--netlist")
+    parser.add_argument("--eco-log", help="ECO stage log whose new scan flops add to the recorded lengths")
     parser.add_argument("--out")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
@@ -124,8 +142,20 @@ def main():
     missing = [index for index in range(width) if index not in expected]
     if missing:
         support.fail_to_run(f"no recorded length for chains {missing} (record: {record})")
+    lengths_from = support.shown(record)
+
+    # Add the flops of an ECO to the chains they joined
+    if arguments.eco_log:
+        eco_log = Path(arguments.eco_log)
+        gains = eco_gains(eco_log)
+        for index, count in sorted(gains.items()):
+            if index not in range(width):
+                support.fail_to_run(f"{support.shown(eco_log)} adds flops to chain {index}, which {level} lacks")
+            expected[index] += count
+        added = " ".join(f"{index}:+{count}" for index, count in sorted(gains.items())) or "none"
+        lengths_from = f"{lengths_from} and {support.shown(eco_log)} ({added})"
     total = scan_cells(modules, level)
-    print(f"scan {level}: {width} chains, {total} scan cells, lengths from {support.shown(record)}")
+    print(f"scan {level}: {width} chains, {total} scan cells, lengths from {lengths_from}")
     print(f"scan {level}: expected lengths " + " ".join(f"{index}:{expected[index]}" for index in range(width)))
 
     # Shift a random pattern through every chain

@@ -14,7 +14,20 @@ text = Path(arguments.netlist).read_text()
 
 # Find every scan input connection, and the one at the head of chain 0
 inputs = list(re.finditer(r"\.SI\(([^)]*)\)", text))
-head = next(match for match in inputs if match.group(1).strip() == "scan_in[0]")
+# Follow the port's input buffer and hold cells in a routed netlist
+head_net = "scan_in[0]"
+heads = []
+for step in range(50):
+    heads = [match for match in inputs if match.group(1).strip() == head_net]
+    if heads:
+        break
+    buffer = re.search(r"\s(?:BUF|HB)\w* \S+ \(\s*\.A\(\s*" + re.escape(head_net) + r"\s*\),\s*\.Y\(([^)]*)\)\s*\)", text)
+    if buffer is None:
+        break
+    head_net = buffer.group(1).strip()
+if not heads:
+    raise SystemExit(f"no scan input behind scan_in[0] in {arguments.netlist} (last net {head_net})")
+head = heads[0]
 middle = inputs[len(inputs) // 2]
 if middle.start() == head.start():
     middle = inputs[len(inputs) // 2 + 1]
