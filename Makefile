@@ -58,6 +58,8 @@ model: model-tools
 # and the project's own checks. Every step runs; the target fails if any did.
 # Configurations with no row in signoff/pending are run with the release
 # bars; the others are run without, since a release allows nothing open.
+# Both compare their figures with runs/signoff.csv, which a run of its own
+# writes with --record.
 OPEN_CONFIGS := asu_top_eco
 RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco
 signoff:
@@ -78,11 +80,11 @@ signoff:
 	@failed=""; \
 	for config in $(RELEASE_CONFIGS); do \
 	  echo "== sign-off of $$config, with the release bars"; \
-	  signoff run signoff/$$config.toml -j 8 --release --record --out build/signoff/$$config-full || failed="$$failed $$config"; \
+	  signoff run signoff/$$config.toml -j 8 --release --out build/signoff/$$config-full || failed="$$failed $$config"; \
 	done; \
 	for config in $(OPEN_CONFIGS); do \
 	  echo "== sign-off of $$config, which has a pending row and so cannot be released"; \
-	  signoff run signoff/$$config.toml -j 8 --record --out build/signoff/$$config-full || failed="$$failed $$config"; \
+	  signoff run signoff/$$config.toml -j 8 --out build/signoff/$$config-full || failed="$$failed $$config"; \
 	done; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
