@@ -1,5 +1,6 @@
 name,figure,value
 asu_bank-base,bench_hit_latency_fp_cycles,12
+asu_bank-base,bench_hit_latency_int_contended_cycles,13
 asu_bank-base,bench_hit_latency_int_cycles,12
 asu_bank-base,bench_hit_ops_per_kcycle,4000
 asu_bank-base,bench_hotspot_fills_per_katomic,157
@@ -48,6 +49,7 @@ asu_bank-eco,synth_cells,16878
 asu_bank-eco,timed_endpoints,32912
 asu_bank-eco,wire_length_um,158170
 asu_ingress-base,bench_hit_latency_fp_cycles,12
+asu_ingress-base,bench_hit_latency_int_contended_cycles,13
 asu_ingress-base,bench_hit_latency_int_cycles,12
 asu_ingress-base,bench_hit_ops_per_kcycle,4000
 asu_ingress-base,bench_hotspot_fills_per_katomic,157
@@ -71,6 +73,7 @@ asu_ingress-base,synth_cells,60787
 asu_ingress-base,timed_endpoints,80545
 asu_ingress-base,wire_length_um,933165
 asu_top-base,bench_hit_latency_fp_cycles,12
+asu_top-base,bench_hit_latency_int_contended_cycles,13
 asu_top-base,bench_hit_latency_int_cycles,12
 asu_top-base,bench_hit_ops_per_kcycle,4000
 asu_top-base,bench_hotspot_fills_per_katomic,157
