@@ -62,6 +62,8 @@ module asu_axi_memory
   int write_delay = 8;
   int delay_spread = 0;
   int ready_percent = 100;
+  int read_ready_percent = -1;
+  int write_ready_percent = -1;
   int gap_percent = 0;
   bit interleave = 0;
   logic [63:0] seed = 64'h5DEE_CE66_D1CE_4E5B;
@@ -204,6 +206,15 @@ module asu_axi_memory
                  response_queue[i].size());
       end
     end
+  endfunction
+
+  // A channel setting below zero follows ready_percent
+  function automatic int read_ready();
+    return read_ready_percent < 0 ? ready_percent : read_ready_percent;
+  endfunction
+
+  function automatic int write_ready();
+    return write_ready_percent < 0 ? ready_percent : write_ready_percent;
   endfunction
 
   function automatic int random_delay(int base);
@@ -480,9 +491,9 @@ module asu_axi_memory
       end
 
       // ready outputs
-      axi_awready <= chance(ready_percent);
-      axi_wready <= chance(ready_percent);
-      axi_arready <= chance(ready_percent);
+      axi_awready <= chance(write_ready());
+      axi_wready <= chance(write_ready());
+      axi_arready <= chance(read_ready());
     end
   end
 

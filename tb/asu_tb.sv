@@ -767,6 +767,8 @@ module asu_tb;
     u_memory.write_delay = 8;
     u_memory.delay_spread = 0;
     u_memory.ready_percent = 100;
+    u_memory.read_ready_percent = -1;
+    u_memory.write_ready_percent = -1;
     u_memory.gap_percent = 0;
     u_memory.interleave = 0;
   endfunction
@@ -776,6 +778,8 @@ module asu_tb;
     u_memory.write_delay = 5;
     u_memory.delay_spread = 60;
     u_memory.ready_percent = 50;
+    u_memory.read_ready_percent = -1;
+    u_memory.write_ready_percent = -1;
     u_memory.gap_percent = 30;
     u_memory.interleave = 1;
   endfunction
@@ -1507,6 +1511,7 @@ module asu_tb;
     fill_error_after_valid_line();
     fill_error_among_waiting_lines();
     fills_of_every_bank();
+    fills_of_every_bank_reads_throttled();
     ring_read_expect(8'h02, 32'(u_memory.read_errors_sent - 2), "READ_ERRORS");
 
     // more stress with the counters clear
@@ -1716,6 +1721,84 @@ module asu_tb;
       send_queue[p].delete();
     end
     drain("every bank missing continuously");
+    set_memory_defaults();
+  endtask
+
+  // Write-backs issued while the reads are watched
+  int writes_watched = 0;
+
+  always @(posedge clk) begin
+    if (read_watch && rst_n && axi_awvalid && axi_awready) begin
+      writes_watched++;
+    end
+  end
+
+  // The same check with arready alone held to 5%. Throttling awready and
+  // wready too, as above, lets one write-back hold the shared write buffer for
+  // about 70 cycles, and a bank whose miss unit waits for it has no fill
+  // request at the port. With the write channels free every bank keeps fill
+  // requests waiting. Every index is dirtied first, so that the misses of the
+  // window still evict dirty lines.
+  task automatic fills_of_every_bank_reads_throttled();
+    int seed [4] = '{default: 0};
+    int limit;
+
+    $display("  every bank misses continuously under back-pressure on read addresses only");
+    set_memory_defaults();
+
+    // dirty one line of every index in every bank
+    for (int index = 0; index < 64; index++) begin
+      for (int b = 0; b < 4; b++) begin
+        void'(send((index + b) % PLANES, OP_ADD, line_address(b, index, 480, 1), 32'd1));
+      end
+    end
+    drain("one dirty line on every index");
+
+    // miss continuously, reads throttled alone
+    u_memory.fill_delay = 4;
+    u_memory.read_ready_percent = 5;
+    u_memory.write_ready_percent = 100;
+    limit = 16;
+    for (int step = 0; step < 3000; step++) begin
+      @(negedge clk);
+      if (step == 200) begin
+        reads_since = '{default: 0};
+        reads_since_max = '{default: 0};
+        reads_of_bank = '{default: 0};
+        writes_watched = 0;
+        read_watch = 1;
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (send_queue[p].size() < 2) begin
+          int bank;
+          bank = p % 4;
+          seed[bank]++;
+          void'(send(p, 4'd12 + 4'(seed[bank] % 4),
+                     line_address(bank, seed[bank] % 64, 500 + seed[bank] / 64, p), 32'd1));
+        end
+      end
+    end
+    read_watch = 0;
+
+    // check the gaps and shares
+    $display("  reads only throttled: %0d reads and %0d write-backs in the window",
+             reads_of_bank.sum(), writes_watched);
+    for (int b = 0; b < 4; b++) begin
+      $display("  bank %0d: %0d reads, at most %0d reads of other banks between two of its own",
+               b, reads_of_bank[b], reads_since_max[b]);
+      if (reads_since_max[b] > limit) begin
+        fail($sformatf({"reads only throttled: bank %0d waited through %0d reads of other ",
+                        "banks, limit %0d"}, b, reads_since_max[b], limit));
+      end
+      if (reads_of_bank[b] * 8 < reads_of_bank.sum()) begin
+        fail($sformatf({"reads only throttled: bank %0d issued only %0d of %0d reads while ",
+                        "missing continuously"}, b, reads_of_bank[b], reads_of_bank.sum()));
+      end
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    drain("every bank missing continuously, reads only throttled");
     set_memory_defaults();
   endtask
 
