@@ -2097,6 +2097,7 @@ module asu_tb;
     reset_during_eviction();
     reset_with_every_plane_busy();
     counters_after_reset();
+    reset_during_ring_access();
     read_back("core_reset");
   endtask
 
@@ -2208,6 +2209,35 @@ module asu_tb;
     for (int address = 1; address < 8; address++) begin
       ring_read_expect(8'(address), 32'd0, {names[address], " after the core reset"});
     end
+  endtask
+
+  // A core reset at every point of a ring access. The node must answer the
+  // request exactly once, and a second response shows as an unexpected frame.
+  task automatic reset_during_ring_access();
+    logic [31:0] value;
+    bit error_bit;
+
+    ring_core_reset_seen = 1;
+    for (int offset = 0; offset < 36; offset++) begin
+      fork
+        ring_access(1'b0, 8'h00, 32'd0, value, error_bit);
+        begin
+          @(posedge ring_clk);
+          wait_cycles(offset);
+          core_reset(4);
+        end
+      join
+      wait_link_up();
+      if (error_bit || value != (32'h0A5C_0000 | 32'(NODE))) begin
+        fail($sformatf("ID read with a core reset %0d cycles into it gives %08h error %0d",
+                       offset, value, error_bit));
+      end
+
+      // wait out any second response
+      repeat (24) @(negedge ring_clk);
+    end
+    ring_core_reset_seen = 0;
+    $display("  ID read with a core reset at 36 points of the access");
   endtask
 
   // A core reset at every point of a dirty eviction, from its miss to the
