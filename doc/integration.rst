@@ -138,15 +138,15 @@ static IR-drop limit of 3% per rail is shared as 1% inside each partition and 2%
 the top's grid, measured from the block's M9 pins. The chip grid's own drop to those
 pins comes on top and must be budgeted by chip integration.
 
-The block draws about 154 mW on the testbench's workload run at 900 MHz, 245 mA at
-0.63 V: 34.6 mW in each bank, 15.0 mW in the ingress and 3.3 mW in the top's own
+The block draws about 156 mW on the testbench's workload run at 900 MHz, 247 mA at
+0.63 V: 34.6 mW in each bank, 15.0 mW in the ingress and 2.5 mW in the top's own
 cells. The macros' part is estimated at 1.5 mW per 128 x 64 data macro and 0.4 mW
 per 64 x 28 tag macro, because the macro models carry no power. Feed the M9 pins from
 bumps placed as the specification's power section gives: each rail's array has a
 41.472 x 35.688 um pitch, the VDD array with a bump over the middle of bank1 and
 bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS bumps of
-16 um. With those bumps the top's grid drops 1.34% on VDD and 1.88% on VSS (run R15),
-within its 2% share.
+16 um. With those bumps and the partitions' power the top's grid drops 1.35% on VDD
+and 1.90% on VSS in both revisions (release run R20), within its 2% share.
 
 Scan
 ----

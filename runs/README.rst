@@ -35,8 +35,14 @@ R16    57b0e48   asu_top      sign-off PASS   +92.4   0      +10.1  0         0 
 R17    18f6bd1   asu_top      IR              --      --     --     --        --     --          ``17_top_ir_power.rst``
 R18    18f6bd1   asu_bank     ECO, PASS       +5.3    0      +8.1   0         0      3,819       ``18_eco_bank.rst``
 R19    dfa5d7b   asu_top      ECO, OPEN       +92.4   0      +10.1  0         0      2,211       ``19_eco_top.rst``
+R20    caccc4b   asu_bank     release PASS    +4.2    0      +8.1   0         0      3,799       ``20_release.rst``
+R20    caccc4b   asu_ingress  release PASS    +8.3    0      +7.6   0         0      13,340      ``20_release.rst``
+R20    caccc4b   asu_top      release PASS    +92.4   0      +10.1  0         0      2,211       ``20_release.rst``
+R20    caccc4b   asu_bank     ECO, rel. PASS  +5.3    0      +8.1   0         0      3,819       ``20_release.rst``
+R20    caccc4b   asu_top      ECO, OPEN       +92.4   0      +10.1  0         0      2,211       ``20_release.rst``
+R21    477c505   (bench)      mutants         --      --     --     --        --     --          ``21_mutant_tests.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS and hold of R07 to R11 and R16 are sign-off's, with parasitics it extracted
+area is that of its own cells. WNS and hold of R07 to R11, R16 and R18 to R20 are sign-off's, with parasitics it extracted
 itself; R12's to R15's are the router's own report.

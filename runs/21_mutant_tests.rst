@@ -1,0 +1,59 @@
+R21 Tests for the surviving mutants, after release 1.0
+=======================================================
+
+Sign-off's mutants check draws the same 30 mutants (20 of them in control logic) for
+each level on every run. In the release run R20 the top's draw left 3 and 4
+survivors, the ingress's 2 and 2 and the bank's 1 and 1. For each survivor the
+traffic under which it changes the ports was worked out from the RTL, and four case
+files and one testbench task were added (commit 477c505). Each new test was seen to
+fail with its mutant planted in a copy of the RTL:
+
+=====================================  ==========================================  ========================
+Survivor                               Test                                        Failure with the mutant
+=====================================  ==========================================  ========================
+Top 3: bank2's fill request sent       ``refill_while_eviction_waits``: the write  Serial-order error on
+while the line is still in its         table is kept full, so a dirty line stays   the refilled word
+eviction buffer                        in its bank's eviction buffer while the
+                                       line misses again
+Top 97: the ring node finishes on the  ``reset_during_ring_access`` in the         Unexpected frame in an
+acknowledge alone                      ``core_reset`` run: a core reset at 36      empty slot
+                                       points of a read of ``ID``
+Ingress 8: bit 32 of the line          ``bank_hash_every_bit``: every line         Read of the line issued
+address left out of plane 3's bank     address bit from every plane                for the wrong bank
+hash
+Ingress 14, top 13: the response       ``pool_last_entry``,                        Response with a tag
+lists' last entry and the pool's       ``plane_cap_every_bank``                    that is not outstanding
+bypass
+Ingress 90 and 92, top 94: the cap of  ``plane_cap_every_bank``: each plane in     Response with a tag
+10 outstanding requests of a plane     turn holds its credits and sends 60        that is not outstanding,
+at a bank                              atomics to one bank                         or on another plane
+=====================================  ==========================================  ========================
+
+Four survivors are not observable at the ports under the interface's rules, and are
+listed with their reasons in the testbench's guide: the bank's head-register clock
+gate enable stuck at 1, ``m_evict_q`` without reset, bank1's ``stat_miss_q`` without
+reset and plane 7's receiver loading during reset.
+
+With the new tests, ``signoff run --only bench,coverage,mutants`` of each level at
+commit 477c505 gave:
+
+===========  ===============  ===============
+Level        R20 all/control  R21 all/control
+===========  ===============  ===============
+asu_bank     97 / 95%         97 / 95%
+asu_ingress  93 / 90%         100 / 100%
+asu_top      90 / 80%         97 / 95%
+===========  ===============  ===============
+
+The bank's own draw has only the two unobservable survivors, which is why its figure
+does not move. Coverage and every bench figure are unchanged, and the whole testbench
+passes on both revisions. These runs are partial: the levels' layouts are those of R20,
+since only tests changed.
+
+The fill-fairness check of the ``axi`` run also gained a second form after R20 (commit
+b27249b). The first form fails on seeds 3, 7 and 29 of 1 to 40 on the base revision,
+because dirty victims wait for the write buffer under throttled write channels and
+their banks then have no fill request to be passed over; it stays in the bench as it
+was. The second throttles only the read address channel and passes on all 40 seeds of
+both revisions with no bank waiting through more than 3 reads of the others. With the
+AXI unit's read arbiter fixed to bank 0 in a copy of the RTL it fails, as it must.

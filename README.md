@@ -18,27 +18,28 @@ notch for the HBM controller at the north-east, with the AXI4 pins on its south 
 Placed views of every level, which show macros, halos and cells, are in
 [doc/images](doc/images).
 
-**The base revision is signed off.** One `make signoff` on a clean checkout of commit
-57b0e48 gave SIGNOFF PASS for `asu_bank`, `asu_ingress` and `asu_top`, and every
-own check passed (run R16). The deferred-eviction ECO revision's bank, built as a
-scripted change of that routed bank, gives SIGNOFF PASS too (run R18). The ECO
-revision's top passes every check but `frozen`, which sign-off refuses for a top
-whose layout is by rule the base top's (SIGNOFF OPEN, run R19, listed in
-[signoff/pending](signoff/pending) with its tool reason), so the ECO revision is not
-signed off.
+**Release 1.0 is commit caccc4b.** One `make signoff` on a clean checkout of that
+commit (run R20) built both revisions of every level from an empty build folder and
+gave SIGNOFF PASS, with sign-off's release bars, for `asu_bank`, `asu_ingress`,
+`asu_top` and the ECO revision's bank `asu_bank-eco`, and every own check passed. The
+ECO revision's top `asu_top-eco` passes every check but `frozen`, which sign-off
+refuses for a top whose layout is by rule the base top's (SIGNOFF OPEN, listed in
+[signoff/pending](signoff/pending) with its tool reason). So the base revision is
+signed off and released at every level; the ECO revision is signed off and released
+for its bank only, and its top is not signed off.
 
 ## Targets and results
 
-Every figure in this table comes from one `make signoff` on a clean checkout of
-commit 57b0e48 (run R16 in [runs/](runs/README.rst)), unless its last column says
-otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
-corner for hold, with 5% OCV and the specification's uncertainty, from sign-off's own
-extraction. SRAM timing and power are estimates, because the macros have a typical
-view only and no power.
+Every figure in these tables comes from the release run R20, one `make signoff` on a
+clean checkout of commit caccc4b (record in [runs/](runs/README.rst)), unless its last
+column says otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and
+the fast corner for hold, with 5% OCV and the specification's uncertainty, from
+sign-off's own extraction. SRAM timing and power are estimates, because the macros
+have a typical view only and no power.
 
 | Target | Specification | asu_bank | asu_ingress | asu_top | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R16 |
+| Sign-off verdict, with the release bars | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R20 |
 | Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +4.2 ps | +8.3 ps | +92.4 ps | sign-off `slack` |
 | Hold slack, FF | ≥ 0 | +8.1 ps | +7.6 ps | +10.1 ps | sign-off `slack` |
 | Shift mode at 100 MHz, setup / hold | ≥ 0 | +3.45 ns / +8.1 ps | +2.45 ns / +7.6 ps | +0.80 ns / +10.1 ps | sign-off `slack` |
@@ -56,36 +57,35 @@ view only and no power.
 | SLVT share | ≤ 25% | 1.2% | 5.9% | 3.0% | `check-vt` |
 | Signal layers | M1-M6, M1-M7 | met | met | met | sign-off `routing` |
 | DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.29% | 1.34% VDD, 1.88% VSS | sign-off `ir` |
-| IR drop of a partition under the top (own check) | ≤ 3% | 2.74% | 2.17% | | `check-ir` |
-| Power on the workload run | | 34.6 mW | 15.0 mW | 153.8 mW in all | sign-off `power` |
+| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.29% | 1.35% VDD, 1.90% VSS | sign-off `ir` |
+| IR drop of a partition under the top (own check) | ≤ 3% | 2.76% | 2.19% | | `check-ir` |
+| Power on the workload run | | 34.6 mW | 15.0 mW | 155.8 mW in all | sign-off `power` |
 | Scan shift through every chain, four-state reset (own checks) | pass | pass | pass | pass (22 chains) | `check-scan`, `check-xreset` |
 | Hit latency, integer / floating point | ≤ 12 / ≤ 14 cycles | | | 12 / 12 | bench `latency` |
 | Hits, all planes and banks | 4 per cycle | | | 4000 per 1,000 cycles | bench `workload` |
 | One word, integer / FP | 1 per cycle / 1 per 3 | | | 1000 / 333 per 1,000 cycles | bench `same_address` |
 | Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
 | Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 93 / 90% | 90 / 80% | sign-off `mutants` |
+| Mutants caught after the new tests (R21, commit 477c505) | ≥ 85% / 70% | 97 / 95% | 100 / 100% | 97 / 95% | sign-off `--only mutants` |
 
-The ECO revision of the bank (`asu_bank-eco`, run R18, built by `make
-asu_bank_eco-backend` from R16's routed bank at commit 18f6bd1):
+The ECO revision, from the same run R20:
 
-| Target | Limit | ECO bank |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS** |
-| Cells added or moved in the bank master | ≤ 400 | 180 added, 0 moved (2 removed, 201 swapped in Vt) |
-| Frozen outline, pins, pin order, placement, clock tree | unchanged | unchanged but the two new flops on an existing leaf |
-| Power grid (own check, `make asu_bank_eco-check-grid`) | unchanged | unchanged |
-| Equivalence to the patched RTL | proved | proved |
-| Setup / hold slack | ≥ 0 | +5.3 / +8.1 ps |
-| IR drop | ≤ 1% | 0.86% |
-| Mutants, all / control | ≥ 85% / 70% | 93 / 90% |
-| Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 |
+| Target | Limit | ECO bank | ECO top |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **PASS**, with the release bars | OPEN on `frozen` alone |
+| Cells added or moved in the bank master | ≤ 400 | 180 added, 0 moved (2 removed, 201 swapped in Vt) | |
+| Frozen outline, pins, pin order, placement, clock tree | unchanged | unchanged but the two new flops on an existing leaf | base top's DEF, byte for byte (own check) |
+| Power grid (own check, `make asu_bank_eco-check-grid`) | unchanged | unchanged | |
+| Scan shift through every chain (own check) | pass | pass, chain 1 with 1,558 flops | |
+| Equivalence to the patched RTL | proved | proved | |
+| Setup / hold slack | ≥ 0 | +5.3 / +8.1 ps | +92.4 / +10.1 ps |
+| IR drop | ≤ 1%, ≤ 2% | 0.86% | 1.35% VDD, 1.90% VSS |
+| Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
+| DRC, LVS | clean | clean | clean |
+| Mutants, all / control | ≥ 85% / 70% | 93 / 90% | 90 / 80% |
+| Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 | 131 |
 
-Its testbench figures are the base's five. The ECO revision's top (`asu_top-eco`,
-run R19) has the base top's layout and timing (setup +92.4 ps, hold +10.1 ps), drops
-1.35% on VDD and 1.90% on VSS with the ECO bank's power, passes `levels` on the ECO
-bank's run, DRC and LVS, and is OPEN on `frozen` alone. The base top's IR drop with
-the partitions' power of R16 is 1.35% and 1.90% too (run R17).
+Its other testbench figures are the base's five.
 
 ## What is closed and what is open
 
@@ -94,38 +94,37 @@ Closed:
 - Both revisions' RTL, the specification and interface guide, the review table (R1 to
   R15, S1 to S6, T1, F1 to F9 for the second floorplan, B1 to B4 for the response-pool
   bypass, E1 to E9 for the ECO), two Murphi models and a self-checking testbench of 12
-  runs and 30 case files, which pass on both revisions.
-- The base revision is signed off at every level from one clean run (R16): the L of
-  118,245 um2 with bank0 and bank1 stacked in the south-east quarter (R13), scan chains
-  stitched again by clock leaf after the tree, which took the hold cells from 5,798 to
-  2,064 in the bank and from 13,835 to 6,017 in the ingress (R14), the bank's two port
-  input registers loaded without clock gates, and bumps placed from the partitions'
-  middles, which bring the top's drop within its share (R15).
+  runs and 34 case files, which pass on both revisions.
+- Release 1.0 (R20): the base revision at every level and the ECO bank, each SIGNOFF
+  PASS with the release bars from one clean `make signoff`, which also rebuilt every
+  layout byte for byte equal to the runs before it and passed every own check. The
+  L of 118,245 um2 with bank0 and bank1 stacked in the south-east quarter (R13), scan
+  chains stitched again by clock leaf after the tree (R14), the bank's two port input
+  registers loaded without clock gates, and bumps placed from the partitions' middles
+  (R15) are its main steps.
+- The ECO bank: a scripted change of the routed base bank, 180 cells added and none
+  moved, proved equal to the patched RTL, with its scan chains shifted by the own
+  check since R20.
 - `make handoff` and `make handoff-eco` build the views of every level of both
   revisions.
+- After the release, tests only (the layouts are R20's): tests for 8 of the 12
+  surviving mutants, which take the ingress to 100% and the top to 97% (R21), and a
+  second fill-fairness check whose premise holds.
 
 Open:
 
 - `asu_top-eco:frozen`: sign-off stops its frozen check with "frozen.start is the
-  final layout itself", since the ECO top's layout equals the base top's by rule;
+  final layout itself", since the ECO top's layout equals the base top's by rule.
+  Sign-off 1.6d stops the same way, and a start given as the base top's routed
+  database cannot be read by sign-off's OpenROAD (schema 0.139 against 0.129).
   `make asu_top_eco-check-frozen` compares the two DEFs byte for byte in its place.
-  This is a fault of the command for a frozen level, so the item stays open and the
-  ECO revision is not signed off.
-- `make signoff` now builds and signs off both revisions, but has not been run whole
-  with them: R16 predates that, and the ECO runs R18 and R19 were made in R16's
-  checkout at later commits, on R16's base database.
-- After R16 the testbench gained a per-word response order check and a contended
-  latency figure, and the ECO and hand-off targets were added; the base revision's
-  RTL, constraints and flow scripts are those of R16, except the top's timing views
-  and GDS merge scripts, which gained options that the base does not use.
-- Release 1.0 is not made: `signoff run --release` has not been run, since an item
-  is pending and `make signoff` has not yet run both revisions whole.
-- The own scan check cannot yet simulate the ECO bank, whose chain 1 holds two more
-  flops than the base's record; a simulation outside the repository shifted all four
-  chains.
-- The top's sign-off in R16 drew 34.19 mW for each bank and 14.56 mW for the ingress,
-  the figures of their earlier runs; R16's own partitions draw 34.57 and 15.02 mW.
-  With the new figures the top drops 1.35% and 1.90% (run R17, power and IR alone).
+  This is a fault of the command for a frozen level, so the item stays open, the ECO
+  top is not signed off and `signoff run --release` cannot be run on it.
+- Four mutants survive that cannot change the ports under the interface's rules (two
+  in each of the bank's and the top's draws, listed with reasons in
+  [tb/README.rst](tb/README.rst)). The ECO bank's draw also leaves two survivors in
+  the ECO's own logic (the hold's replay-full term and its cycle count), which no test
+  yet kills.
 - Weaknesses: the bank's setup slack is 4.2 ps; the ingress's scan wire grew from 23.6
   to 62.7 mm with the leaf order; an integer hit behind an FP hit answers in 13 cycles
   when another bank's response for the same plane is served first (reported, not
@@ -133,9 +132,12 @@ Open:
   response credits are not visible at the ports, so the testbench sees a lost credit
   only as lost throughput; the top's VSS drop leaves 0.1 points of its share; the ECO
   holds only for the head of the input queue and also for a third line of the index,
-  and lets a woken replay of the victim miss (E2 to E4, E8); and the `axi` run fails
-  on 2 or 3 of 40 random seeds ("bank 3 waited through 17 reads of other banks, limit
-  16") on both revisions, with its fixed seed passing.
+  and lets a woken replay of the victim miss (E2 to E4, E8); and the first form of
+  the `axi` run's fill-fairness check fails on seeds 3, 7 and 29 of 1 to 40 on the
+  base revision and 6 and 36 on the ECO revision, because dirty victims then wait for
+  the write buffer and their banks have no fill request waiting (its fixed seed
+  passes; the second form passes on all 40).
+- Flat timing and the clock-tree check across levels run on the base revision only.
 - SRAM timing and power are estimates, because the macros have typical views only.
 
 ## Using the repository
@@ -157,7 +159,7 @@ The test command is `make ci`.
 | `make handoff`, `make handoff-eco` | Hand-off views of every level of the base and the ECO revision: routed database, GDS, LEF, slow and fast Liberty, netlist, SPEF and both modes' SDC, in `build/handoff/base` and `build/handoff/eco` |
 | `make checks` | The project's own checks: scan shift through every chain, the four-state reset check, SLVT share, flat timing, clock tree across levels, utilization and channels, the top's floorplan, IR drop across levels |
 | `make check-bad` | Each own check on its bad input, which it must fail |
-| `make signoff` | Both revisions of every level from an empty build folder to GDS, then sign-off of each with `--record`, and the own checks |
+| `make signoff` | Both revisions of every level from an empty build folder to GDS, then sign-off of each, with the release bars where nothing is pending, and the own checks |
 
 | Folder | Contents |
 |---|---|
