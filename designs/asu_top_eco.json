@@ -79,18 +79,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=same_address",
-      "+test=latency",
-      "+test=misses",
-      "+test=replay_full",
-      "+test=axi",
-      "+test=credits",
-      "+test=core_reset",
-      "+test=ring",
-      "+test=random",
-      "+test=hotspot",
-      "+test=cases"
+      "+test=workload +revision=eco",
+      "+test=same_address +revision=eco",
+      "+test=latency +revision=eco",
+      "+test=misses +revision=eco",
+      "+test=replay_full +revision=eco",
+      "+test=axi +revision=eco",
+      "+test=credits +revision=eco",
+      "+test=core_reset +revision=eco",
+      "+test=ring +revision=eco",
+      "+test=random +revision=eco",
+      "+test=hotspot +revision=eco",
+      "+test=cases +revision=eco"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,6 +17,10 @@ def patched(path):
 
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+
+# Tell every run of the bench that it checks the ECO revision
+design["bench"]["plusargs"] = [f"{run} +revision=eco" for run in design["bench"]["plusargs"]]
+
 with open(out_path, "w") as out_file:
     json.dump(design, out_file, indent=2)
     out_file.write("\n")

@@ -19,13 +19,14 @@ eco-rtl:
 	  echo "eco-rtl: $(ECO_PATCH) does not apply cleanly"; exit 1; fi
 	@echo "eco-rtl: patched RTL in $(ECO_SOURCE)"
 
-# List the design files of the copy, then the bench files and the macro models
+# List the design files of the copy, then the bench files and the macro models,
+# and run the bench as the ECO revision's
 eco-bench: eco-rtl
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  print("\n".join([sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]] + d["bench"]["files"]))' \
 	  $(ECO_SOURCE) > $(ECO_BUILD)/bench.f
 	ls macros/*.sv >> $(ECO_BUILD)/bench.f
-	BENCH_DIR=$(ECO_BUILD)/tb BENCH_FILES=$(ECO_BUILD)/bench.f tb/run_bench.sh
+	BENCH_DIR=$(ECO_BUILD)/tb BENCH_FILES=$(ECO_BUILD)/bench.f BENCH_PLUSARGS=+revision=eco tb/run_bench.sh
 
 .PHONY: eco-rtl eco-bench
 

@@ -174,6 +174,8 @@ module asu_tb;
   // Bench state
   serial_checker check = new;
   string test_name = "workload";
+  string revision = "base";
+  bit seeded = 0;
   logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
   int errors = 0;
   longint cycle = 0;
@@ -2506,6 +2508,11 @@ module asu_tb;
   localparam int HOT_INDEX = 37;
   localparam int HOT_LINES = 4;
 
+  // The base revision gives 147 refills with atomics waiting per 1,000
+  // atomics on the traffic drawn without a seed, and the ECO revision must
+  // give fewer. Another seed draws other traffic, which has no such figure.
+  localparam int BASE_REFILLS_WAITING_PER_KATOMIC = 147;
+
   typedef struct {
     int line;
     int word;
@@ -2671,6 +2678,89 @@ module asu_tb;
              refills_waiting);
   endtask
 
+  // Requests to a victim line
+
+  localparam int STREAM_BANK = 1;
+  localparam int STREAM_LENGTH = 16;
+
+  logic [33:0] stream_victim;
+  bit stream_watch = 0;
+  longint stream_victim_read = -1;
+
+  // note the first read of the victim line
+  always @(posedge clk) begin
+    if (stream_watch && rst_n && axi_arvalid && axi_arready && stream_victim_read < 0 &&
+        axi_araddr[39:6] == stream_victim) begin
+      stream_victim_read = cycle;
+    end
+  end
+
+  // Line V of one index is present, and one plane sends a miss to line M of
+  // that index with a stream of requests to V right behind it. A request of
+  // the stream hits when it is answered before V is read again. Unknown
+  // opcodes keep a clean V clean.
+  task automatic victim_stream(bit dirty, int index, output int hits);
+    logic [39:0] victim;
+    logic [39:0] missed;
+    int stream [$];
+    string label;
+
+    victim = line_address(STREAM_BANK, index, 700, 0);
+    missed = line_address(STREAM_BANK, index, 701, 0);
+    label = dirty ? "dirty victim" : "clean victim";
+
+    // install V
+    void'(send(0, dirty ? OP_ADD : 4'd12, victim + 40'd4, 32'd1));
+    drain({label, " installed"});
+
+    // send the miss and the stream
+    stream_victim = victim[39:6];
+    stream_victim_read = -1;
+    stream_watch = 1;
+    void'(send(0, 4'd13, missed + 40'd8, random32(), 32'd0, cycle + 1));
+    for (int k = 0; k < STREAM_LENGTH; k++) begin
+      stream.push_back(send(0, 4'd14, victim + 40'(4 * k), random32(), 32'd0, cycle + 1));
+    end
+    drain({label, " stream"});
+    stream_watch = 0;
+
+    // count the hits
+    hits = 0;
+    foreach (stream[i]) begin
+      if (stream_victim_read < 0 || check.log[stream[i]].answered < stream_victim_read) begin
+        hits++;
+      end
+    end
+    if (stream_victim_read < 0) begin
+      $display("  %s: %0d of %0d requests to it hit, the victim not read again", label, hits,
+               STREAM_LENGTH);
+    end else begin
+      $display("  %s: %0d of %0d requests to it hit, the victim read again at cycle %0d", label,
+               hits, STREAM_LENGTH, stream_victim_read);
+    end
+  endtask
+
+  // A clean victim is never held, so its stream shows when the base revision
+  // issues the eviction. The ECO revision lets at most three more requests to
+  // a dirty victim in, and the base revision none.
+  task automatic victim_streams();
+    int clean_hits;
+    int dirty_hits;
+    int allowed;
+
+    u_memory.fill_delay = 30;
+    victim_stream(0, 20, clean_hits);
+    victim_stream(1, 21, dirty_hits);
+    allowed = revision == "eco" ? 3 : 0;
+    if (dirty_hits < clean_hits || dirty_hits > clean_hits + allowed) begin
+      fail($sformatf("victim stream: %0d hits on a dirty victim and %0d on a clean one, %0d more allowed",
+                     dirty_hits, clean_hits, allowed));
+    end else begin
+      $display("  victim stream: %0d more hits on a dirty victim than on a clean one, %0d allowed",
+               dirty_hits - clean_hits, allowed);
+    end
+  endtask
+
   task automatic run_hotspot();
     int atomics;
     int rate;
@@ -2692,6 +2782,16 @@ module asu_tb;
       $display("FIGURE hotspot_refills_waiting %0d", refills_waiting);
       $display("FIGURE hotspot_refills_waiting_per_katomic %0d",
                refills_waiting * 1000 / atomics);
+      if (revision == "eco" && seeded) begin
+        $display("  hot spot: refills not judged, the base figure is for the draw without a seed");
+      end else if (revision == "eco" &&
+                   refills_waiting * 1000 / atomics >= BASE_REFILLS_WAITING_PER_KATOMIC) begin
+        fail($sformatf("hot spot: %0d refills with atomics waiting per 1000 atomics, base %0d",
+                       refills_waiting * 1000 / atomics, BASE_REFILLS_WAITING_PER_KATOMIC));
+      end else if (revision == "eco") begin
+        $display("  hot spot: fewer refills with atomics waiting than the base revision's %0d",
+                 BASE_REFILLS_WAITING_PER_KATOMIC);
+      end
     end
 
     // the same lines spread over indices, where no line is evicted
@@ -2702,6 +2802,7 @@ module asu_tb;
                      lines_read_again));
     end
 
+    victim_streams();
     set_memory_defaults();
     read_back("hotspot");
   endtask
@@ -2916,11 +3017,16 @@ module asu_tb;
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%s", revision));
     if ($value$plusargs("seed=%d", seed)) begin
+      seeded = 1;
       random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
       u_memory.seed = u_memory.seed ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     end
-    $display("run %s, clock period %0.3f ns", test_name, period_ns);
+    $display("run %s, %s revision, clock period %0.3f ns", test_name, revision, period_ns);
+    if (revision != "base" && revision != "eco") begin
+      fail($sformatf("unknown revision %s, expected base or eco", revision));
+    end
     power_on();
 
     case (test_name)

@@ -2,6 +2,7 @@
 # Build the testbench with Verilator and run every run
 #   tb/run_bench.sh [run ...]     from the project root; default: all runs
 #   BENCH_DIR=DIR and BENCH_FILES=LIST choose the build folder and the file list
+#   BENCH_PLUSARGS="+revision=eco" adds plusargs to every run
 
 set -u
 cd "$(dirname "$0")/.."
@@ -44,7 +45,7 @@ failed=0
 start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$bench_dir/$run.log
-  "$build/asu_tb" +test=$run +period_ns=1.111 > "$log" 2>&1
+  "$build/asu_tb" +test=$run ${BENCH_PLUSARGS:-} +period_ns=1.111 > "$log" 2>&1
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   [ -z "$verdict" ] && verdict="BENCH FAIL (no verdict)"
   printf '%-14s %s\n' "$run" "$verdict"
