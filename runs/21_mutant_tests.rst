@@ -34,19 +34,32 @@ listed with their reasons in the testbench's guide: the bank's head-register clo
 gate enable stuck at 1, ``m_evict_q`` without reset, bank1's ``stat_miss_q`` without
 reset and plane 7's receiver loading during reset.
 
-With the new tests, ``signoff run --only bench,coverage,mutants`` of each level at
-commit 477c505 gave:
+With the new tests, ``signoff run --only bench,coverage,mutants`` of each base level at
+commit 477c505, and of the ECO bank at d4c524e (below), gave:
 
-===========  ===============  ===============
-Level        R20 all/control  R21 all/control
-===========  ===============  ===============
-asu_bank     97 / 95%         97 / 95%
-asu_ingress  93 / 90%         100 / 100%
-asu_top      90 / 80%         97 / 95%
-===========  ===============  ===============
+============  ===============  ===============
+Level         R20 all/control  R21 all/control
+============  ===============  ===============
+asu_bank      97 / 95%         97 / 95%
+asu_ingress   93 / 90%         100 / 100%
+asu_top       90 / 80%         97 / 95%
+asu_bank-eco  93 / 90%         97 / 95%
+============  ===============  ===============
 
 The bank's own draw has only the two unobservable survivors, which is why its figure
-does not move. Coverage and every bench figure are unchanged, and the whole testbench
+does not move.
+
+The ECO bank's draw (R20: 93 / 90%) also left two survivors in the ECO's own logic:
+the hold's replay-full term inverted, which leaves the hold almost never taken, and
+the hold's count loaded with 2 instead of 3, which keeps the hold from being spent.
+The testbench now knows the revision it checks (``+revision=eco``, which the ECO
+revision's design descriptions and ``make eco-bench`` pass), and on the ECO revision
+the hot-spot run fails unless the refills of a line with atomics waiting stay below
+the base's 147 per 1,000 atomics, and new victim streams allow a dirty victim at most
+three more hits than a clean one (commit d4c524e). With the first mutant the hot-spot
+run reads 147 and fails; with the second a victim stream gets 16 hits against 4 and
+fails. ``signoff run --only bench,coverage,mutants`` of the ECO bank at d4c524e then
+gave 97 / 95%, with only the two unobservable survivors that the base bank shares. Coverage and every bench figure are unchanged, and the whole testbench
 passes on both revisions. These runs are partial: the levels' layouts are those of R20,
 since only tests changed.
 

@@ -82,7 +82,7 @@ The ECO revision, from the same run R20:
 | IR drop | ≤ 1%, ≤ 2% | 0.86% | 1.35% VDD, 1.90% VSS |
 | Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
 | DRC, LVS | clean | clean | clean |
-| Mutants, all / control | ≥ 85% / 70% | 93 / 90% | 90 / 80% |
+| Mutants, all / control | ≥ 85% / 70% | 93 / 90%; 97 / 95% after the new tests (R21) | 90 / 80% |
 | Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 | 131 |
 
 Its other testbench figures are the base's five.
@@ -107,9 +107,10 @@ Closed:
   check since R20.
 - `make handoff` and `make handoff-eco` build the views of every level of both
   revisions.
-- After the release, tests only (the layouts are R20's): tests for 8 of the 12
-  surviving mutants, which take the ingress to 100% and the top to 97% (R21), and a
-  second fill-fairness check whose premise holds.
+- After the release, tests only (the layouts are R20's): tests for 10 of the 14
+  surviving mutants, which take the ingress to 100%, the top to 97% and the ECO bank to
+  97% (R21), the ECO's effect judged by the testbench on the ECO revision, and a second
+  fill-fairness check whose premise holds.
 
 Open:
 
@@ -121,10 +122,8 @@ Open:
   This is a fault of the command for a frozen level, so the item stays open, the ECO
   top is not signed off and `signoff run --release` cannot be run on it.
 - Four mutants survive that cannot change the ports under the interface's rules (two
-  in each of the bank's and the top's draws, listed with reasons in
-  [tb/README.rst](tb/README.rst)). The ECO bank's draw also leaves two survivors in
-  the ECO's own logic (the hold's replay-full term and its cycle count), which no test
-  yet kills.
+  in each of the bank's and the top's draws, the bank's two in the ECO bank's draw as
+  well), listed with reasons in [tb/README.rst](tb/README.rst).
 - Weaknesses: the bank's setup slack is 4.2 ps; the ingress's scan wire grew from 23.6
   to 62.7 mm with the leaf order; an integer hit behind an FP hit answers in 13 cycles
   when another bank's response for the same plane is served first (reported, not
