@@ -133,7 +133,9 @@ passed.
        cycles. Case ``model_pipeline_eco_release`` passes on both revisions. Run
        ``hotspot`` passes on both revisions, with 131 refills of a line with
        atomics waiting per 1,000 atomics on the ECO revision against 147 on the
-       base.
+       base; on the ECO revision it fails at 147 or more, and its victim streams
+       fail if a dirty victim's stream gets more than three hits beyond a clean
+       one's.
    * - R11
      - Two banks' 256-bit fill and eviction buses are about 1,180 wires, and a 12 um
        channel mouth has 748 horizontal tracks on M2, M4 and M6.
