@@ -70,3 +70,15 @@ their banks then have no fill request to be passed over; it stays in the bench a
 was. The second throttles only the read address channel and passes on all 40 seeds of
 both revisions with no bank waiting through more than 3 reads of the others. With the
 AXI unit's read arbiter fixed to bank 0 in a copy of the RTL it fails, as it must.
+
+Own checks on their bad inputs
+------------------------------
+
+``make check-bad`` was run after R20 on R20's layouts. Every check failed on its bad
+input but the channel check, which passed the top with bank1 moved 2.16 um east. It
+measured only the nearest partition on each side of a partition, so since bank0 and
+bank1 were stacked east of the ingress (R13) it measured the ingress's channel to
+bank0 and never the one to bank1. It now measures every facing partition that a
+nearer one does not cover, finds the ingress-to-bank1 channel at 11.826 um on the
+release layout and 13.986 um on the bad input, and fails the latter. The release
+layout's channels were therefore all within 12 um in R20 too.

@@ -119,17 +119,21 @@ def partition_boxes(layout, sizes, partitions):
 
 
 def channels(boxes):
-    """Gap to the nearest partition north and east of each partition that faces it."""
+    """Gap to each partition north and east of each partition that faces it, unless a nearer one covers its whole span."""
     found = []
     for name, (x1, y1, x2, y2) in sorted(boxes.items()):
-        north = [(other_box[1] - y2, other) for other, other_box in boxes.items()
+        north = [(other_box[1] - y2, other, max(x1, other_box[0]), min(x2, other_box[2]))
+                 for other, other_box in boxes.items()
                  if other != name and other_box[1] >= y2 and min(x2, other_box[2]) > max(x1, other_box[0])]
-        east = [(other_box[0] - x2, other) for other, other_box in boxes.items()
+        east = [(other_box[0] - x2, other, max(y1, other_box[1]), min(y2, other_box[3]))
+                for other, other_box in boxes.items()
                 if other != name and other_box[0] >= x2 and min(y2, other_box[3]) > max(y1, other_box[1])]
         for side, candidates in (("north", north), ("east", east)):
-            if candidates:
-                gap, other = min(candidates)
-                found.append((name, side, other, gap))
+            for gap, other, low, high in sorted(candidates):
+                shadowed = any(nearer_gap < gap and nearer_low <= low and nearer_high >= high
+                               for nearer_gap, _, nearer_low, nearer_high in candidates)
+                if not shadowed:
+                    found.append((name, side, other, gap))
     return found
 
 

@@ -110,7 +110,10 @@ Closed:
 - After the release, tests only (the layouts are R20's): tests for 10 of the 14
   surviving mutants, which take the ingress to 100%, the top to 97% and the ECO bank to
   97% (R21), the ECO's effect judged by the testbench on the ECO revision, and a second
-  fill-fairness check whose premise holds.
+  fill-fairness check whose premise holds. Every own check fails on its bad input
+  (`make check-bad`); the channel check had missed the ingress-to-bank1 channel since
+  bank1 moved east of the ingress, and now measures it (11.8 um on the release
+  layout).
 
 Open:
 
