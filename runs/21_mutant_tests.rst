@@ -59,7 +59,9 @@ the base's 147 per 1,000 atomics, and new victim streams allow a dirty victim at
 three more hits than a clean one (commit d4c524e). With the first mutant the hot-spot
 run reads 147 and fails; with the second a victim stream gets 16 hits against 4 and
 fails. ``signoff run --only bench,coverage,mutants`` of the ECO bank at d4c524e then
-gave 97 / 95%, with only the two unobservable survivors that the base bank shares. Coverage and every bench figure are unchanged, and the whole testbench
+gave 97 / 95%, with only the two unobservable survivors that the base bank shares.
+The same partial run of both tops at abe26da gave 97 / 95% for each, with the top's
+two unobservable survivors, and the bench passed on both. Coverage and every bench figure are unchanged, and the whole testbench
 passes on both revisions. These runs are partial: the levels' layouts are those of R20,
 since only tests changed.
 

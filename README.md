@@ -82,7 +82,7 @@ The ECO revision, from the same run R20:
 | IR drop | ≤ 1%, ≤ 2% | 0.86% | 1.35% VDD, 1.90% VSS |
 | Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
 | DRC, LVS | clean | clean | clean |
-| Mutants, all / control | ≥ 85% / 70% | 93 / 90%; 97 / 95% after the new tests (R21) | 90 / 80% |
+| Mutants, all / control | ≥ 85% / 70% | 93 / 90%; 97 / 95% after the new tests (R21) | 90 / 80%; 97 / 95% after the new tests (R21) |
 | Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 | 131 |
 
 Its other testbench figures are the base's five.
@@ -108,7 +108,7 @@ Closed:
 - `make handoff` and `make handoff-eco` build the views of every level of both
   revisions.
 - After the release, tests only (the layouts are R20's): tests for 10 of the 14
-  surviving mutants, which take the ingress to 100%, the top to 97% and the ECO bank to
+  surviving mutants, which take the ingress to 100% and both tops and the ECO bank to
   97% (R21), the ECO's effect judged by the testbench on the ECO revision, and a second
   fill-fairness check whose premise holds. Every own check fails on its bad input
   (`make check-bad`); the channel check had missed the ingress-to-bank1 channel since
