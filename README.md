@@ -18,7 +18,7 @@ notch for the HBM controller at the north-east, with the AXI4 pins on its south 
 Placed views of every level, which show macros, halos and cells, are in
 [doc/images](doc/images).
 
-**Release 1.0 is commit caccc4b.** One `make signoff` on a clean checkout of that
+**Release 1.0 is commit caccc4b** (tag `release-1.0`). One `make signoff` on a clean checkout of that
 commit (run R20) built both revisions of every level from an empty build folder and
 gave SIGNOFF PASS, with sign-off's release bars, for `asu_bank`, `asu_ingress`,
 `asu_top` and the ECO revision's bank `asu_bank-eco`, and every own check passed. The
