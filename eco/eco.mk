@@ -224,7 +224,13 @@ asu_top_eco-check-frozen: $(ECO_TOP_DIR)/final.def
 	  && echo "frozen: the ECO top's layout is the base top's, byte for byte" \
 	  || { echo "frozen: FAIL, the ECO top's layout differs from the base top's"; exit 1; }
 
-.PHONY: asu_top_eco-check-frozen
+# Time the ECO top flat, with the ECO bank's netlist and parasitics in all
+# four bank instances
+asu_top_eco-check-flat-timing: $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+	ROUTER="$(ROUTER)" python3 scripts/check_flat_timing.py --partition-netlist asu_bank=$(ECO_DIR)/final.v \
+	  --partition-spef asu_bank=$(ECO_DIR)/final.spef --out $(CHECK_BUILD)/flat_eco
+
+.PHONY: asu_top_eco-check-frozen asu_top_eco-check-flat-timing
 
 asu_top_eco-signoff: asu_top_eco-gds designs/asu_top_eco.json signoff/asu_top_eco.toml
 	$(MAKE) --no-print-directory eco-rtl

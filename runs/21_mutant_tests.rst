@@ -84,3 +84,22 @@ bank0 and never the one to bank1. It now measures every facing partition that a
 nearer one does not cover, finds the ingress-to-bank1 channel at 11.826 um on the
 release layout and 13.986 um on the bad input, and fails the latter. The release
 layout's channels were therefore all within 12 um in R20 too.
+
+Flat timing of the ECO top
+--------------------------
+
+The flat timing check now takes a partition's netlist as well as its parasitics in
+place of its own, and ``make asu_top_eco-check-flat-timing`` times the ECO top with the
+ECO bank's routed netlist and parasitics in all four bank instances. On R20's
+layouts (the same files, byte for byte) it passes in both modes at both corners:
+
+::
+
+    flat timing: func   slow    setup    33.6       0.0  0
+    flat timing: func   fast    hold      4.7       0.0  0
+    flat timing: shift  slow    setup   795.9       0.0  0
+    flat timing: shift  fast    hold      4.7       0.0  0
+
+The base top reads 33.6 ps and 4.9 ps. The target is now among the own checks of
+``make checks``, so the next whole run includes it. The clock-tree check across
+levels still runs on the base revision only.

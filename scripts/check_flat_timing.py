@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--top-netlist", help="default: the top's routed netlist, else its latest stage")
     parser.add_argument("--partition-spef", action="append", default=[], metavar="LEVEL=FILE",
                         help="parasitics of a partition in place of its own")
+    parser.add_argument("--partition-netlist", action="append", default=[], metavar="LEVEL=FILE",
+                        help="routed netlist of a partition in place of its own")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
                         help="constraints of a mode in place of the top's own")
     parser.add_argument("--out", help="default: build/checks/flat")
@@ -52,9 +54,10 @@ def main():
     out = Path(arguments.out) if arguments.out else flat.OUT
     replaced_spef = dict(item.split("=", 1) for item in arguments.partition_spef)
     replaced_sdc = dict(item.split("=", 1) for item in arguments.sdc)
+    replaced_netlist = dict(item.split("=", 1) for item in arguments.partition_netlist)
 
     # Find every level's netlist and parasitics
-    inputs = flat.find_inputs(arguments.top_netlist, replaced_spef)
+    inputs = flat.find_inputs(arguments.top_netlist, replaced_spef, replaced_netlist)
     flat.describe(inputs, "flat timing")
 
     # Time each mode at each corner, in a session of its own

@@ -35,13 +35,14 @@ def partition_instances(netlist):
     return found
 
 
-def find_inputs(top_netlist=None, partition_parasitics=None):
+def find_inputs(top_netlist=None, partition_parasitics=None, partition_netlists=None):
     """Netlists and parasitics of every level; a dict, with notes on what is left out.
 
     A top netlist given in place of the top's own is timed with the top's
     routed parasitics, as an edited copy of the routed netlist.
     """
     partition_parasitics = partition_parasitics or {}
+    partition_netlists = partition_netlists or {}
     notes = []
 
     # Take the top's routed netlist, else its latest stage
@@ -64,7 +65,7 @@ def find_inputs(top_netlist=None, partition_parasitics=None):
     partitions = []
     for instance, master in partition_instances(netlist):
         build = support.ROOT / "build" / master
-        partition_netlist = build / "final.v"
+        partition_netlist = Path(os.path.abspath(partition_netlists.get(master, build / "final.v")))
         partition_spef = Path(os.path.abspath(partition_parasitics.get(master, build / "final.spef")))
         for path in (partition_netlist, partition_spef):
             if not path.exists():

@@ -139,7 +139,9 @@ Open:
   base revision and 6 and 36 on the ECO revision, because dirty victims then wait for
   the write buffer and their banks have no fill request waiting (its fixed seed
   passes; the second form passes on all 40).
-- Flat timing and the clock-tree check across levels run on the base revision only.
+- The clock-tree check across levels runs on the base revision only. Flat timing of
+  the ECO top (func setup +33.6 ps, hold +4.7 ps) was run after the release on R20's
+  layouts (R21); it was not part of R20.
 - SRAM timing and power are estimates, because the macros have typical views only.
 
 ## Using the repository
