@@ -101,5 +101,6 @@ layouts (the same files, byte for byte) it passes in both modes at both corners:
     flat timing: shift  fast    hold      4.7       0.0  0
 
 The base top reads 33.6 ps and 4.9 ps. The target is now among the own checks of
-``make checks``, so the next whole run includes it. The clock-tree check across
+``make checks``, which was run whole at commit 8417209 in R20's checkout and build
+folder (no layout was rebuilt) and passed every check, this one included. The clock-tree check across
 levels still runs on the base revision only.
