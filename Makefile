@@ -54,14 +54,15 @@ model: model-tools
 
 .PHONY: model-tools
 
-# Every level from an empty build folder to GDS, then sign-off of each level
-# and the project's own checks. Every step runs; the target fails if any did.
+# Every level from an empty build folder to GDS, then sign-off of each level,
+# the project's own checks of both revisions and those checks on their bad
+# inputs. Every step runs; the target fails if any did.
 # Configurations with no row in signoff/pending are run with the release
 # bars; the others are run without, since a release allows nothing open.
 # Both compare their figures with runs/signoff.csv, which a run of its own
 # writes with --record.
-OPEN_CONFIGS := asu_top_eco
-RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco
+OPEN_CONFIGS :=
+RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco asu_top_eco
 signoff:
 	@for config in $(RELEASE_CONFIGS); do \
 	  name=$$(python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); print(c["name"].replace("$$variant", c.get("vars", {}).get("variant", "")))' signoff/$$config.toml); \
@@ -88,6 +89,8 @@ signoff:
 	done; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	echo "== own checks on their bad inputs"; \
+	$(MAKE) --no-print-directory check-bad || failed="$$failed check-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 

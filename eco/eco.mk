@@ -179,12 +179,9 @@ designs/asu_top_eco.json: design.json eco/design_json.py
 signoff/asu_top_eco.toml: signoff/$(TOP).toml eco/top_config.py eco/eco.mk
 	python3 eco/top_config.py signoff/$(TOP).toml $(ECO_BANK_MW) $@
 
-# The ECO top's layout is a copy of the base top's
-$(ECO_TOP_DIR)/final.def: $(TOP_BUILD)/final.def
-	mkdir -p $(ECO_TOP_DIR)
-	cp $< $@
-
-asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.def
+# The ECO top's layout is the base top's: its configuration reads the base
+# top's DEF, and only the GDS, with the ECO bank's, is its own
+asu_top_eco-gds: $(ECO_TOP_DIR)/final.gds
 
 # Timing views of the ECO top: the base top's database and parasitics with
 # the ECO bank's views, each corner in a session of its own
@@ -217,20 +214,26 @@ handoff-eco: asu_bank_eco-backend asu_top_eco-views asu_ingress-backend
 
 .PHONY: asu_top_eco-views handoff-eco
 
-# Hold the ECO top to the base top's layout. Sign-off's frozen check refuses a
-# final layout equal to its start, which is what a frozen top is.
-asu_top_eco-check-frozen: $(ECO_TOP_DIR)/final.def
-	cmp $(TOP_BUILD)/final.def $(ECO_TOP_DIR)/final.def \
-	  && echo "frozen: the ECO top's layout is the base top's, byte for byte" \
-	  || { echo "frozen: FAIL, the ECO top's layout differs from the base top's"; exit 1; }
-
 # Time the ECO top flat, with the ECO bank's netlist and parasitics in all
 # four bank instances
 asu_top_eco-check-flat-timing: $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 	ROUTER="$(ROUTER)" python3 scripts/check_flat_timing.py --partition-netlist asu_bank=$(ECO_DIR)/final.v \
 	  --partition-spef asu_bank=$(ECO_DIR)/final.spef --out $(CHECK_BUILD)/flat_eco
 
-.PHONY: asu_top_eco-check-frozen asu_top_eco-check-flat-timing
+# The clock tree across the ECO revision's levels, from the same functional
+# flat sessions
+asu_top_eco-check-clock-tree: $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+	ROUTER="$(ROUTER)" python3 scripts/check_clock_tree.py --partition-netlist asu_bank=$(ECO_DIR)/final.v \
+	  --partition-spef asu_bank=$(ECO_DIR)/final.spef --out $(CHECK_BUILD)/flat_eco
+
+# Six buffers ahead of bank 2's clock pin, with the ECO bank in every bank
+asu_top_eco-check-bad-clock-tree: $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
+	python3 tests/checks/delay_partition_clock.py build/asu_top/final.v $(CHECK_BAD)/asu_top_late_bank2.v u_bank2 6
+	$(call expect_miss,ROUTER="$(ROUTER)" python3 scripts/check_clock_tree.py --top-netlist $(CHECK_BAD)/asu_top_late_bank2.v \
+	  --partition-netlist asu_bank=$(ECO_DIR)/final.v --partition-spef asu_bank=$(ECO_DIR)/final.spef \
+	  --out $(CHECK_BAD)/flat_eco_late_bank2)
+
+.PHONY: asu_top_eco-check-flat-timing asu_top_eco-check-clock-tree asu_top_eco-check-bad-clock-tree
 
 asu_top_eco-signoff: asu_top_eco-gds designs/asu_top_eco.json signoff/asu_top_eco.toml
 	$(MAKE) --no-print-directory eco-rtl

@@ -107,12 +107,18 @@ def judge_corner(corner, session):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", help="default: the top's routed netlist, else its latest stage")
+    parser.add_argument("--partition-spef", action="append", default=[], metavar="LEVEL=FILE",
+                        help="parasitics of a partition in place of its own")
+    parser.add_argument("--partition-netlist", action="append", default=[], metavar="LEVEL=FILE",
+                        help="routed netlist of a partition in place of its own")
     parser.add_argument("--out", help="default: build/checks/flat")
     arguments = parser.parse_args()
     out = Path(arguments.out) if arguments.out else flat.OUT
+    replaced_spef = dict(item.split("=", 1) for item in arguments.partition_spef)
+    replaced_netlist = dict(item.split("=", 1) for item in arguments.partition_netlist)
 
     # Take the functional flat sessions, timing them again if a level changed
-    inputs = flat.find_inputs(arguments.top_netlist)
+    inputs = flat.find_inputs(arguments.top_netlist, replaced_spef, replaced_netlist)
     flat.describe(inputs, "clock tree")
     misses = []
     for corner in flat.CORNERS:
