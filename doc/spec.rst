@@ -898,7 +898,11 @@ is above 100%.
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-Each level has been placed at the slow corner with ideal clocks.
+Each level has been placed at the slow corner with ideal clocks. The placement
+timing target is a worst setup slack of -56 ps or better, 5% of the 1.111 ns period,
+at detailed placement with ideal clocks: a level within it goes on to the clock tree
+with its RTL unchanged, since the tree's useful skew and timing repair win that back,
+and a level beyond it has its RTL or floorplan changed first.
 
 ===============  ==============================================  =======
 Level            Run                                             WNS

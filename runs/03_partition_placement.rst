@@ -16,4 +16,5 @@ The bank's worst paths were its scan outputs against the partition port budget
 at about +100 ps. The ingress's worst path ran from a receiver's valid register
 through the allocator into ``bank_req_data``. Both netlists were proved equal to the
 RTL with scan held off, and the floorplan check passed on both. Both are within the
-milestone's bound of -56 ps, so no RTL change followed.
+specification's placement timing target, a worst setup slack of -56 ps or better
+(Banyoles-ASU specification, Placement results), so no RTL change followed.
