@@ -91,8 +91,20 @@ signoff:
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	echo "== own checks on their bad inputs"; \
 	$(MAKE) --no-print-directory check-bad || failed="$$failed check-bad"; \
+	echo "== power of each level, taken apart"; \
+	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# Each level's sign-off power taken apart into standard cells, the macros'
+# Liberty power and the power that the configuration adds for each macro,
+# from the instances table of its whole sign-off run
+power-breakdown:
+	@for config in $(RELEASE_CONFIGS) $(OPEN_CONFIGS); do \
+	  python3 scripts/power_breakdown.py signoff/$$config.toml build/signoff/$$config-full || exit 1; \
+	done
+
+.PHONY: power-breakdown
 
 # Layout pictures for the documents, scaled down from the routed layouts and
 # from the placed ones, which show macros, halos and cells
