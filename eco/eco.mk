@@ -233,7 +233,11 @@ asu_top_eco-check-bad-clock-tree: $(ECO_DIR)/final.v $(ECO_DIR)/final.spef
 	  --partition-netlist asu_bank=$(ECO_DIR)/final.v --partition-spef asu_bank=$(ECO_DIR)/final.spef \
 	  --out $(CHECK_BAD)/flat_eco_late_bank2)
 
-.PHONY: asu_top_eco-check-flat-timing asu_top_eco-check-clock-tree asu_top_eco-check-bad-clock-tree
+# IR drop of the ECO bank under the ECO top, from their whole sign-off runs
+asu_top_eco-check-ir:
+	python3 scripts/check_ir.py --revision eco
+
+.PHONY: asu_top_eco-check-flat-timing asu_top_eco-check-clock-tree asu_top_eco-check-bad-clock-tree asu_top_eco-check-ir
 
 asu_top_eco-signoff: asu_top_eco-gds designs/asu_top_eco.json signoff/asu_top_eco.toml
 	$(MAKE) --no-print-directory eco-rtl

@@ -16,6 +16,18 @@ import check_support as support
 TOP = "asu_top"
 PARTITIONS = ("asu_bank", "asu_ingress")
 
+# Each revision's whole sign-off run of a level, and the build folder of the
+# layout that it read. The ECO revision changes only the bank; its top reads
+# the base top's layout.
+RUNS = {
+    "base": {"asu_bank": ("asu_bank-full", "build/asu_bank"),
+             "asu_ingress": ("asu_ingress-full", "build/asu_ingress"),
+             "asu_top": ("asu_top-full", "build/asu_top")},
+    "eco": {"asu_bank": ("asu_bank_eco-full", "build/asu_bank_eco"),
+            "asu_ingress": ("asu_ingress-full", "build/asu_ingress"),
+            "asu_top": ("asu_top_eco-full", "build/asu_top")},
+}
+
 # A partition's cells hang off the top's grid, so the two drops add on each
 # rail (Banyoles-ASU specification, Targets and Power).
 TOTAL_LIMIT_PCT = 3.0
@@ -40,7 +52,7 @@ def digest(path):
     return sha.hexdigest()
 
 
-def read_drops(level, report):
+def read_drops(build, report):
     """Drop in percent of each rail, and a note if the report is of another layout."""
     data = json.loads(report.read_text())
     ir = data.get("checks", {}).get("ir", {})
@@ -57,7 +69,7 @@ def read_drops(level, report):
     stale = []
     for name, recorded in data.get("inputs", {}).items():
         path = support.ROOT / name
-        if name.startswith(f"build/{level}/") and name.endswith(".def") and path.exists() and digest(path) != recorded:
+        if name.startswith(f"{build}/") and name.endswith(".def") and path.exists() and digest(path) != recorded:
             stale.append(name)
     return drops, stale
 
@@ -70,8 +82,10 @@ def top_partition_power(report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--reports", help="folder with LEVEL/report.json in place of build/signoff/LEVEL-full")
+    parser.add_argument("--reports", help="folder with LEVEL/report.json in place of the whole runs' reports")
+    parser.add_argument("--revision", choices=sorted(RUNS), default="base")
     arguments = parser.parse_args()
+    print(f"ir: the {arguments.revision} revision")
 
     # Read each level's drop from its sign-off report
     drops = {}
@@ -83,12 +97,12 @@ def main():
         if arguments.reports:
             report = Path(arguments.reports) / level / "report.json"
         else:
-            report = support.ROOT / "build/signoff" / f"{level}-full" / "report.json"
+            report = support.ROOT / "build/signoff" / RUNS[arguments.revision][level][0] / "report.json"
         if not report.exists():
             print(f"ir {level}: no sign-off report {support.shown(report)}")
             absent.append(level)
             continue
-        drops[level], old = read_drops(level, report)
+        drops[level], old = read_drops(RUNS[arguments.revision][level][1], report)
         if not drops[level]:
             print(f"ir {level}: {support.shown(report)} holds no IR-drop figure")
             absent.append(level)

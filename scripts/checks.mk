@@ -60,7 +60,7 @@ CHECK_RUNS = $(foreach level,$(CHECK_LEVELS),check-scan/$(level)) check-xreset/a
              $(foreach level,$(CHECK_LEVELS),check-vt/$(level))
 CHECK_RUNS += check-flat-timing/asu_top check-clock-tree/asu_top check-utilization/asu_top check-ir/asu_top
 CHECK_RUNS += asu_top-check-floorplan/asu_top asu_bank_eco-check-grid/asu_bank asu_bank_eco-check-scan/asu_bank \
-              asu_top_eco-check-flat-timing/asu_top asu_top_eco-check-clock-tree/asu_top
+              asu_top_eco-check-flat-timing/asu_top asu_top_eco-check-clock-tree/asu_top asu_top_eco-check-ir/asu_top
 checks:
 	@failed=""; \
 	for run in $(CHECK_RUNS); do \
