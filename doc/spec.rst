@@ -960,22 +960,36 @@ pins, and the top's analysis treats each partition as a current sink at those pi
 At 0.63 V this is 6.3 mV in a partition and 12.6 mV at the top. The top takes the
 larger share because its grid carries every partition's current across the L.
 
-================================  =========  ============
-Source                            Power      Current at
-                                             0.63 V
-================================  =========  ============
-data macro 128 x 64 (each)        1.5 mW     2.4 mA
-tag macro 64 x 28                 0.4 mW     0.6 mA
-one bank, cells and macros        34.2 mW    54.3 mA
-ingress                           14.6 mW    23.2 mA
-top's own cells                   3.3 mW     5.2 mA
-whole block                       154.6 mW   245.4 mA
-================================  =========  ============
+Sign-off's power check gives each level's power on the testbench's ``workload``
+run at 900 MHz, with the activity of that run and the typical corner. Each SRAM's
+Liberty view carries internal and leakage power, which the check counts at that
+activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a data
+macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
+so each SRAM is counted twice. At the top, each partition is counted as the power of
+its own sign-off run. The figures below are taken from the power check's table of
+instances in release run R22 (``make power-breakdown`` prints them):
 
-The macro figures are estimates, because the macro models carry no power. The cell
-power comes from the activity of the testbench's ``workload`` run, as sign-off's
-power check measures it. A bank draws 3.7 W/mm2 over its outline and the ingress
-0.6 W/mm2, so the banks set the grid.
+=========================================  =========  ============
+Part                                       Power      Current at
+                                                      0.63 V
+=========================================  =========  ============
+one bank: standard cells                   5.50 mW    8.7 mA
+one bank: four data macros, Liberty power  20.11 mW   31.9 mA
+one bank: tag macro, Liberty power         2.55 mW    4.0 mA
+one bank: added estimates (4 x 1.5 + 0.4)  6.40 mW    10.2 mA
+one bank, as signed off                    34.57 mW   54.9 mA
+ingress: standard cells                    15.02 mW   23.8 mA
+top's own standard cells                   2.52 mW    4.0 mA
+whole block, as signed off                 155.82 mW  247.3 mA
+=========================================  =========  ============
+
+Of the whole block's 155.82 mW, 39.54 mW is standard cells, 90.68 mW the SRAMs'
+Liberty power and 25.60 mW the added estimates. Every IR drop in this specification
+and in the sign-off reports is computed from the figure as signed off, so it is an
+upper bound for the workload run's activity: the SRAMs' current is counted once by
+their Liberty power and again by the estimates. Sign-off's activity comes from a run
+without cell delays, so glitch power is left out. A bank draws 3.8 W/mm2 over its
+outline and the ingress 0.6 W/mm2, so the banks set the grid.
 
 The partitions' grids use M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch,
 which reach the macros' M4 power pins, and have their supply pins on the M6 straps.
