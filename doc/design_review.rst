@@ -14,6 +14,14 @@ and the bank pipeline section reviewed the deferred-eviction ECO's rule and gave
 E9. The plan and the specification were changed for every finding, except where a
 row gives the reason for none.
 
+The testbench runs that rows E1 to E9 name on the ECO revision are part of the ECO
+top's sign-off (its ``bench`` check, release run R22). That sign-off covers the base
+top's layout with the ECO bank's timing views and GDS in each bank's place: timed in
+both modes at both corners, IR drop with the ECO bank's power, DRC and LVS of the
+merged GDS, and ``levels``.
+The ECO's frozen check stands in the ECO bank's sign-off, the level that the ECO
+changes; the top's layout is the base top's DEF itself.
+
 Each row names what covers it: runs of the testbench, case files in ``tests/cases``
 (replayed by the testbench's ``cases`` run), properties of the two models in
 ``model/``, and runs of the flow. Every testbench run named here passes on the RTL

@@ -21,6 +21,15 @@ section "Revisions". ``make handoff`` puts the views of the base revision into
 base top's, and its GDS and Liberty views are made with the ECO bank's. ASAP7 has one
 set of extraction rules, so the SPEF of every corner is the same extraction.
 
+The ECO revision's top is signed off as the base top's layout, read from the base
+top's DEF, with the ECO bank's timing views and GDS in each bank's place: timed in
+both modes at both corners, its IR drop computed with the ECO bank's power, DRC and
+LVS run on the GDS merged with the ECO bank's, and ``levels`` holding the ECO bank and
+the ingress to their own sign-off. Its configuration has no ``[frozen]`` table, since
+its layout is the base top's DEF itself; the frozen check stands in the ECO bank's
+configuration, the level that the ECO changes. Flat timing and the clock tree across
+levels are checked with the ECO bank's netlist and parasitics in all four banks.
+
 ==========  ==========================================  ====================================
 View        ``asu_top``                                 ``asu_bank``, ``asu_ingress``
 ==========  ==========================================  ====================================
@@ -138,15 +147,37 @@ static IR-drop limit of 3% per rail is shared as 1% inside each partition and 2%
 the top's grid, measured from the block's M9 pins. The chip grid's own drop to those
 pins comes on top and must be budgeted by chip integration.
 
-The block draws about 156 mW on the testbench's workload run at 900 MHz, 247 mA at
-0.63 V: 34.6 mW in each bank, 15.0 mW in the ingress and 2.5 mW in the top's own
-cells. The macros' part is estimated at 1.5 mW per 128 x 64 data macro and 0.4 mW
-per 64 x 28 tag macro, because the macro models carry no power. Feed the M9 pins from
-bumps placed as the specification's power section gives: each rail's array has a
-41.472 x 35.688 um pitch, the VDD array with a bump over the middle of bank1 and
-bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS bumps of
-16 um. With those bumps and the partitions' power the top's grid drops 1.35% on VDD
-and 1.90% on VSS in both revisions (release run R20), within its 2% share.
+Sign-off gives the block 155.82 mW on the testbench's workload run at 900 MHz,
+247 mA at 0.63 V (release run R22, typical corner). That figure is counted as the
+limits count it, and can be taken apart from the power check's table of instances
+(``make power-breakdown``):
+
+==============================  ==============  ====================  ==================  =========
+Level                           Standard cells  SRAMs, Liberty power  Added estimates     Total
+==============================  ==============  ====================  ==================  =========
+``asu_bank`` (each of four)     5.50 mW         22.67 mW              6.40 mW             34.57 mW
+``asu_ingress``                 15.02 mW        none                  none                15.02 mW
+``asu_top``'s own cells         2.52 mW         none                  none                2.52 mW
+whole block                     39.54 mW        90.68 mW              25.60 mW            155.82 mW
+==============================  ==============  ====================  ==================  =========
+
+Each SRAM's Liberty view carries internal and leakage power, which sign-off counts at
+the workload's activity: about 5.0 mW for each of a bank's four 128 x 64 data macros
+and 2.55 mW for its 64 x 28 tag macro. The limits then add a full-load estimate for
+each SRAM on top of that, 1.5 mW for a data macro and 0.4 mW for the tag macro, so
+each SRAM is counted twice. The top counts each partition as the power of the
+partition's own sign-off run, 34.57 mW for each bank. Without the added estimates,
+the block's figure is 130.22 mW. The ECO revision's bank draws 34.59 mW (5.53 mW of
+standard cells and the same SRAM figures) and its top 155.90 mW, counted the same way
+(R22).
+
+Feed the M9 pins from bumps placed as the specification's power section gives: each
+rail's array has a 41.472 x 35.688 um pitch, the VDD array with a bump over the middle
+of bank1 and bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS
+bumps of 16 um. With those bumps and the partitions' power the top's grid drops 1.35%
+on VDD and 1.90% on VSS in both revisions (release run R22), within its 2% share.
+These drops, and the partitions' own, are computed from the power as signed off, which
+counts each SRAM twice, so they are an upper bound for the workload's activity.
 
 Scan
 ----
