@@ -41,8 +41,14 @@ R20    caccc4b   asu_top      release PASS    +92.4   0      +10.1  0         0 
 R20    caccc4b   asu_bank     ECO, rel. PASS  +5.3    0      +8.1   0         0      3,819       ``20_release.rst``
 R20    caccc4b   asu_top      ECO, OPEN       +92.4   0      +10.1  0         0      2,211       ``20_release.rst``
 R21    477c505   (bench)      mutants         --      --     --     --        --     --          ``21_mutant_tests.rst``
+R22    fb38d99   asu_bank     release PASS    +4.2    0      +8.1   0         0      3,799       ``22_release_1_1.rst``
+R22    fb38d99   asu_ingress  release PASS    +8.3    0      +7.6   0         0      13,340      ``22_release_1_1.rst``
+R22    fb38d99   asu_top      release PASS    +92.4   0      +10.1  0         0      2,211       ``22_release_1_1.rst``
+R22    fb38d99   asu_bank     ECO, rel. PASS  +5.3    0      +8.1   0         0      3,819       ``22_release_1_1.rst``
+R22    fb38d99   asu_top      ECO, rel. PASS  +92.4   0      +10.1  0         0      2,211       ``22_release_1_1.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS and hold of R07 to R11, R16 and R18 to R20 are sign-off's, with parasitics it extracted
-itself; R12's to R15's are the router's own report.
+area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20 and R22
+are sign-off's, with parasitics it extracted itself; R12's to R15's are the router's
+own report.
