@@ -3,6 +3,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTHESIZE = gatesyn tools/synth.tcl
+PATCH_SYNTHESIZE = gatesyn tools/patch_synth.tcl
 ROUTER = laypnr -exit
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 EQUIVALENCE = tools/eqcheck_job.sh
