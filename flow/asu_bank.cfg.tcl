@@ -43,6 +43,45 @@ set supply_pin_layer M6
 set tap_distance 25
 set place_density 0.62
 
+# Spare cells, in um and cells. A grid cluster stands at the middle of the
+# cells of each tile that holds at least the least count, so that every
+# cell has one within about a tile. Control clusters stand at the centres
+# of the control registers of the issue stage and input queue, and of the
+# replay queue, the miss unit and the eviction buffer. Their mix and count
+# were sized with the deferred-eviction change known: its gates map onto
+# them, with buffers and delay cells for its repair, and SLVT cells of the
+# functions on its slowest paths, which its synthesis for delay takes.
+set spare_tile {20 20}
+set spare_tile_min_cells 50
+set spare_cluster_width 4.0
+set spare_clock_port clk
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_grid_cells {
+    INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
+    AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+    OR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+}
+set spare_control_cells {
+    XOR2x2_ASAP7_75t_L 5 AO21x1_ASAP7_75t_L 5 OA21x2_ASAP7_75t_L 5 INVx2_ASAP7_75t_L 2
+    AND2x2_ASAP7_75t_L 1 AND3x1_ASAP7_75t_L 2 AND4x1_ASAP7_75t_L 2 AND5x1_ASAP7_75t_L 1
+    OR2x2_ASAP7_75t_L 1 OR3x1_ASAP7_75t_L 2 OR4x1_ASAP7_75t_L 1 OR5x1_ASAP7_75t_L 1
+    OA211x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+    BUFx4_ASAP7_75t_L 3 HB1xp67_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 1
+    XOR2x2_ASAP7_75t_SL 2 AO21x2_ASAP7_75t_SL 2 OA21x2_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 2
+    BUFx4_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_SL 1 AND3x1_ASAP7_75t_SL 1 AND4x1_ASAP7_75t_SL 1
+    AND5x1_ASAP7_75t_SL 1 OR2x2_ASAP7_75t_SL 1 OR3x1_ASAP7_75t_SL 2 OR4x1_ASAP7_75t_SL 1
+    OR5x1_ASAP7_75t_SL 1 AO32x1_ASAP7_75t_SL 1 OA211x2_ASAP7_75t_SL 1 NAND2x2_ASAP7_75t_SL 1
+    NOR2x2_ASAP7_75t_SL 1
+}
+set spare_control_regions {
+    issue {u_issue.* u_input_queue.count_q* u_input_queue.*_ptr_q*} {u_issue.is_data_q*} 4
+    replay {u_replay_queue.*} {} 1
+    miss {u_miss_unit.*} {} 1
+    eviction {u_evict_buffer.*} {} 1
+}
+
 # Scan chains: clock port and scan port index of each chain.
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3}}
 set scan_no_tail {*meta_q*}
@@ -84,6 +123,20 @@ set setup_margin 10
 set hold_margin 10
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* DLL*}
 
+# The deferred-eviction change puts up to ten gates of its address
+# compare and deferral logic, and the detours of their wires to the spare
+# clusters, on the paths into the registers behind the issue stage's
+# victim and fill-issue logic. Repair keeps 350 ps of setup slack there,
+# which the change's first mapping onto spares showed it needs. These
+# registers were chosen with the change known.
+set eco_margin 350
+set eco_margin_uncertainty 35
+set eco_margin_registers {
+    u_issue.is_data_q* u_issue.credit_q* u_issue.is_valid_q* u_issue.is_evict_q* u_issue.is_atomic_q*
+    u_issue.u_is_gate.u_icg u_input_queue.count_q* u_input_queue.read_ptr_q* u_input_queue.write_ptr_q*
+    u_input_queue.credit_q* u_miss_unit.state_q* u_evict_buffer.state_q*
+}
+
 # The delay cells fall under the small cells barred above, but serve hold
 # repair at the macro inputs with fewer cells than buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -97,3 +150,13 @@ set macro_pin_strip_layers {V4 M5}
 
 # Fill of each threshold voltage, for the rows beside cells of that flavour
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Decap in every gap of the rows ahead of detailed routing, the widest
+# cells that fit first, of the flavour of the cells beside it. Fill takes
+# the gaps of fewer than four sites.
+set decap_cells {}
+foreach flavour {L SL R} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+}

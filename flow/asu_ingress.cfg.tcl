@@ -71,6 +71,35 @@ set supply_pin_layer M6
 set tap_distance 25
 set place_density 0.60
 
+# Spare cells, in um and cells. A grid cluster stands at the middle of the
+# cells of each tile that holds at least the least count, and control
+# clusters stand at the centres of the allocators' registers, with SLVT
+# cells for their paths.
+set spare_tile {20 20}
+set spare_tile_min_cells 50
+set spare_cluster_width 4.0
+set spare_clock_port clk
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_grid_cells {
+    INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
+    AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+    OR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+}
+set spare_control_cells {
+    INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 HB1xp67_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
+    AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 2
+    XOR2x2_ASAP7_75t_L 2 XNOR2x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 2 AND3x1_ASAP7_75t_L 1
+    OR2x2_ASAP7_75t_L 2 OR3x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+    INVx2_ASAP7_75t_SL 2 BUFx4_ASAP7_75t_SL 1 NAND2x2_ASAP7_75t_SL 1 NOR2x2_ASAP7_75t_SL 1
+    AO21x2_ASAP7_75t_SL 1 OA21x2_ASAP7_75t_SL 1
+}
+set spare_control_regions {
+    allocators {g_allocator*} {} 4
+}
+
 # Scan chains: clock port and scan port index of each chain.
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3}}
 set scan_no_tail {*meta_q*}
@@ -118,3 +147,13 @@ set macro_pin_strip_layers {V4 M5}
 
 # Fill of each threshold voltage, for the rows beside cells of that flavour
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Decap in every gap of the rows ahead of detailed routing, the widest
+# cells that fit first, of the flavour of the cells beside it. Fill takes
+# the gaps of fewer than four sites.
+set decap_cells {}
+foreach flavour {L SL R} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+}

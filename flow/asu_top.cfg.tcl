@@ -91,6 +91,38 @@ set partition_supply_layer M6
 set tap_distance 25
 set place_density 0.55
 
+# Spare cells, in um and cells. A grid cluster stands at the middle of the
+# top's own cells in each tile that holds at least the least count, low
+# enough to put clusters in the channels between partitions, and control
+# clusters stand at the centres of the AXI unit's and the ring's registers.
+# The ring's spare flops take the ring clock.
+set spare_tile {20 20}
+set spare_tile_min_cells 10
+set spare_cluster_width 4.0
+set spare_clock_port clk
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 24
+set spare_grid_cells {
+    INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
+    AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+    OR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+}
+set spare_control_cells {
+    INVx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 HB1xp67_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1
+    AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 2
+    XOR2x2_ASAP7_75t_L 2 XNOR2x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 2 AND3x1_ASAP7_75t_L 1
+    OR2x2_ASAP7_75t_L 2 OR3x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
+    INVx2_ASAP7_75t_SL 2 BUFx4_ASAP7_75t_SL 1 NAND2x2_ASAP7_75t_SL 1 NOR2x2_ASAP7_75t_SL 1
+    AO21x2_ASAP7_75t_SL 1 OA21x2_ASAP7_75t_SL 1
+}
+set spare_control_regions {
+    axi {u_axi_unit.*} {} 3
+    ring {u_ring_node.* u_registers.*} {} 1
+}
+set spare_region_clocks {ring ring_clk}
+
 # Scan chains: clock port and scan port index of each chain. The core and
 # ring domains have a chain each; the partitions' chains pass through.
 set scan_chains {{clk 20} {ring_clk 21}}
@@ -131,6 +163,16 @@ set macro_pin_strip_layers {}
 
 # Fill of each threshold voltage, for the rows beside cells of that flavour
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Decap in every gap of the rows ahead of detailed routing, the widest
+# cells that fit first, of the flavour of the cells beside it. Fill takes
+# the gaps of fewer than four sites.
+set decap_cells {}
+foreach flavour {L SL R} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+}
 
 # Bumps
 # Each rail's array is derived from the middles of the west column, bank 1

@@ -43,7 +43,7 @@ build/$(1)/3_scan.odb: build/$(1)/2_floorplan.odb flow/scripts/scan_swap.tcl
 build/$(1)/4_pdn.odb: build/$(1)/3_scan.odb flow/scripts/power_grid.tcl
 	$$(call run_stage,$(1),power_grid,4_pdn)
 
-build/$(1)/5_place.odb: build/$(1)/4_pdn.odb flow/scripts/global_place.tcl
+build/$(1)/5_place.odb: build/$(1)/4_pdn.odb flow/scripts/global_place.tcl flow/scripts/spares.tcl
 	$$(call run_stage,$(1),global_place,5_place)
 
 build/$(1)/6_stitch.odb: build/$(1)/5_place.odb flow/scripts/scan_stitch.tcl

@@ -80,7 +80,7 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/scan_swap.tcl
 $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/3_scan.odb flow/scripts/top_power_grid.tcl
 	$(call run_top_stage,top_power_grid,4_pdn)
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb flow/scripts/top_place.tcl
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_pdn.odb flow/scripts/top_place.tcl flow/scripts/spares.tcl
 	$(call run_top_stage,top_place,5_place)
 
 $(TOP_BUILD)/6_stitch.odb: $(TOP_BUILD)/5_place.odb flow/scripts/top_scan_stitch.tcl

@@ -27,6 +27,52 @@ proc read_flow_constraints {} {
     set port [get_ports $scan_enable_port]
     unset_case_analysis $port
     set_input_delay {*}[at_mean_arrival clk] -min 0 $port
+    if {[info exists ::eco_margin_held] && $::eco_margin_held} {
+        hold_eco_margin
+    }
+}
+
+# Ask the repairs for more setup slack at the registers that a planned
+# change lengthens, by a larger setup uncertainty on their clock pins
+proc eco_margin_clock_pins {} {
+    global eco_margin_registers
+    set pins {}
+    foreach pattern $eco_margin_registers {
+        lappend pins {*}[get_pins $pattern/CLK]
+    }
+    return $pins
+}
+
+proc hold_eco_margin {} {
+    global eco_margin eco_margin_uncertainty
+    if {![info exists eco_margin]} {
+        return
+    }
+    set_clock_uncertainty -setup [expr {$eco_margin_uncertainty + $eco_margin}] [eco_margin_clock_pins]
+    puts "Setup margin of $eco_margin ps held at [llength [eco_margin_clock_pins]] registers behind the planned change."
+}
+
+# Report the worst setup slack, without the margin, at those registers
+proc report_eco_margin {stage} {
+    global eco_margin build
+    if {![info exists eco_margin]} {
+        return {}
+    }
+    set worst ""
+    set worst_pin ""
+    foreach clock_pin [eco_margin_clock_pins] {
+        set inst [string range [get_full_name $clock_pin] 0 end-4]
+        foreach pin [get_pins -quiet [list $inst/D $inst/ENA]] {
+            set slack [get_property $pin slack_max]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    set line [format "planned-change registers: worst setup slack %.1f ps at %s, margin asked %d ps" $worst $worst_pin $eco_margin]
+    puts $line
+    return [list $line]
 }
 
 # Report the worst setup and hold slack over both corners, with the paths

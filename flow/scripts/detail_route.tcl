@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 read_flow_constraints
 source $platform/setRC.tcl
 
+# Place decap and fill in the free sites, so that the router sees them
+filler_placement -prefix DECAP_ [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
 # Route on the signal layers and record what the router leaves
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

@@ -49,6 +49,7 @@ read_spef $build/final.spef
 report_clock_skew
 report_design_area
 set lines [report_corners 10_final]
+lappend lines {*}[report_eco_margin 10_final]
 
 # Count the cells, leaving out taps and fill, and the SLVT share
 set cells 0

@@ -22,4 +22,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Spare cells beside the placed logic
+source flow/scripts/spares.tcl
+
 write_db $build/5_place.odb

@@ -4,6 +4,7 @@ source flow/scripts/setup.tcl
 source flow/scripts/corners.tcl
 read_db $build/8_repair.odb
 set ::clock_tree_built 1
+set ::eco_margin_held 1
 read_flow_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

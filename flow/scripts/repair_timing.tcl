@@ -7,6 +7,7 @@ read_db $build/8_cts.odb
 # Read the constraints again with the tree built, so that the port
 # budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
+set ::eco_margin_held 1
 read_flow_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

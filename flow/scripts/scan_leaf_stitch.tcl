@@ -326,19 +326,18 @@ dict for {port flops} $pools {
 # synchronizer.
 set touched {}
 foreach {index flops} $chains {
-    while {[llength $flops] > 1} {
-        set last [lindex $flops end]
+    for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
         set excluded 0
         foreach pattern $scan_no_tail {
-            if {[string match $pattern [$last getName]]} {
+            if {[string match $pattern [[lindex $flops $last] getName]]} {
                 set excluded 1
             }
         }
         if {!$excluded} {
             break
         }
-        set flops [linsert [lrange $flops 0 end-1] end-1 $last]
     }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     dict set chains $index $flops
 
     set previous [dict get $heads $index]

@@ -121,19 +121,18 @@ foreach port [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]] {
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach {index flops} $chains {
-    while {[llength $flops] > 1} {
-        set last [lindex $flops end]
+    for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
         set excluded 0
         foreach pattern $scan_no_tail {
-            if {[string match $pattern [$last getName]]} {
+            if {[string match $pattern [[lindex $flops $last] getName]]} {
                 set excluded 1
             }
         }
         if {!$excluded} {
             break
         }
-        set flops [linsert [lrange $flops 0 end-1] end-1 $last]
     }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
 
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach flop $flops {

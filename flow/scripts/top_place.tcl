@@ -22,6 +22,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Spare cells beside the placed logic
+source flow/scripts/spares.tcl
+
 # Buffer the long wires between partitions and to the top's own logic,
 # then repair setup
 repair_design
