@@ -5,6 +5,9 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/spares.mk
+include scripts/masks.mk
+include scripts/decap.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/top.mk
@@ -93,6 +96,10 @@ signoff:
 	$(MAKE) --no-print-directory check-bad || failed="$$failed check-bad"; \
 	echo "== power of each level, taken apart"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
+	echo "== masks of the ECO bank against the base bank"; \
+	$(MAKE) --no-print-directory asu_bank_eco-masks || failed="$$failed asu_bank_eco-masks"; \
+	echo "== leakage estimate of the decap cells"; \
+	$(MAKE) --no-print-directory decap-leakage || failed="$$failed decap-leakage"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 

@@ -61,6 +61,7 @@ CHECK_RUNS = $(foreach level,$(CHECK_LEVELS),check-scan/$(level)) check-xreset/a
 CHECK_RUNS += check-flat-timing/asu_top check-clock-tree/asu_top check-utilization/asu_top check-ir/asu_top
 CHECK_RUNS += asu_top-check-floorplan/asu_top asu_bank_eco-check-grid/asu_bank asu_bank_eco-check-scan/asu_bank \
               asu_top_eco-check-flat-timing/asu_top asu_top_eco-check-clock-tree/asu_top asu_top_eco-check-ir/asu_top
+CHECK_RUNS += $(foreach level,$(CHECK_LEVELS),check-spares/$(level)) asu_bank_eco-check-spares/asu_bank
 checks:
 	@failed=""; \
 	for run in $(CHECK_RUNS); do \
@@ -85,7 +86,7 @@ check-bad-vt:
 	python3 tests/checks/make_slvt_netlist.py "$(call latest_netlist,asu_bank)" $(CHECK_BAD)/asu_bank_slvt.v
 	$(call expect_miss,python3 scripts/check_vt.py asu_bank --source $(CHECK_BAD)/asu_bank_slvt.v --limit $(SLVT_LIMIT_PCT))
 
-check-bad: check-bad-scan check-bad-xreset check-bad-vt asu_bank_eco-check-bad-scan asu_top_eco-check-bad-clock-tree
+check-bad: check-bad-scan check-bad-xreset check-bad-vt asu_bank_eco-check-bad-scan asu_top_eco-check-bad-clock-tree check-bad-spares check-bad-decap-leakage
 
 # The bank's parasitics four times heavier, which flat timing must show
 check-bad-flat-timing:
