@@ -4,8 +4,11 @@ Deferred-eviction ECO
 The ECO revision of the bank holds off the eviction of a dirty victim line
 that a request at the head of the input queue still targets, as the
 specification describes in its section "Deferred eviction, ECO revision". It
-is built as a change of the routed base bank, so the base RTL, scripts and
-database stay as they are and ``make asu_bank-backend`` still rebuilds the
+is built as a metal-only change of the routed base bank: the patch is mapped
+onto spare cells that the base layout already holds, and only connections
+change. No cell is added, removed, moved, resized or swapped in threshold
+voltage, and the fill and decap stay as they are. The base RTL, scripts and
+database stay as they are, and ``make asu_bank-backend`` still rebuilds the
 base revision.
 
 The RTL change is ``deferred_eviction.patch``, which ``make eco-rtl`` applies
@@ -23,14 +26,16 @@ Target                          Result
 ==============================  ==================================================
 ``asu_bank_eco-synth``          synthesis of the patched copy, with the base script
 ``asu_bank_eco-change``         change list ``eco_change.txt`` and ``eco_diff.txt``
-``asu_bank_eco-route``          changed, repaired and routed ``10_route.odb``
-``asu_bank_eco-final``          fill, checks, extraction and reports (``10_final*``)
+``asu_bank_eco-route``          the change on spares, routed: ``10_route.odb``
+``asu_bank_eco-final``          checks, extraction and reports (``10_final*``)
 ``asu_bank_eco-gds``            ``final.gds`` and ``final.png``
 ``asu_bank_eco-views``          LEF, netlist and Liberty views in ``12_views``
 ``asu_bank_eco-backend``        all of the above
 ``asu_bank_eco-equivalence``    proof of ``final.v`` against the patched RTL
 ``asu_bank_eco-check-grid``     comparison of the supply wiring with the base
 ``asu_bank_eco-check-scan``     scan shift through every chain of ``final.v``
+``asu_bank_eco-check-spares``   spare cells used, and the rules for those left
+``asu_bank_eco-masks``          the base and ECO GDS compared layer by layer
 ``asu_bank_eco-signoff``        sign-off with ``signoff/asu_bank_eco.toml``
 ==============================  ==================================================
 
@@ -44,7 +49,8 @@ Deriving the change
 ``netlist_diff.py`` compares the routed base netlist (``build/asu_bank/final.v``)
 with the synthesis of the patched RTL. Registers, clock gates and macros keep
 their names in both, so their outputs and the ports are the common inputs,
-and their inputs and the output ports are the ends that must agree.
+and their inputs and the output ports are the ends that must agree. The
+spare cells of the base are unloaded, so no end depends on them.
 
 Each net of both netlists gets a functional class. Gates of equal function on
 equal classes share a class, which covers buffers, sizes, threshold voltages
@@ -65,46 +71,102 @@ possible:
 - An end that is still wrong is connected to a copy of its patched cone,
   which reuses every base net of the same class.
 - The new registers and their cones are added, and base cells left without
-  loads are removed.
+  loads are listed as removed.
 
 Before the list is written, the changed netlist is built in memory and every
 end is proved against the patched netlist. If one fails, the vector that
 showed it is kept and the change is derived again.
 
-Applying the change
--------------------
+Synthesizing the change again for delay
+---------------------------------------
 
-``apply_change.tcl`` reads a copy of ``build/asu_bank/10_final.odb`` and
-writes the changed database to the ECO folder:
+The change list's gates copy the cones of the patched synthesis, which was made for
+the whole bank and puts the new compare and deferral logic up to ten gates deep on
+paths that already carry the input queue's read and the issue stage's selects. Before
+they are mapped, they are synthesized again on their own, for speed, onto the masters
+of the base's free spare gates alone:
 
-#. It takes out the fill and applies the change list. Registers become scan
-   flops of the same size and flavour.
-#. Each new cell is placed at the middle of the cells it connects to, and
-   legalized with every other cell locked. The new registers join the clock
-   leaf of the nearest flop clocked straight from ``clk`` and its scan chain,
-   between that flop and the next one on the same leaf. The log names that
-   chain and the flops it gains (``Chain 1 gains 2 scan flops.``).
-#. The touched paths, from the new cells up to registers and macros, are
-   repaired on their global routes while every other cell and net is held
-   as it is. The routed cells on them may only change threshold voltage, so
-   that none of them moves, and hold is repaired only where it is missed.
-#. The nets whose pins changed lose their wires, and the router routes them
-   again incrementally.
+#. ``patch_netlist.py module`` writes the gates as one Verilog module, whose inputs
+   are the routed nets and register outputs that they read and whose outputs are the
+   nets that routed pins and the new registers read.
+#. ``patch_timing.tcl`` times the routed base with its parasitics and writes the
+   module's constraints: each input arrives when its net does in the base, and each
+   output is required when the routed pins that it drives are. It lists the masters
+   of the free spare gates.
+#. Synthesis (``$(PATCH_SYNTHESIZE)``, see ``tools/``) builds the module for speed from
+   those masters alone. Its gates come out six deep on the slowest path.
+#. ``patch_netlist.py merge`` puts the synthesized gates into the change list in place
+   of the old ones (``eco_change_spares.txt``), with the same registers, reconnected
+   pins and cells left without loads.
 
-``flow/scripts/finish.tcl`` then fills, checks and reports the layout as for
-the base. ``eco_summary.txt`` gives the cells added, removed, resized and
-moved, and ``eco_cells.txt`` names them.
+Sign-off's equivalence check proves the final netlist against the patched RTL, so
+the new gates are proved with the rest.
+
+Mapping the change onto spares
+------------------------------
+
+``spare_change.tcl`` reads the routed base database and maps the change list
+onto its spare cells:
+
+#. Each gate of the change takes a free spare of its function (its master
+   without drive strength and flavour), and each new register a spare scan
+   flop. A spare flop is already clocked from an ungated leaf and stitched into
+   a scan chain, so it keeps its clock, scan enable and scan input, and its
+   output net, which runs to the next scan input of its chain, becomes the
+   register's output net. The ECO therefore touches no clock net and adds no
+   flop to a chain.
+#. Each cell sits where its neighbours want it, found by averaging the places
+   of the routed cells on its nets and of the other new cells; the most
+   connected cells take the nearest free spare first, LVT before SLVT.
+#. A routed net that gains more than eight new loads drives them through spare
+   buffers, a group of at most eight loads each.
+#. Setup is repaired on placement estimates, with the wire values of the
+   routing layers. The worst path through the spares is gathered into the one
+   cluster that can hold all its spares, nearest to where the path enters and
+   leaves them, SLVT first, and a spare of the worst path moves to a faster free
+   spare of its function, of a higher drive or SLVT. A move stays only if the
+   path's end gains and no other path through the spares loses.
+#. Hold is repaired with spare delay cells, and spare buffers once those run
+   out, ahead of each end that misses, one at a time.
+#. Cells that the change leaves without loads stay in place, their inputs on
+   their nets.
+
+The script stops if any cell was added, removed, moved or resized, and lists
+the spare that each part of the change took in ``eco_spares.txt``.
+
+Routing in metal alone
+----------------------
+
+``spare_route.tcl`` reads the rewired layout from its DEF in a session of its
+own. Every net whose pins did not change is made special, its wires and vias
+becoming special wiring that the router passes around and never moves. The
+rewired nets are routed on M2 to M6. Where violations are left, the held signal
+nets within 0.5 um of them whose wires all lie on M1 to M3 are freed and routed
+again too. If violations are still left at a spare's pin, that spare is left out
+and the change is mapped and routed again, up to four times.
+``splice_routes.py`` then puts the routes of the rewired and freed nets into the
+layout's DEF in place of their old ones, and every other net keeps its wiring
+exactly. ``flow/scripts/finish.tcl`` checks, extracts and reports the layout as
+for the base.
+
+No metal is held whole. Every rewired cell pin takes a new V1 via, and the router
+routes a rewired net again whole, so a net that gains a pin loses its old wires,
+which reach M4 to M6 on about half of the routed nets that the change reads. A
+route kept to M2 and M3 would still have changed those upper layers, and missed
+setup by 31 ps more. The front-end layers stay as they are, since no cell changes. ``make
+asu_bank_eco-masks`` compares the base and ECO GDS layer by layer and names the
+layers that changed.
 
 Sign-off
 --------
 
 ``signoff/asu_bank_eco.toml`` has the base's limits and port budgets, and a
-``[frozen]`` table against ``build/asu_bank/final.def`` that holds the
-outline, pins, placement and clock tree. The power grid shares its layers
-with the rerouted signal wires, so ``asu_bank_eco-check-grid`` holds it
-instead. The names under ``except`` follow from the last derived change;
-when the base layout is rebuilt you must check them against
-``eco_cells.txt`` and the leaf that ``10_eco.log`` reports.
+``[frozen]`` table against ``build/asu_bank/final.def`` that holds the base
+layers (the same cells in the same places, fill and decap too), the
+placement, pins, pin order, outline and clock tree, with no exception. Its
+goals allow no cell added, moved, removed or resized. The power grid shares
+its layers with the rerouted signal wires, so ``asu_bank_eco-check-grid``
+holds it.
 
 ``signoff/asu_top_eco.toml`` is generated by ``eco/top_config.py`` from the
 base top's configuration. It reads the base top's DEF, and takes the ECO
@@ -114,8 +176,5 @@ frozen check there would compare a layout with itself, and the ECO's frozen
 check stands in the bank's configuration, the level that the ECO changes.
 
 The scan check, ``asu_bank_eco-check-scan``, shifts a pattern through every
-chain of ``final.v``. It takes the chain lengths from the base's stitch log
-(``build/asu_bank/6_stitch.log``) and adds the flops that ``10_eco.log``
-reports for each chain, so no length is measured from the netlist under
-test. If the log does not put every new register on a chain, the check
-cannot run and fails.
+chain of ``final.v``, with the chain lengths of the base's stitch record
+(``build/asu_bank/6_stitch.log``), since the ECO adds no flop to any chain.

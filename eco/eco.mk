@@ -68,11 +68,53 @@ $(ECO_DIR)/eco_change.txt: $(ECO_BASE)/final.v $(ECO_DIR)/synth.v eco/netlist_di
 	  > $(ECO_DIR)/eco_diff.log 2>&1 || { tail -n 40 $(ECO_DIR)/eco_diff.log; exit 1; }
 	head -n 11 $(ECO_DIR)/eco_diff.txt
 
-# Apply it to a copy of the routed database, repair the touched paths and
-# route them, then finish the layout as the base flow does
-$(ECO_DIR)/10_route.odb: $(ECO_BASE)/10_final.odb $(ECO_DIR)/eco_change.txt eco/apply_change.tcl tools/eco_hooks.tcl flow/$(ECO_LEVEL).cfg.tcl
-	$(call run_eco_step,eco/apply_change.tcl,10_eco)
+# Synthesize the change's gates again for delay, onto the masters of the
+# base's free spares, with the arrival and required times of the routed
+# base at their inputs and outputs
+$(ECO_DIR)/eco_patch.v $(ECO_DIR)/eco_patch_ports.txt &: $(ECO_DIR)/eco_change.txt eco/patch_netlist.py
+	python3 eco/patch_netlist.py module --change $(ECO_DIR)/eco_change.txt --liberty $(ECO_LIBS) \
+	  --module $(ECO_DIR)/eco_patch.v --ports $(ECO_DIR)/eco_patch_ports.txt
+
+$(ECO_DIR)/eco_patch.sdc $(ECO_DIR)/eco_patch_cells.txt &: $(ECO_DIR)/eco_patch_ports.txt $(ECO_BASE)/10_final.odb eco/patch_timing.tcl
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_DIR)/eco_change.txt PATCH_PORTS=$(ECO_DIR)/eco_patch_ports.txt \
+	  PATCH_SDC=$(ECO_DIR)/eco_patch.sdc PATCH_CELLS=$(ECO_DIR)/eco_patch_cells.txt $(ROUTER) eco/patch_timing.tcl \
+	  > $(ECO_DIR)/eco_patch_timing.log 2>&1 || { tail -n 20 $(ECO_DIR)/eco_patch_timing.log; exit 1; }
+
+$(ECO_DIR)/eco_patch_synth.v: $(ECO_DIR)/eco_patch.v $(ECO_DIR)/eco_patch.sdc $(ECO_DIR)/eco_patch_cells.txt tools/patch_synth.tcl
+	$(PATCH_SYNTHESIZE) $(ECO_DIR)/eco_patch.v $(ECO_DIR)/eco_patch.sdc $(ECO_DIR)/eco_patch_cells.txt $@ \
+	  > $(ECO_DIR)/eco_patch_synth.log 2>&1 || { tail -n 20 $(ECO_DIR)/eco_patch_synth.log; exit 1; }
+
+$(ECO_DIR)/eco_change_spares.txt: $(ECO_DIR)/eco_patch_synth.v eco/patch_netlist.py
+	python3 eco/patch_netlist.py merge --change $(ECO_DIR)/eco_change.txt --liberty $(ECO_LIBS) \
+	  --ports $(ECO_DIR)/eco_patch_ports.txt --synthesized $(ECO_DIR)/eco_patch_synth.v --out $@
+
+# Map it onto the routed base's spare cells, in metal alone, with spare
+# buffers for new loads, faster spares for setup and spare delay cells for
+# hold. Then route the rewired nets in a session of their own, every other
+# net held as it is, and splice their routes into the layout.
+ECO_SCRIPTS = eco/spare_change.tcl eco/spare_route.tcl eco/eco_settings.tcl flow/$(ECO_LEVEL).cfg.tcl
+
+# A spare whose pin the router cannot reach beside the held wires is left
+# out, and the change is mapped and routed again, up to four times.
+$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/eco_routed_nets.txt &: $(ECO_BASE)/10_final.odb $(ECO_DIR)/eco_change_spares.txt $(ECO_SCRIPTS)
+	rm -f $(ECO_DIR)/eco_avoid.txt
+	for attempt in 1 2 3 4; do \
+	  echo "== mapping and route $$attempt"; \
+	  $(ECO_ENV) ECO_BASE=$(ECO_BASE) ECO_CHANGE=$(ECO_DIR)/eco_change_spares.txt $(ROUTER) eco/spare_change.tcl > $(ECO_DIR)/10_eco.log 2>&1 \
+	    || { tail -n 40 $(ECO_DIR)/10_eco.log; exit 1; }; \
+	  $(ECO_ENV) $(ROUTER) eco/spare_route.tcl > $(ECO_DIR)/10_eco_route.log 2>&1 \
+	    || { tail -n 40 $(ECO_DIR)/10_eco_route.log; exit 1; }; \
+	  if [ ! -s $(ECO_DIR)/eco_blocked_spares.txt ]; then break; fi; \
+	  cat $(ECO_DIR)/eco_blocked_spares.txt >> $(ECO_DIR)/eco_avoid.txt; \
+	done
 	cat $(ECO_DIR)/eco_summary.txt
+	@if [ -s $(ECO_DIR)/eco_blocked_spares.txt ]; then \
+	  echo "asu_bank_eco: the route leaves violations at the pins of $$(cat $(ECO_DIR)/eco_blocked_spares.txt | tr '\n' ' ')"; exit 1; fi
+
+$(ECO_DIR)/10_route.odb: $(ECO_DIR)/eco_routed_nets.def eco/splice_routes.py eco/spare_load.tcl
+	python3 eco/splice_routes.py $(ECO_DIR)/eco_mapped.def $(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/eco_routed_nets.txt \
+	  $(ECO_DIR)/eco_routed.def
+	$(call run_eco_step,eco/spare_load.tcl,10_eco_load)
 
 $(ECO_DIR)/10_final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/10_route.odb flow/scripts/finish.tcl
 	$(call run_eco_step,flow/scripts/finish.tcl,10_final)
@@ -136,22 +178,18 @@ asu_bank_eco-signoff: asu_bank_eco-gds designs/asu_bank_eco.json
 asu_bank_eco-check-grid: $(ECO_DIR)/final.def
 	python3 eco/check_grid.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def
 
-# Scan shift through the ECO bank's chains. Their lengths are the base's
-# stitch record plus the flops that the change put on each chain, so that no
-# length is measured from the netlist under test.
+# Scan shift through the ECO bank's chains. The ECO adds no flop to them,
+# since its registers take spare flops that the base already stitched, so
+# their lengths are the base's stitch record.
 asu_bank_eco-check-scan: $(ECO_DIR)/final.v
-	python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(ECO_DIR)/final.v --eco-log $(ECO_DIR)/10_eco.log \
-	  --out $(CHECK_BUILD)/scan_asu_bank_eco
+	python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(ECO_DIR)/final.v --out $(CHECK_BUILD)/scan_asu_bank_eco
 
-# The ECO bank's netlist with the scan input of its first new flop open, and
-# a copy of its ECO log that puts the new flops on a neighbouring chain
+# The ECO bank's netlist with the scan input of the first spare flop that
+# it takes left open
 asu_bank_eco-check-bad-scan: $(ECO_DIR)/final.v
-	python3 tests/checks/cut_eco_scan.py $(ECO_DIR)/final.v $(ECO_DIR)/eco_change.txt $(CHECK_BAD)/asu_bank_eco_cut.v
+	python3 tests/checks/cut_eco_scan.py $(ECO_DIR)/final.v $(ECO_DIR)/eco_spares.txt $(CHECK_BAD)/asu_bank_eco_cut.v
 	$(call expect_miss,python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(CHECK_BAD)/asu_bank_eco_cut.v \
-	  --eco-log $(ECO_DIR)/10_eco.log --out $(CHECK_BAD)/scan_eco_cut)
-	python3 tests/checks/move_eco_flops.py $(ECO_DIR)/10_eco.log $(CHECK_BAD)/asu_bank_eco_moved.log
-	$(call expect_miss,python3 scripts/check_scan.py $(ECO_LEVEL) --netlist $(ECO_DIR)/final.v \
-	  --eco-log $(CHECK_BAD)/asu_bank_eco_moved.log --out $(CHECK_BAD)/scan_eco_moved)
+	  --out $(CHECK_BAD)/scan_eco_cut)
 
 .PHONY: asu_bank_eco-check-grid asu_bank_eco-check-scan asu_bank_eco-check-bad-scan
 

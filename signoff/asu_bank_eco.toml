@@ -102,21 +102,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location after global placement"
 
-# The ECO is a change of the routed base layout. Its outline, pins, macros
-# and every other placed cell, and the clock tree stay as they are. The
-# exceptions are the two new flops of the deferral counter, which join an
-# existing leaf of the clock tree, and the two cells of the old eviction
-# gating, which the new logic leaves without loads. The power grid shares
-# its layers with rerouted signal wires, so it is held by the ECO's own
-# comparison of the supply wiring (make asu_bank_eco-check-grid).
+# The ECO is a change of the routed base layout in metal alone: the patch
+# takes spare cells of the base, so every cell, the fill and decap too,
+# keeps its master and place, and the clock tree keeps its cells and sinks.
+# No metal can be held as a whole: every rewired pin takes a new V1 via,
+# and the rewired nets, whose old wires reach M6, are routed again whole
+# while every other net keeps its wiring. The GDS comparison names the
+# masks that change.
 [frozen]
 start = "build/asu_bank/final.def"
-keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_issue.defer_count_q*", "_17890_", "_18017_"]
-reason = "the deferral counter's two flops are added on clock leaf clknet_leaf_66_clk; _17890_ and _18017_ formed the old eviction gating and are removed"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal-only change on the base's spare cells"
 
-# Cells added or moved by the ECO
+# Cells that the ECO adds, moves, removes or resizes in the bank master
 [[goal]]
-figure = "eco_cells_added_or_moved"
-value = "cells_added + cells_moved"
-max = 400
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0

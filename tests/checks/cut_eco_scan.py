@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO netlist with its first new flop cut from the chain
+# ECO netlist with the first spare flop that it takes cut from the chain
 
 import argparse
 import re
@@ -7,16 +7,16 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
-parser.add_argument("change")
+parser.add_argument("spares", help="the ECO's list of the spares that it took")
 parser.add_argument("copy")
 arguments = parser.parse_args()
 text = Path(arguments.netlist).read_text()
 
-# Take the first register of the change list, as the netlist escapes its name
-found = re.search(r"^register \{?([^ }]+)\}? ", Path(arguments.change).read_text(), re.M)
+# Take the spare flop of the first register that the ECO adds
+found = re.search(r"^register \S+ \S+ (spare_c\d+_\d+) ", Path(arguments.spares).read_text(), re.M)
 if found is None:
-    raise SystemExit(f"{arguments.change} adds no register")
-name = found.group(1).replace("\\", "")
+    raise SystemExit(f"{arguments.spares} takes no spare flop")
+name = found.group(1)
 
 # Open its scan input
 cell = re.search(r"\s\\?" + re.escape(name) + r"\s+\(", text)
