@@ -43,13 +43,28 @@ foreach {instance netlist parasitics} $partitions {
     read_spef -path $instance $parasitics
 }
 
-# Count the drivers left without parasitics, and those inside the partitions
+# Count the drivers left without parasitics that have loads, and those
+# inside the partitions. The outputs of spare cells drive nothing, so they
+# have no parasitics and are not counted.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-regexp {Found (\d+) unannotated} $annotation -> unannotated
+if {![regexp {Found (\d+) unannotated} $annotation]} {
+    error "the parasitics annotation report has no count"
+}
 set instances [lmap {instance netlist parasitics} $partitions { set instance }]
+set unannotated 0
 set unannotated_inside 0
-foreach line [split $annotation \n] {
-    if {[lindex [split [string trim $line] /] 0] in $instances} {
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$name eq "" || $pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        continue
+    }
+    incr unannotated
+    if {[lindex [split $name /] 0] in $instances} {
         incr unannotated_inside
     }
 }

@@ -3,6 +3,11 @@ include = ["signoff/asu_ingress.limits.toml"]
 name = "asu_ingress-$variant"
 design = "designs/asu_ingress.json"
 
+# The ingress holds 80,000 cells, and the timer's audit of its shift mode
+# at the slow corner ran past the usual hour on a loaded machine, so every
+# tool gets twice its usual time.
+patience = 2
+
 [vars]
 variant = "base"
 layout = "final"
