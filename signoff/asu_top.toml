@@ -239,8 +239,8 @@ reason = "request flit bits [127:122] are reserved, and bit 0 of bresp and rresp
 [power]
 # Each partition draws the power of its own sign-off run on the workload,
 # named here so that the figure holds whichever of its GDS files was judged.
-macro_mw.asu_bank = 34.57
-macro_mw.asu_ingress = 15.02
+macro_mw.asu_bank = 34.49
+macro_mw.asu_ingress = 15.17
 sources.VDD = [
     ["M9", 38.180, 3.052], ["M9", 38.180, 5.052], ["M9", 38.180, 7.052],
     ["M9", 38.180, 9.052], ["M9", 38.180, 11.052], ["M9", 38.180, 13.052],
