@@ -41,6 +41,11 @@ build/$(1)/final.png: build/$(1)/final.gds flow/scripts/layout_picture.py
 	  -rd platform=$$(FLOW_HOME)/platforms/asap7 > build/$(1)/11_picture.log 2>&1 \
 	  || { tail -n 20 build/$(1)/11_picture.log; exit 1; }
 
+build/$(1)/final_spares.png: build/$(1)/final.gds build/$(1)/final.def flow/scripts/spare_picture.py
+	$$(KLAYOUT) -r flow/scripts/spare_picture.py -rd gds=build/$(1)/final.gds -rd def_file=build/$(1)/final.def \
+	  -rd image=build/$(1)/final_spares.png -rd platform=$$(FLOW_HOME)/platforms/asap7 > build/$(1)/11_spares_picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/11_spares_picture.log; exit 1; }
+
 build/$(1)/12_views/$(1).lef build/$(1)/12_views/$(1).v build/$(1)/12_views/$(1)_slow.lib &: build/$(1)/10_final.odb flow/scripts/views.tcl
 	$$(call run_view,$(1),slow)
 
