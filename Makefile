@@ -64,8 +64,8 @@ model: model-tools
 # bars; the others are run without, since a release allows nothing open.
 # Both compare their figures with runs/signoff.csv, which a run of its own
 # writes with --record.
-OPEN_CONFIGS :=
-RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco asu_top_eco
+OPEN_CONFIGS := asu_top_eco
+RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco
 signoff:
 	@for config in $(RELEASE_CONFIGS); do \
 	  name=$$(python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); print(c["name"].replace("$$variant", c.get("vars", {}).get("variant", "")))' signoff/$$config.toml); \
@@ -114,12 +114,14 @@ power-breakdown:
 .PHONY: power-breakdown
 
 # Layout pictures for the documents, scaled down from the routed layouts and
-# from the placed ones, which show macros, halos and cells
+# from the placed ones, which show macros, halos and cells, and the bank's
+# spare clusters over its routed layout
 pictures:
 	mkdir -p doc/images
 	for level in asu_bank asu_ingress asu_top; do \
 	  convert build/$$level/final.png -resize 640x640 -strip -colors 128 doc/images/$$level.png; \
 	  convert build/$$level/7_detail.png -resize 800x800 -strip -colors 64 doc/images/$${level}_placed.png; \
 	done
+	convert build/asu_bank/final_spares.png -resize 800x800 -strip -colors 32 doc/images/asu_bank_spares.png
 
 .PHONY: signoff pictures

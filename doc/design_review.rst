@@ -11,8 +11,9 @@ routed, by a reader with only the requirements and its floorplan section, and ga
 to F9. A reader with the specification and the pool's RTL worked cases through the
 response-pool bypass of T1 and gave B1 to B4, and a reader with only the requirements
 and the bank pipeline section reviewed the deferred-eviction ECO's rule and gave E1 to
-E9. The plan and the specification were changed for every finding, except where a
-row gives the reason for none.
+E9. A review of the plan for spare cells, decap and the deferred-eviction ECO in
+metal alone gave P1 to P5. The plan and the specification were changed for every
+finding, except where a row gives the reason for none.
 
 The testbench runs that rows E1 to E9 name on the ECO revision are part of the ECO
 top's sign-off (its ``bench`` check, release run R22). That sign-off covers the base
@@ -447,3 +448,48 @@ passed.
      - minor
      - The text gives the 4,000-cycle phase, the measuring window and the rounding.
      - Run ``hotspot``.
+   * - P1
+     - Spare flops outside the scan chains would leave a flop that the ECO takes
+       unscanned, and spare flops in the chains lengthen them, which a scan check that
+       counts only the logic's flops would read as a broken chain.
+     - serious
+     - Spare flops are created before stitching and stitched with the other flops, so
+       the chain lengths of the stitch record count them. The spare-cell report follows
+       each spare flop's output to exactly one scan input, and the ECO takes spare flops
+       that are already in their chains and adds none.
+     - The base's ``check-scan`` on every level, and ``check-bad-spares``.
+   * - P2
+     - ``[frozen]`` ``layers`` counts a via on both metals that it joins, so every
+       rewired cell pin, which takes a new V1 via, changes M1 in that check even where
+       the M1 mask does not change, and a list with M1 fails.
+     - serious
+     - M1 is never listed, and a layer is listed only if no via on either side of it
+       changes. The GDS comparison names the masks that the ECO remakes.
+     - The ECO bank's ``frozen`` check and ``make asu_bank_eco-masks``.
+   * - P3
+     - A spare-cell report that tested spare inputs for being unconnected would repeat
+       sign-off's own check of floating inputs.
+     - minor
+     - The report judges only what sign-off does not: each spare input on a tie net and
+       no logic net, and each spare output without a load but the scan input of a
+       flop's chain.
+     - ``check-bad-spares``: a spare input on a live net, and a spare with a load.
+   * - P4
+     - Release 1.1 closed the deferred-eviction change only with 58 buffers and 201
+       threshold-voltage swaps of base cells. A pool of one spare of each function and
+       a margin of one gate cannot take that change on spares alone.
+     - serious
+     - Control clusters at the issue stage sized for the change, with SLVT gates of the
+       functions on its paths; the change synthesized again for delay onto the spares'
+       masters; spare buffers for its new loads; and 350 ps of setup margin in the base
+       at the registers behind it.
+     - The ECO bank's setup slack in its sign-off run.
+   * - P5
+     - Sign-off's power cannot include decap, since the library's timing views hold no
+       decap cell, so the decap's share of the block's power would go unreported.
+     - minor
+     - The decap cells' count, area and share of the free area are reported at every
+       level, and their leakage is estimated apart, named as an estimate, from the
+       kit's transistor netlists and models.
+     - The decap figures in the specification and the integration notes, from the
+       spare-cell report and ``make decap-leakage``.

@@ -11,9 +11,12 @@ Hand-off views
 --------------
 
 The block comes in two revisions, the base revision and the one with the
-deferred-eviction ECO, which changes only the bank partition. The ECO revision
-therefore differs from the base in the bank's views and in the top's GDS and timing,
-which contain the bank; the top's own layout, the ingress and every pin are the same.
+deferred-eviction ECO, which changes only the bank partition, and that in metal
+alone: it rewires spare cells that the base bank already holds, so every cell and
+the front-end layers, V0 and M1 are the base's, and the masks of M2 to M6 and V1 to V5
+are remade. The ECO revision therefore differs from the base in the bank's views and
+in the top's GDS and timing, which contain the bank; the top's own layout, the
+ingress and every pin are the same.
 What differs at the ports is the eviction order, given in the interface guide's
 section "Revisions". ``make handoff`` puts the views of the base revision into
 ``build/handoff/base/LEVEL`` and ``make handoff-eco`` those of the ECO revision into
@@ -147,18 +150,18 @@ static IR-drop limit of 3% per rail is shared as 1% inside each partition and 2%
 the top's grid, measured from the block's M9 pins. The chip grid's own drop to those
 pins comes on top and must be budgeted by chip integration.
 
-Sign-off gives the block 155.82 mW on the testbench's workload run at 900 MHz,
-247 mA at 0.63 V (release run R22, typical corner). That figure is counted as the
+Sign-off gives the block 156.19 mW on the testbench's workload run at 900 MHz,
+248 mA at 0.63 V (run R23, typical corner). That figure is counted as the
 limits count it, and can be taken apart from the power check's table of instances
 (``make power-breakdown``):
 
 ==============================  ==============  ====================  ==================  =========
 Level                           Standard cells  SRAMs, Liberty power  Added estimates     Total
 ==============================  ==============  ====================  ==================  =========
-``asu_bank`` (each of four)     5.50 mW         22.67 mW              6.40 mW             34.57 mW
-``asu_ingress``                 15.02 mW        none                  none                15.02 mW
-``asu_top``'s own cells         2.52 mW         none                  none                2.52 mW
-whole block                     39.54 mW        90.68 mW              25.60 mW            155.82 mW
+``asu_bank`` (each of four)     5.42 mW         22.67 mW              6.40 mW             34.49 mW
+``asu_ingress``                 15.17 mW        none                  none                15.17 mW
+``asu_top``'s own cells         3.06 mW         none                  none                3.06 mW
+whole block                     39.91 mW        90.68 mW              25.60 mW            156.19 mW
 ==============================  ==============  ====================  ==================  =========
 
 Each SRAM's Liberty view carries internal and leakage power, which sign-off counts at
@@ -166,18 +169,47 @@ the workload's activity: about 5.0 mW for each of a bank's four 128 x 64 data ma
 and 2.55 mW for its 64 x 28 tag macro. The limits then add a full-load estimate for
 each SRAM on top of that, 1.5 mW for a data macro and 0.4 mW for the tag macro, so
 each SRAM is counted twice. The top counts each partition as the power of the
-partition's own sign-off run, 34.57 mW for each bank. Without the added estimates,
-the block's figure is 130.22 mW. The ECO revision's bank draws 34.59 mW (5.53 mW of
-standard cells and the same SRAM figures) and its top 155.90 mW, counted the same way
-(R22).
+partition's own sign-off run, 34.49 mW for each bank. Without the added estimates,
+the block's figure is 130.59 mW. The ECO revision's bank draws 34.51 mW (5.44 mW of
+standard cells and the same SRAM figures), counted the same way (R23). Sign-off's
+figures hold no decap; the decap's leakage is estimated in the section "Spare cells
+and decap".
 
 Feed the M9 pins from bumps placed as the specification's power section gives: each
 rail's array has a 41.472 x 35.688 um pitch, the VDD array with a bump over the middle
 of bank1 and bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS
 bumps of 16 um. With those bumps and the partitions' power the top's grid drops 1.35%
-on VDD and 1.90% on VSS in both revisions (release run R22), within its 2% share.
+on VDD and 1.90% on VSS (run R23), within its 2% share.
 These drops, and the partitions' own, are computed from the power as signed off, which
 counts each SRAM twice, so they are an upper bound for the workload's activity.
+
+Spare cells and decap
+---------------------
+
+Every level holds spare cells for a late change in metal alone, and decap in the
+free sites of its rows. The specification's section "Spare cells and decap" gives the
+plan and its reasons; the figures are those of the spare-cell report (``make
+check-spares LEVEL=...``) on the layouts of this commit.
+
+===============  ======  ========  =========  ==============  ============  ===========
+Level            Spares  Clusters  Tie cells  Farthest cell   Decap cells   Decap share
+                                              from a cluster                of free area
+===============  ======  ========  =========  ==============  ============  ===========
+``asu_bank``     788     30        95         22.6 um         14,771        92.1%
+``asu_ingress``  1,152   67        142        24.8 um         48,836        90.3%
+``asu_top``      1,696   101       210        84.7 um         78,182        98.6%
+===============  ======  ========  =========  ==============  ============  ===========
+
+Spare inputs are tied low through tie cells of their cluster and spare outputs are
+unloaded, so a change that takes a spare rewires its pins alone. Spare flops are scan
+flops on ungated leaves of the clock tree and in the scan chains. The chain lengths
+below count them.
+
+Sign-off's power figures hold no decap, because the library's timing views have
+none. Their leakage, estimated from the kit's transistor netlists and models at the
+typical corner, is 0.19 uW a bank and 0.56 uW for the ingress (``make
+decap-leakage``), a low estimate since the models give only gate tunnelling for a decap,
+and negligible beside the block's power.
 
 Scan
 ----
@@ -191,12 +223,13 @@ chain's output is its input inverted once for every flop that it passes. Every
 =================  =====  ===============  ====================
 Chains             Count  Flops per chain  Load time at 100 MHz
 =================  =====  ===============  ====================
-banks              16     1,556 to 1,557   15.6 us
-ingress            4      3,909 to 3,910   39.1 us
-top, ``clk``       1      1,906            19.1 us
-top, ``ring_clk``  1      133              1.3 us
+banks              16     1,563 to 1,564   15.6 us
+ingress            4      3,927            39.3 us
+top, ``clk``       1      2,009            20.1 us
+top, ``ring_clk``  1      135              1.4 us
 =================  =====  ===============  ====================
 
-In the ECO revision chain 1 of each bank holds its two new flops and is 1,558 flops
-long. The chains are not balanced, so a full load takes 39.1 us. The top-level chains of
+The chains count the spare flops. The ECO revision's two new registers take spare
+flops that are already in the bank's chains, so its chains are the base's. The chains
+are not balanced, so a full load takes 39.3 us. The top-level chains of
 the two clock domains are separate, so a pattern needs both clocks.

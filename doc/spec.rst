@@ -643,10 +643,10 @@ enable, and their test enable is ``scan_en``, so every gate is open during shift
 ==========  ======  ===============  =====================
 Level       Chains  Flops per chain  Load time at 100 MHz
 ==========  ======  ===============  =====================
-bank        4       1,556 to 1,557   15.6 us
-ingress     4       3,909 to 3,910   39.1 us
-top, clk    1       1,906            19.1 us
-top, ring   1       133              1.3 us
+bank        4       1,563 to 1,564   15.6 us
+ingress     4       3,927            39.3 us
+top, clk    1       2,009            20.1 us
+top, ring   1       135              1.4 us
 ==========  ======  ===============  =====================
 
 The ring-domain chain is clocked by ``ring_clk`` in shift mode and timed on it.
@@ -656,8 +656,9 @@ ends lie near the scan pins, and stitched again after the clock tree is built, w
 each domain's flops grouped by the leaf of the tree that clocks them. A chain then
 changes leaf only between groups, and the shift paths between flops of one leaf need
 no hold cells. A partition moves its scan pins along their edge to the new chain
-ends; the top keeps its own. In the ECO revision chain 1 of the bank holds the two
-new flops, so it is 1,558 flops long.
+ends; the top keeps its own. The chains hold the spare flops too. The ECO revision's
+two new registers take spare flops that are already in the bank's chains, so its
+chains are the base's.
 
 Floorplan
 ---------
@@ -967,23 +968,23 @@ activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a d
 macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
 so each SRAM is counted twice. At the top, each partition is counted as the power of
 its own sign-off run. The figures below are taken from the power check's table of
-instances in release run R22 (``make power-breakdown`` prints them):
+instances in run R23 (``make power-breakdown`` prints them):
 
 =========================================  =========  ============
 Part                                       Power      Current at
                                                       0.63 V
 =========================================  =========  ============
-one bank: standard cells                   5.50 mW    8.7 mA
+one bank: standard cells                   5.42 mW    8.6 mA
 one bank: four data macros, Liberty power  20.11 mW   31.9 mA
 one bank: tag macro, Liberty power         2.55 mW    4.0 mA
 one bank: added estimates (4 x 1.5 + 0.4)  6.40 mW    10.2 mA
-one bank, as signed off                    34.57 mW   54.9 mA
-ingress: standard cells                    15.02 mW   23.8 mA
-top's own standard cells                   2.52 mW    4.0 mA
-whole block, as signed off                 155.82 mW  247.3 mA
+one bank, as signed off                    34.49 mW   54.7 mA
+ingress: standard cells                    15.17 mW   24.1 mA
+top's own standard cells                   3.06 mW    4.9 mA
+whole block, as signed off                 156.19 mW  247.9 mA
 =========================================  =========  ============
 
-Of the whole block's 155.82 mW, 39.54 mW is standard cells, 90.68 mW the SRAMs'
+Of the whole block's 156.19 mW, 39.91 mW is standard cells, 90.68 mW the SRAMs'
 Liberty power and 25.60 mW the added estimates. Every IR drop in this specification
 and in the sign-off reports is computed from the figure as signed off, so it is an
 upper bound for the workload run's activity: the SRAMs' current is counted once by
@@ -1018,3 +1019,91 @@ Signals use M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9 carry 
 power. SLVT cells may make up at most 25% of the cells at each level, and LVT is
 unrestricted. The integer and FP loops beside the macros are the expected SLVT users.
 The synthesis table above gives the SLVT share of each level.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Every level's base layout holds spare cells, so that a late functional change can be
+made in metal alone, and fills the free sites of its rows with decap. Spares are
+placed in clusters after global placement, at the middle of the placed cells of each
+20 um by 20 um tile that holds enough of them (the grid clusters), and at the centres
+of the registers of each level's control logic (the control clusters), found by a few
+rounds of k-means from the placement. Each cluster is a block of rows about 4 um wide,
+and detailed placement makes its places legal. Every spare input is tied to a
+``TIELOx1`` of its cluster, at most 24 inputs a tie cell, and every spare output is
+left unloaded, so a metal change frees a spare by rewiring its pins alone. Spare
+gates, tie cells and tie nets are kept from repair. Spare flops are scan flops
+(``SDFHx1``) on the clock net from before the tree is built, so the tree is built and
+balanced with them on ungated leaves, and the stitching puts them into the chains with
+the other flops. A spare flop's only load is then the next scan input of its chain,
+and a change that takes one touches no clock net and adds no chain flop.
+
+A grid cluster holds 16 cells: two ``INVx2``, one ``BUFx4``, one ``HB1xp67`` delay
+cell for hold, two ``NAND2x1`` and two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``AO21x1``, ``OA21x2``, ``XOR2x2``, ``AND2x2`` and ``OR2x2``, and one
+``SDFHx1``, all LVT. Any small patch can be built from these: NAND, NOR and inverters
+alone make any logic, the AND-OR forms and XOR keep a patch shallow, and the buffers
+and delay cells repair load and hold. The drives are those that the flow uses for most
+of its logic.
+
+``asu_bank``
+    A grid cluster on each tile with at least 50 cells and seven control clusters: four
+    at the control registers of the issue stage and input queue, and one each at the
+    replay queue, the miss unit and the eviction buffer, where a change of the issue
+    rules, the replay order or the eviction path lands. A control cluster holds 60
+    cells: the grid's functions at higher counts (five ``XOR2x2``, five ``AO21x1``, five
+    ``OA21x2``), the wider gates of the AND and OR families (``AND3`` to ``AND5``,
+    ``OR3`` to ``OR5``, ``AO32``, ``OA211``), three buffers, two delay cells and a scan
+    flop, and 22 SLVT gates of the functions on the issue stage's slowest paths. The
+    pool was sized with the deferred-eviction change known: synthesized again for delay
+    onto these masters, its 118 gates map onto the control clusters near the issue stage
+    with every function to spare, its two registers onto spare flops, and its repair
+    onto spare buffers. The bank holds 788 spares in 30 clusters and 95 tie cells, 3.6%
+    of its cells, and every cell lies within 22.6 um of a cluster's centre (mean 8.2 um,
+    95th percentile 14.9 um).
+``asu_ingress``
+    A grid cluster on each tile with at least 50 cells and four control clusters at the
+    allocators' registers, whose arbiters and credit counts are the likeliest place for
+    a change. A control cluster holds 36 cells: the grid's functions, ``AOI22``,
+    ``OAI22``, ``XNOR2`` and three-input AND and OR beside them, and six SLVT gates. The
+    ingress holds 1,152 spares in 67 clusters and 142 tie cells, 1.4% of its cells, less
+    than the bank's share because its logic is wide and regular, and every cell lies
+    within 24.8 um of a cluster's centre (mean 9.4 um, 95th percentile 16.4 um).
+``asu_top``
+    A grid cluster on each tile with at least 10 of the top's own cells, which puts
+    clusters in the channels between partitions too, and four control clusters, three
+    at the AXI unit's registers and one at the ring node's and register file's, whose
+    spare flops take ``ring_clk``. The top holds 1,696 spares in 101 clusters and 210
+    tie cells, and every cell lies within 84.7 um of a cluster's centre (mean 6.6 um,
+    95th percentile 12.1 um); the farthest are load buffers in the long channels.
+
+``make checks`` runs the spare-cell report on every level (``make check-spares
+LEVEL=asu_bank``). It counts the spares by function and by cluster, measures the
+distance from every cell to its nearest cluster, and judges only what sign-off does
+not: each spare input reaches a tie cell and no logic net, and each spare output
+drives nothing but, for a flop, the next scan input of its chain.
+
+Decap fills every gap of the rows ahead of detailed routing, with the widest ``DECAP``
+cells that fit first and of the flavour of the cells beside them, and fill cells take
+the gaps of fewer than four sites. Decap takes 92% of the free area in the bank, 90% in
+the ingress and 99% at the top. The library's timing views hold no decap cell, so
+sign-off's power cannot include them. An estimate of their leakage, from a simulation
+of each decap's transistor netlist in the kit with the kit's models at the typical
+corner, is 0.19 uW a bank and 0.56 uW for the ingress (``make decap-leakage``). It
+counts gate tunnelling alone, which is all that the models give for a transistor with
+no drain-source voltage, and the same method reads 0.6 to 0.8 times the Liberty
+leakage of reference cells, so it is a low estimate, and negligible beside the levels'
+power either way.
+
+The base bank is built with setup margin at the registers that the deferred-eviction
+change lengthens: those behind the issue stage's victim, tag-write and fill-issue
+logic (the issue stage's data and credit registers and its clock gate's enable, the
+input queue's pointers and count, and the state of the miss unit and eviction buffer,
+150 registers in all). The change puts its address compare and deferral logic, six
+gates deep after its synthesis for delay, and the detours of its wires to the spare
+clusters on those paths, so they need far more than one gate's 50 ps and a detour's
+25 ps: the first mapping of the change onto spares missed by 111 ps with 75 ps of
+margin. Timing repair keeps 350 ps of setup slack there, by a larger setup
+uncertainty on those registers' clock pins while it runs, which is the most that the
+bank's repair reached without a loss elsewhere (400 ps left its worst path 0.5 ps
+short). The registers were chosen with the change known.

@@ -149,11 +149,13 @@ layout's DEF in place of their old ones, and every other net keeps its wiring
 exactly. ``flow/scripts/finish.tcl`` checks, extracts and reports the layout as
 for the base.
 
-No metal is held whole. Every rewired cell pin takes a new V1 via, and the router
-routes a rewired net again whole, so a net that gains a pin loses its old wires,
-which reach M4 to M6 on about half of the routed nets that the change reads. A
-route kept to M2 and M3 would still have changed those upper layers, and missed
-setup by 31 ps more. The front-end layers stay as they are, since no cell changes. ``make
+No metal is held whole. Every rewired cell pin takes a new V1 via, and the rewired
+nets use M2 to M6. A net that only gains pins keeps its wires into the route, and
+the router kept them whole on 76 of the 135 such nets and routed the others again;
+a net that lost a pin is routed anew. A route kept to M2 and M3 missed setup by 31 ps
+more and still changed M4 to M6, because the router routes again every net with wires
+above its top layer, and about half of the routed nets that the change reads reach
+M4 or above. The front-end layers, V0 and M1 stay as they are, since no cell changes. ``make
 asu_bank_eco-masks`` compares the base and ECO GDS layer by layer and names the
 layers that changed.
 

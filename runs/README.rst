@@ -46,9 +46,14 @@ R22    fb38d99   asu_ingress  release PASS    +8.3    0      +7.6   0         0 
 R22    fb38d99   asu_top      release PASS    +92.4   0      +10.1  0         0      2,211       ``22_release_1_1.rst``
 R22    fb38d99   asu_bank     ECO, rel. PASS  +5.3    0      +8.1   0         0      3,819       ``22_release_1_1.rst``
 R22    fb38d99   asu_top      ECO, rel. PASS  +92.4   0      +10.1  0         0      2,211       ``22_release_1_1.rst``
+R23    b1f8070   asu_bank     sign-off PASS   +7.5    0      +9.4   0         0      3,872       ``23_spares_metal_eco.rst``
+R23    b1f8070   asu_ingress  sign-off PASS   +10.5   0      +5.2   0         0      13,458      ``23_spares_metal_eco.rst``
+R23    b1f8070   asu_top      sign-off PASS   +82.8   0      +8.1   0         0      2,557       ``23_spares_metal_eco.rst``
+R23    b1f8070   asu_bank     ECO, PASS       +6.4    0      +9.4   0         0      3,872       ``23_spares_metal_eco.rst``
+R23    b1f8070   asu_top      ECO, FAIL       +82.8   0      +8.1   0         0      2,557       ``23_spares_metal_eco.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20 and R22
-are sign-off's, with parasitics it extracted itself; R12's to R15's are the router's
+area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20, R22 and
+R23 are sign-off's, with parasitics it extracted itself; R12's to R15's are the router's
 own report.

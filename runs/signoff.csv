@@ -11,18 +11,18 @@ asu_bank-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_bank-base,bench_hotspot_writebacks_per_katomic,154
 asu_bank-base,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-base,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-base,cell_area_um2,3798.59
+asu_bank-base,cell_area_um2,3872.36
 asu_bank-base,core_area_um2,8921.91
 asu_bank-base,die_area_um2,9151.28
 asu_bank-base,excepted_endpoints,0
 asu_bank-base,exceptions,1
-asu_bank-base,hold_slack_ns,0.008114
+asu_bank-base,hold_slack_ns,0.009432
 asu_bank-base,period_ns,1.111
-asu_bank-base,power_mw,34.5662
-asu_bank-base,setup_slack_ns,0.004176
+asu_bank-base,power_mw,34.4908
+asu_bank-base,setup_slack_ns,0.007453
 asu_bank-base,synth_cells,16769
-asu_bank-base,timed_endpoints,32902
-asu_bank-base,wire_length_um,156837
+asu_bank-base,timed_endpoints,32992
+asu_bank-base,wire_length_um,159498
 asu_bank-eco,bench_hit_latency_fp_cycles,12
 asu_bank-eco,bench_hit_latency_int_contended_cycles,13
 asu_bank-eco,bench_hit_latency_int_cycles,12
@@ -35,19 +35,22 @@ asu_bank-eco,bench_hotspot_spread_ops_per_kcycle,994
 asu_bank-eco,bench_hotspot_writebacks_per_katomic,138
 asu_bank-eco,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-eco,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-eco,cell_area_um2,3818.65
+asu_bank-eco,cell_area_um2,3872.36
 asu_bank-eco,core_area_um2,8921.91
 asu_bank-eco,die_area_um2,9151.28
-asu_bank-eco,eco_cells_added_or_moved,180
+asu_bank-eco,eco_cells_added,0
+asu_bank-eco,eco_cells_moved,0
+asu_bank-eco,eco_cells_removed,0
+asu_bank-eco,eco_cells_resized,0
 asu_bank-eco,excepted_endpoints,0
 asu_bank-eco,exceptions,1
-asu_bank-eco,hold_slack_ns,0.008092
+asu_bank-eco,hold_slack_ns,0.009432
 asu_bank-eco,period_ns,1.111
-asu_bank-eco,power_mw,34.5923
-asu_bank-eco,setup_slack_ns,0.00526
+asu_bank-eco,power_mw,34.5088
+asu_bank-eco,setup_slack_ns,0.00638
 asu_bank-eco,synth_cells,16878
-asu_bank-eco,timed_endpoints,32912
-asu_bank-eco,wire_length_um,158170
+asu_bank-eco,timed_endpoints,32996
+asu_bank-eco,wire_length_um,163886
 asu_ingress-base,bench_hit_latency_fp_cycles,12
 asu_ingress-base,bench_hit_latency_int_contended_cycles,13
 asu_ingress-base,bench_hit_latency_int_cycles,12
@@ -60,18 +63,18 @@ asu_ingress-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_ingress-base,bench_hotspot_writebacks_per_katomic,154
 asu_ingress-base,bench_same_address_fp_ops_per_kcycle,333
 asu_ingress-base,bench_same_address_int_ops_per_kcycle,1000
-asu_ingress-base,cell_area_um2,13340.3
+asu_ingress-base,cell_area_um2,13457.9
 asu_ingress-base,core_area_um2,23007
 asu_ingress-base,die_area_um2,23335.8
 asu_ingress-base,excepted_endpoints,0
 asu_ingress-base,exceptions,1
-asu_ingress-base,hold_slack_ns,0.007624
+asu_ingress-base,hold_slack_ns,0.005176
 asu_ingress-base,period_ns,1.111
-asu_ingress-base,power_mw,15.0239
-asu_ingress-base,setup_slack_ns,0.008268
+asu_ingress-base,power_mw,15.1703
+asu_ingress-base,setup_slack_ns,0.010489
 asu_ingress-base,synth_cells,60787
-asu_ingress-base,timed_endpoints,80545
-asu_ingress-base,wire_length_um,933165
+asu_ingress-base,timed_endpoints,80758
+asu_ingress-base,wire_length_um,929849
 asu_top-base,bench_hit_latency_fp_cycles,12
 asu_top-base,bench_hit_latency_int_contended_cycles,13
 asu_top-base,bench_hit_latency_int_cycles,12
@@ -84,19 +87,19 @@ asu_top-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_top-base,bench_hotspot_writebacks_per_katomic,154
 asu_top-base,bench_same_address_fp_ops_per_kcycle,333
 asu_top-base,bench_same_address_int_ops_per_kcycle,1000
-asu_top-base,cell_area_um2,2210.72
+asu_top-base,cell_area_um2,2557
 asu_top-base,core_area_um2,117503
 asu_top-base,die_area_um2,118245
 asu_top-base,excepted_endpoints,324
 asu_top-base,exceptions,21
-asu_top-base,hold_slack_ns,0.010092
+asu_top-base,hold_slack_ns,0.008064
 asu_top-base,max_delays_ns,7.7
 asu_top-base,period_ns,1.111
-asu_top-base,power_mw,153.84
-asu_top-base,setup_slack_ns,0.092385
+asu_top-base,power_mw,156.192
+asu_top-base,setup_slack_ns,0.082845
 asu_top-base,synth_cells,6339
-asu_top-base,timed_endpoints,16001
-asu_top-base,wire_length_um,256976
+asu_top-base,timed_endpoints,16319
+asu_top-base,wire_length_um,266260
 asu_top-eco,bench_hit_latency_fp_cycles,12
 asu_top-eco,bench_hit_latency_int_contended_cycles,13
 asu_top-eco,bench_hit_latency_int_cycles,12
@@ -109,16 +112,16 @@ asu_top-eco,bench_hotspot_spread_ops_per_kcycle,994
 asu_top-eco,bench_hotspot_writebacks_per_katomic,138
 asu_top-eco,bench_same_address_fp_ops_per_kcycle,333
 asu_top-eco,bench_same_address_int_ops_per_kcycle,1000
-asu_top-eco,cell_area_um2,2210.72
+asu_top-eco,cell_area_um2,2557
 asu_top-eco,core_area_um2,117503
 asu_top-eco,die_area_um2,118245
 asu_top-eco,excepted_endpoints,324
 asu_top-eco,exceptions,21
-asu_top-eco,hold_slack_ns,0.010092
+asu_top-eco,hold_slack_ns,0.008064
 asu_top-eco,max_delays_ns,7.7
 asu_top-eco,period_ns,1.111
-asu_top-eco,power_mw,155.9
-asu_top-eco,setup_slack_ns,0.092385
+asu_top-eco,power_mw,156.272
+asu_top-eco,setup_slack_ns,0.082845
 asu_top-eco,synth_cells,6339
-asu_top-eco,timed_endpoints,16001
-asu_top-eco,wire_length_um,256976
+asu_top-eco,timed_endpoints,16319
+asu_top-eco,wire_length_um,266260
