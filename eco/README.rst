@@ -120,8 +120,14 @@ onto its spare cells:
    connected cells take the nearest free spare first, LVT before SLVT.
 #. A routed net that gains more than eight new loads drives them through spare
    buffers, a group of at most eight loads each.
-#. Setup is repaired on placement estimates, with the wire values of the
-   routing layers. The worst path through the spares is gathered into the one
+#. Setup is repaired on the routed base's own extraction for every net that
+   the change leaves as it is (``held_spef.py`` copies those nets out of the
+   base's SPEF), and on placement estimates for the rewired nets alone, with the
+   wire values of the routing layers times 1.15: the routed change's rewired
+   nets extracted with 1.14 times the wire capacitance that the placement
+   estimate gave them (median 1.15, over 264 nets). With every net estimated,
+   the repair's figure read 21 ps better than the extraction of the routed
+   change on its worst path; in this way it reads 6 ps better. The worst path through the spares is gathered into the one
    cluster that can hold all its spares, nearest to where the path enters and
    leaves them, SLVT first, and a spare of the worst path moves to a faster free
    spare of its function, of a higher drive or SLVT. A move stays only if the

@@ -92,11 +92,11 @@ $(ECO_DIR)/eco_change_spares.txt: $(ECO_DIR)/eco_patch_synth.v eco/patch_netlist
 # buffers for new loads, faster spares for setup and spare delay cells for
 # hold. Then route the rewired nets in a session of their own, every other
 # net held as it is, and splice their routes into the layout.
-ECO_SCRIPTS = eco/spare_change.tcl eco/spare_route.tcl eco/eco_settings.tcl flow/$(ECO_LEVEL).cfg.tcl
+ECO_SCRIPTS = eco/spare_change.tcl eco/held_spef.py eco/spare_route.tcl eco/eco_settings.tcl flow/$(ECO_LEVEL).cfg.tcl
 
 # A spare whose pin the router cannot reach beside the held wires is left
 # out, and the change is mapped and routed again, up to four times.
-$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/eco_routed_nets.txt &: $(ECO_BASE)/10_final.odb $(ECO_DIR)/eco_change_spares.txt $(ECO_SCRIPTS)
+$(ECO_DIR)/eco_routed_nets.def $(ECO_DIR)/eco_routed_nets.txt &: $(ECO_BASE)/10_final.odb $(ECO_BASE)/final.spef $(ECO_DIR)/eco_change_spares.txt $(ECO_SCRIPTS)
 	rm -f $(ECO_DIR)/eco_avoid.txt
 	for attempt in 1 2 3 4; do \
 	  echo "== mapping and route $$attempt"; \

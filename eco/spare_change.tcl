@@ -401,7 +401,45 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 set_wire_rc -signal -layers $route_layers
-estimate_parasitics -placement
+set_wire_rc -signal -resistance [expr {[rsz::wire_signal_resistance [sta::cmd_scene]] * $eco_wire_factor * 1e-9}] \
+    -capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * $eco_wire_factor * 1e9}]
+
+# Time every net that the change leaves as it is on the routed base's own
+# extraction, and estimate only the rewired nets. A net is held if its pins
+# are those of the base and it reaches no spare cell; the repairs below
+# rewire only nets on spare cells, and a hold cell's net list is made anew.
+proc write_held_spef {} {
+    global block start_pins build
+    set held {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+            continue
+        }
+        set on_spare 0
+        foreach iterm [$net getITerms] {
+            if {[string match spare_c* [[$iterm getInst] getName]]} {
+                set on_spare 1
+                break
+            }
+        }
+        if {!$on_spare && ([llength [$net getITerms]] + [llength [$net getBTerms]]) > 1} {
+            lappend held $name
+        }
+    }
+    set listing [open $build/eco_held_nets.txt w]
+    puts $listing [join $held \n]
+    close $listing
+    exec python3 eco/held_spef.py $::env(ECO_BASE)/final.spef $build/eco_held_nets.txt $build/eco_held.spef
+    puts "[llength $held] nets are timed on the base's extraction."
+}
+proc estimate_change {} {
+    global build
+    estimate_parasitics -placement
+    read_spef $build/eco_held.spef
+}
+write_held_spef
+estimate_change
 report_corners eco_mapped
 
 # Gather the worst path's spares into one cluster: every spare of the path
@@ -592,7 +630,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
         if {![llength $moves]} {
             continue
         }
-        estimate_parasitics -placement
+        estimate_change
         set trial [worst_through_spares]
         set new_slack [expr {$trial eq "" ? $eco_setup_target : [get_property $trial slack]}]
         set end_slack [get_property $endpoint slack_max]
@@ -607,7 +645,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
                 take_from_free $old
                 move_to_spare $new $old
             }
-            estimate_parasitics -placement
+            estimate_change
             puts [format "%.1f ps: gathering the path to %s gains nothing, and is undone" $slack $key]
         }
     }
@@ -649,7 +687,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             }
             take_from_free $faster
             move_to_spare $spare $faster
-            estimate_parasitics -placement
+            estimate_change
             set trial [worst_through_spares]
             set new_slack [expr {$trial eq "" ? $eco_setup_target : [get_property $trial slack]}]
             set end_slack [get_property $endpoint slack_max]
@@ -662,7 +700,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             }
             take_from_free $spare
             move_to_spare $faster $spare
-            estimate_parasitics -placement
+            estimate_change
             dict set tried $name 1
         }
         if {!$gained} {
@@ -723,7 +761,8 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
     lappend hold_cells_taken [list $delay_cell [get_full_name $endpoint]]
     puts [format "%.1f ps of hold at %s: %s (%s) ahead of it" $slack [get_full_name $endpoint] \
         [$delay_cell getName] [[$delay_cell getMaster] getName]]
-    estimate_parasitics -placement
+    write_held_spef
+    estimate_change
 }
 puts "Spare delay cells and buffers taken for hold: $hold_added"
 report_corners eco_repair

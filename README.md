@@ -141,18 +141,30 @@ Open:
 - Release 2.0 is not made: `make signoff` has not been run whole, with the release
   bars, on a clean checkout of this commit. Until it is, R23's five sign-off runs, one
   a configuration on layouts built in one checkout, are the evidence.
-- The ECO top fails sign-off on `slack` (pending): the ECO bank's timing view, written
-  from the flow's extraction, gives the bank's clock a minimum period 4.7 ps over the
-  1.111 ns period, from the same paths as the next item.
-- The ECO revision's flat timing (own check) fails by 4.6 ps: with the flow's
+- The ECO top fails sign-off on `slack` in R23 (pending): the ECO bank's timing view,
+  written from the flow's extraction, gives the bank's clock a minimum period 4.7 ps
+  over the 1.111 ns period, from the paths of the next item.
+- The ECO revision's flat timing (own check) failed by 4.6 ps in R23: with the flow's
   parasitics of the ECO bank in all four banks, the paths from
   `u_input_queue.read_ptr_q[1]` through the change to `u_issue.is_data_q[49]`,
-  `is_data_q[61]` and the issue stage's clock gate enable miss setup by 4.6, 1.8 and
-  1.4 ps in every bank. Sign-off's extraction of the ECO bank gives +6.4 ps. What limits
-  it is the change's depth, six spare gates after its synthesis for delay, on paths that
-  carry the input queue's read and the issue stage's selects, and the base's margin,
-  which cannot exceed about 350 ps without a loss elsewhere. Five steps were needed to
-  get from -111 ps to this figure (run R23).
+  `is_data_q[61]` and the issue stage's clock gate enable missed setup by 4.6, 1.8 and
+  1.4 ps in every bank, where sign-off's extraction of the ECO bank gave +6.4 ps. The
+  ECO's mapping repaired setup on placement estimates of every net, which read 21 ps
+  better than the extraction of the routed change on its worst path. It now times the
+  nets that the change leaves as they are on the base's own extraction, and estimates
+  only the rewired nets, at 1.15 times the wire values (the routed rewired nets'
+  measured ratio); that reads 6 ps better than the extraction. On layouts built from
+  this flow in a scratch checkout, not in a recorded run: the flow's extraction gives
+  the change's registers +5.7 ps, the ECO bank's slow view a minimum period of
+  1105.5 ps (5.5 ps under the period), the ECO revision's flat timing func +5.7 / +6.8
+  ps (a pass), and sign-off's `slack` group alone (`--only slack`) +5.9 / +9.4 ps on the
+  ECO bank. Whole sign-off runs of the ECO bank and the ECO top on this mapping have not
+  been run; until they are, the ECO top stays in `OPEN_CONFIGS` and its pending row
+  stays. The flow's own report of the ECO bank now reads -1.9 ps on
+  `u_input_queue.in_data_q[31]` to `scan_out[0]`, a path that the flow times with
+  `scan_en` free and that sign-off times only in shift mode, since func mode holds
+  `scan_en` at 0 and so holds the gated `scan_out` (shift setup slack +4.8 ns at worst in
+  R23). The change gives that flop's output one more load, a spare, which slows it.
 - No metal layer is held whole by the ECO, since every rewired pin takes a V1 via and
   the router routes many of the rewired nets, which run on M4 to M6, again whole.
 - Four mutants survive that cannot change the ports under the interface's rules (two
