@@ -968,7 +968,7 @@ activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a d
 macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
 so each SRAM is counted twice. At the top, each partition is counted as the power of
 its own sign-off run. The figures below are taken from the power check's table of
-instances in run R23 (``make power-breakdown`` prints them):
+instances in run R24, release 2.0 at commit 62ad6be (``make power-breakdown`` prints them):
 
 =========================================  =========  ============
 Part                                       Power      Current at

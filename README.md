@@ -26,20 +26,21 @@ empty build folder (records in [runs/](runs/README.rst)):
 |---|---|---|---|
 | 1.0 | caccc4b | R20 | The base revision at every level (`asu_bank`, `asu_ingress`, `asu_top`) and the ECO revision's bank `asu_bank-eco`, each SIGNOFF PASS with sign-off's release bars; the ECO top `asu_top-eco` was OPEN on `frozen` |
 | 1.1 | fb38d99 | R22 | Both revisions at every level: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars, every own check of both revisions passing and every own check failing on its bad input |
-| 2.0 | | | Not made yet: spare cells and decap in every level's base layout, and the deferred-eviction ECO in metal alone on the base bank's spares |
+| 2.0 | 62ad6be | R24 | Spare cells and decap in every level's base layout, and the deferred-eviction ECO in metal alone on the base bank's spares: `asu_bank`, `asu_ingress`, `asu_top` and `asu_bank-eco` each SIGNOFF PASS with the release bars; `asu_top-eco` SIGNOFF OPEN on `slack` (the ECO bank's view gives `clk` a minimum period 4.7 ps over the period) and the ECO revision's flat timing (own check) failing by 4.6 ps, both in that commit's signoff/pending; every other own check and `make check-bad` pass |
 
 Release 1.1 is built from its own commit, fb38d99: the flow since then gives every
 level spare cells and decap and builds the ECO in metal alone, so it no longer
-rebuilds 1.1's layouts. Release 2.0 has not been made. Its five configurations were
-each signed off at commit b1f8070 in run R23, one sign-off run a configuration on
-layouts built in one checkout, without the release bars: the bank, the ingress, the
-top and the ECO bank gave SIGNOFF PASS, and the ECO top failed on the minimum period of
-the ECO bank's timing view, 4.7 ps over the clock period, which signoff/pending lists.
+rebuilds 1.1's layouts. Release 2.0 is built from commit 62ad6be; it signs off the base
+revision at every level and the ECO bank, and leaves the ECO top open on one miss of
+the ECO's timing, listed with its figure and cause. Commit 0352654, after the release,
+changed the ECO's mapping to mend that miss; its sign-off runs are recorded as R25
+when they have run, and no release holds it yet.
 
 ## Targets and results
 
-Every figure in these tables comes from run R23, the sign-off runs of each level at
-commit b1f8070 (record in [runs/](runs/README.rst)), unless its last column says
+Every figure in these tables comes from run R24, release 2.0's `make signoff` at
+commit 62ad6be, whose figures equal those of R23's runs of each level at commit b1f8070
+(records in [runs/](runs/README.rst)), unless its last column says
 otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% OCV and the specification's uncertainty, from sign-off's own
 extraction. SRAM timing comes from the macros' typical views, derated. Power is
@@ -50,7 +51,7 @@ it, since the library's timing views hold none.
 
 | Target | Specification | asu_bank | asu_ingress | asu_top | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict (R23, without the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R23 |
+| Sign-off verdict (R24, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R24 |
 | Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +7.5 ps (R22: +4.2) | +10.5 ps (R22: +8.3) | +82.8 ps (R22: +92.4) | sign-off `slack` |
 | Hold slack, FF | ≥ 0 | +9.4 ps | +5.2 ps | +8.1 ps | sign-off `slack` |
 | Shift mode at 100 MHz, setup / hold | ≥ 0 | +2.74 ns / +9.4 ps | +2.84 ns / +5.2 ps | +0.77 ns / +8.1 ps | sign-off `slack` |
@@ -81,11 +82,11 @@ it, since the library's timing views hold none.
 | Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
 | Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 100 / 100% | 97 / 95% | sign-off `mutants` |
 
-The ECO revision, from the same run R23:
+The ECO revision, from the same run R24 (release 2.0's ECO, before commit 0352654):
 
 | Target | Limit | ECO bank | ECO top |
 |---|---|---|---|
-| Sign-off verdict (R23, without the release bars) | SIGNOFF PASS | **PASS** | FAIL on `slack` (pending) |
+| Sign-off verdict (R24) | SIGNOFF PASS | **PASS**, with the release bars | OPEN on `slack` (pending), without the release bars |
 | What its sign-off covers | | the ECO bank's routed layout, with the base bank's limits and a `[frozen]` table against the base bank | the base top's layout, read from the base top's DEF, with the ECO bank's timing views and GDS in each bank's place: both modes at both corners, IR drop with the ECO bank's power, DRC and LVS of the merged GDS, `levels`; no `[frozen]` table, since its layout is the base top's DEF itself |
 | Cells added, moved, removed or resized in the bank master | 0 | 0, 0, 0, 0 | |
 | Frozen base layers, placement, pins, pin order, outline, clock tree | unchanged | unchanged, no exception | the base top's DEF |
@@ -127,10 +128,11 @@ Closed:
   pin order, outline and clock tree with no exception, proved equal to the patched RTL,
   with its scan chains shifted by the own check. It remakes the masks of M2 to M6 and V1
   to V5.
-- The bank, the ingress, the top and the ECO bank gave SIGNOFF PASS in run R23 at
-  commit b1f8070, and every own check of both revisions but the ECO revision's flat
-  timing passed, as did the spare-cell report and `make check-bad`, in which every own
-  check fails on its bad input.
+- Release 2.0 (R24, commit 62ad6be): one clean `make signoff` gave SIGNOFF PASS with
+  the release bars for the bank, the ingress, the top and the ECO bank, and every own
+  check of both revisions but the ECO revision's flat timing passed, as did the
+  spare-cell report and `make check-bad`, in which every own check fails on its bad
+  input. The mask comparison is recorded. The ECO top is open (below).
 - Release 1.1 (R22, commit fb38d99) signs off both revisions of the layouts without
   spares, each level SIGNOFF PASS with the release bars from one clean `make signoff`.
 - `make handoff` and `make handoff-eco` build the views of every level of both
@@ -138,13 +140,11 @@ Closed:
 
 Open:
 
-- Release 2.0 is not made: `make signoff` has not been run whole, with the release
-  bars, on a clean checkout of this commit. Until it is, R23's five sign-off runs, one
-  a configuration on layouts built in one checkout, are the evidence.
-- The ECO top fails sign-off on `slack` in R23 (pending): the ECO bank's timing view,
-  written from the flow's extraction, gives the bank's clock a minimum period 4.7 ps
-  over the 1.111 ns period, from the paths of the next item.
-- The ECO revision's flat timing (own check) failed by 4.6 ps in R23: with the flow's
+- Release 2.0 leaves the ECO top open: it gave SIGNOFF OPEN on `slack` in R24
+  (pending, as in R23), where the ECO bank's timing view, written from the flow's
+  extraction, gives the bank's clock a minimum period 4.7 ps over the 1.111 ns period,
+  from the paths of the next item.
+- The ECO revision's flat timing (own check) failed by 4.6 ps in R23 and R24: with the flow's
   parasitics of the ECO bank in all four banks, the paths from
   `u_input_queue.read_ptr_q[1]` through the change to `u_issue.is_data_q[49]`,
   `is_data_q[61]` and the issue stage's clock gate enable missed setup by 4.6, 1.8 and
@@ -158,7 +158,7 @@ Open:
   the change's registers +5.7 ps, the ECO bank's slow view a minimum period of
   1105.5 ps (5.5 ps under the period), the ECO revision's flat timing func +5.7 / +6.8
   ps (a pass), and sign-off's `slack` group alone (`--only slack`) +5.9 / +9.4 ps on the
-  ECO bank. Whole sign-off runs of the ECO bank and the ECO top on this mapping have not
+  ECO bank and every slack item of the ECO top passed, its minimum period among them. Whole sign-off runs of the ECO bank and the ECO top on this mapping have not
   been run; until they are, the ECO top stays in `OPEN_CONFIGS` and its pending row
   stays. The flow's own report of the ECO bank now reads -1.9 ps on
   `u_input_queue.in_data_q[31]` to `scan_out[0]`, a path that the flow times with
