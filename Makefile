@@ -64,8 +64,8 @@ model: model-tools
 # bars; the others are run without, since a release allows nothing open.
 # Both compare their figures with runs/signoff.csv, which a run of its own
 # writes with --record.
-OPEN_CONFIGS := asu_top_eco
-RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco
+OPEN_CONFIGS :=
+RELEASE_CONFIGS := asu_bank asu_ingress asu_top asu_bank_eco asu_top_eco
 signoff:
 	@for config in $(RELEASE_CONFIGS); do \
 	  name=$$(python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); print(c["name"].replace("$$variant", c.get("vars", {}).get("variant", "")))' signoff/$$config.toml); \

@@ -46,11 +46,11 @@ asu_bank-eco,excepted_endpoints,0
 asu_bank-eco,exceptions,1
 asu_bank-eco,hold_slack_ns,0.009432
 asu_bank-eco,period_ns,1.111
-asu_bank-eco,power_mw,34.5088
-asu_bank-eco,setup_slack_ns,0.00638
+asu_bank-eco,power_mw,34.5094
+asu_bank-eco,setup_slack_ns,0.005902
 asu_bank-eco,synth_cells,16878
 asu_bank-eco,timed_endpoints,32996
-asu_bank-eco,wire_length_um,163886
+asu_bank-eco,wire_length_um,163936
 asu_ingress-base,bench_hit_latency_fp_cycles,12
 asu_ingress-base,bench_hit_latency_int_contended_cycles,13
 asu_ingress-base,bench_hit_latency_int_cycles,12

@@ -33,8 +33,10 @@ level spare cells and decap and builds the ECO in metal alone, so it no longer
 rebuilds 1.1's layouts. Release 2.0 is built from commit 62ad6be; it signs off the base
 revision at every level and the ECO bank, and leaves the ECO top open on one miss of
 the ECO's timing, listed with its figure and cause. Commit 0352654, after the release,
-changed the ECO's mapping to mend that miss; its sign-off runs are recorded as R25
-when they have run, and no release holds it yet.
+changed the ECO's mapping to mend that miss: in run R25 the ECO bank and the ECO top
+each gave SIGNOFF PASS in a sign-off run of its own on it, and signoff/pending is
+empty. No release holds that mapping yet: the next `make signoff` on a clean checkout
+runs all five configurations with the release bars.
 
 ## Targets and results
 
@@ -82,23 +84,23 @@ it, since the library's timing views hold none.
 | Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
 | Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 100 / 100% | 97 / 95% | sign-off `mutants` |
 
-The ECO revision, from the same run R24 (release 2.0's ECO, before commit 0352654):
+The ECO revision as it now stands, from run R25 (commit 0352654, a sign-off run a configuration, not a release); R24's figures, release 2.0's ECO, in brackets where they differ:
 
 | Target | Limit | ECO bank | ECO top |
 |---|---|---|---|
-| Sign-off verdict (R24) | SIGNOFF PASS | **PASS**, with the release bars | OPEN on `slack` (pending), without the release bars |
+| Sign-off verdict | SIGNOFF PASS | **PASS** (R24: PASS with the release bars) | **PASS** (R24: OPEN on `slack`) |
 | What its sign-off covers | | the ECO bank's routed layout, with the base bank's limits and a `[frozen]` table against the base bank | the base top's layout, read from the base top's DEF, with the ECO bank's timing views and GDS in each bank's place: both modes at both corners, IR drop with the ECO bank's power, DRC and LVS of the merged GDS, `levels`; no `[frozen]` table, since its layout is the base top's DEF itself |
 | Cells added, moved, removed or resized in the bank master | 0 | 0, 0, 0, 0 | |
 | Frozen base layers, placement, pins, pin order, outline, clock tree | unchanged | unchanged, no exception | the base top's DEF |
 | Spares taken, of 788 | | 132: 28 XOR2, 28 AO21, 22 OA21, 8 buffers, 6 INV, 6 AND4, 6 OAI21, 5 AND3, 5 NOR2, 5 OR4, 3 AO32, 3 NAND2, 2 OR2, 2 scan flops, 1 AND2, 1 AND5, 1 AOI21 | |
-| Nets rewired | | 312 | |
+| Nets rewired | | 309 (R24: 312) | |
 | Masks remade (GDS compared layer by layer) | as few as can be | M2 to M6 and V1 to V5; every front-end layer, V0 and M1 unchanged | |
 | Power grid (own check, `make asu_bank_eco-check-grid`) | unchanged | unchanged | |
 | Scan shift through every chain (own check) | pass | pass, the base's chains | |
 | Equivalence to the patched RTL | proved | proved | |
-| Setup / hold slack | ≥ 0 | +6.4 / +9.4 ps | +82.8 / +8.1 ps; the ECO bank's view gives `clk` a minimum period 4.7 ps over the period |
-| Flat timing, func: setup SS / hold FF (own check), with the flow's parasitics | ≥ 0 | | **-4.6** / +6.8 ps, the ECO bank in all four banks: a miss |
-| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | 27.6 ps slow, 16.7 ps fast, the ECO bank in all four banks |
+| Setup / hold slack | ≥ 0 | +5.9 / +9.4 ps (R24: +6.4) | +82.8 / +8.1 ps; the ECO bank's view gives `clk` a minimum period 5.5 ps under the period (R24: 4.7 ps over) |
+| Flat timing, func: setup SS / hold FF (own check), with the flow's parasitics | ≥ 0 | | +5.7 / +6.8 ps, the ECO bank in all four banks (R24: -4.6, a miss) |
+| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | 27.4 ps slow, 16.7 ps fast, the ECO bank in all four banks |
 | IR drop | ≤ 1%, ≤ 2% | 0.86% | 1.35% VDD, 1.90% VSS |
 | IR drop of a partition under the top (own check) | ≤ 3% | 2.76% | |
 | Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
@@ -140,31 +142,24 @@ Closed:
 
 Open:
 
-- Release 2.0 leaves the ECO top open: it gave SIGNOFF OPEN on `slack` in R24
-  (pending, as in R23), where the ECO bank's timing view, written from the flow's
-  extraction, gives the bank's clock a minimum period 4.7 ps over the 1.111 ns period,
-  from the paths of the next item.
-- The ECO revision's flat timing (own check) failed by 4.6 ps in R23 and R24: with the flow's
-  parasitics of the ECO bank in all four banks, the paths from
-  `u_input_queue.read_ptr_q[1]` through the change to `u_issue.is_data_q[49]`,
-  `is_data_q[61]` and the issue stage's clock gate enable missed setup by 4.6, 1.8 and
-  1.4 ps in every bank, where sign-off's extraction of the ECO bank gave +6.4 ps. The
-  ECO's mapping repaired setup on placement estimates of every net, which read 21 ps
-  better than the extraction of the routed change on its worst path. It now times the
-  nets that the change leaves as they are on the base's own extraction, and estimates
-  only the rewired nets, at 1.15 times the wire values (the routed rewired nets'
-  measured ratio); that reads 6 ps better than the extraction. On layouts built from
-  this flow in a scratch checkout, not in a recorded run: the flow's extraction gives
-  the change's registers +5.7 ps, the ECO bank's slow view a minimum period of
-  1105.5 ps (5.5 ps under the period), the ECO revision's flat timing func +5.7 / +6.8
-  ps (a pass), and sign-off's `slack` group alone (`--only slack`) +5.9 / +9.4 ps on the
-  ECO bank and every slack item of the ECO top passed, its minimum period among them. Whole sign-off runs of the ECO bank and the ECO top on this mapping have not
-  been run; until they are, the ECO top stays in `OPEN_CONFIGS` and its pending row
-  stays. The flow's own report of the ECO bank now reads -1.9 ps on
-  `u_input_queue.in_data_q[31]` to `scan_out[0]`, a path that the flow times with
-  `scan_en` free and that sign-off times only in shift mode, since func mode holds
-  `scan_en` at 0 and so holds the gated `scan_out` (shift setup slack +4.8 ns at worst in
-  R23). The change gives that flop's output one more load, a spare, which slows it.
+- Release 2.0 (R24) left the ECO top open on `slack`: the ECO bank's timing view,
+  written from the flow's extraction, gave the bank's clock a minimum period 4.7 ps
+  over the period, and the ECO revision's flat timing (own check) failed by 4.6 ps, on
+  the paths from `u_input_queue.read_ptr_q[1]` through the change to
+  `u_issue.is_data_q[49]`, `is_data_q[61]` and the issue stage's clock gate enable.
+  The ECO's mapping had repaired setup on placement estimates of every net, which read
+  21 ps better than the extraction of the routed change. Since commit 0352654 it times
+  the nets that the change leaves as they are on the base's own extraction and
+  estimates only the rewired nets, at 1.15 times the wire values (the measured ratio of
+  the routed rewired nets), which reads 6 ps better than the extraction. Both ECO
+  configurations passed on it in R25, but no release holds it: release 2.0's ECO top
+  stays open, and a new release needs one clean `make signoff` of all five
+  configurations, now all in `RELEASE_CONFIGS`.
+- The flow's own report of the ECO bank reads -1.9 ps on
+  `u_input_queue.in_data_q[31]` to `scan_out[0]` (R25): the change gives that flop's
+  output one more load, a spare. The flow times that path with `scan_en` free; sign-off
+  times it only in shift mode, since func mode holds `scan_en` at 0 and with it the
+  gated `scan_out` (shift setup +4.8 ns at worst).
 - No metal layer is held whole by the ECO, since every rewired pin takes a V1 via and
   the router routes many of the rewired nets, which run on M4 to M6, again whole.
 - Four mutants survive that cannot change the ports under the interface's rules (two
