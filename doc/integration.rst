@@ -151,7 +151,7 @@ the top's grid, measured from the block's M9 pins. The chip grid's own drop to t
 pins comes on top and must be budgeted by chip integration.
 
 Sign-off gives the block 156.19 mW on the testbench's workload run at 900 MHz,
-248 mA at 0.63 V (run R24, release 2.0 at commit 62ad6be, typical corner; R23 gave the same). That figure is counted as the
+248 mA at 0.63 V (run R26, release 2.1 at commit d60d0eb, typical corner; R23 and R24 gave the same). That figure is counted as the
 limits count it, and can be taken apart from the power check's table of instances
 (``make power-breakdown``):
 
@@ -171,7 +171,7 @@ each SRAM on top of that, 1.5 mW for a data macro and 0.4 mW for the tag macro, 
 each SRAM is counted twice. The top counts each partition as the power of the
 partition's own sign-off run, 34.49 mW for each bank. Without the added estimates,
 the block's figure is 130.59 mW. The ECO revision's bank draws 34.51 mW (5.44 mW of
-standard cells and the same SRAM figures), counted the same way (R24). Sign-off's
+standard cells and the same SRAM figures), counted the same way (R26). Sign-off's
 figures hold no decap; the decap's leakage is estimated in the section "Spare cells
 and decap".
 
@@ -179,7 +179,7 @@ Feed the M9 pins from bumps placed as the specification's power section gives: e
 rail's array has a 41.472 x 35.688 um pitch, the VDD array with a bump over the middle
 of bank1 and bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS
 bumps of 16 um. With those bumps and the partitions' power the top's grid drops 1.35%
-on VDD and 1.90% on VSS (run R24), within its 2% share.
+on VDD and 1.90% on VSS (run R26), within its 2% share.
 These drops, and the partitions' own, are computed from the power as signed off, which
 counts each SRAM twice, so they are an upper bound for the workload's activity.
 
@@ -189,15 +189,16 @@ Spare cells and decap
 Every level holds spare cells for a late change in metal alone, and decap in the
 free sites of its rows. The specification's section "Spare cells and decap" gives the
 plan and its reasons; the figures are those of the spare-cell report (``make
-check-spares LEVEL=...``) on the layouts of release 2.0 (run R24, commit 62ad6be).
+check-spares LEVEL=...``) on the layouts of release 2.1 (run R26, commit d60d0eb),
+whose DEFs equal those of release 2.0.
 
 ===============  ======  ========  =========  ==============  ============  ===========
 Level            Spares  Clusters  Tie cells  Farthest cell   Decap cells   Decap share
                                               from a cluster                of free area
 ===============  ======  ========  =========  ==============  ============  ===========
-``asu_bank``     788     30        95         22.6 um         14,771        92.1%
+``asu_bank``     788     30        95         22.6 um         14,556        92.3%
 ``asu_ingress``  1,152   67        142        24.8 um         48,836        90.3%
-``asu_top``      1,696   101       210        84.7 um         78,182        98.6%
+``asu_top``      1,712   102       212        89.6 um         77,606        98.7%
 ===============  ======  ========  =========  ==============  ============  ===========
 
 Spare inputs are tied low through tie cells of their cluster and spare outputs are

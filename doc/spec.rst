@@ -968,7 +968,7 @@ activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a d
 macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
 so each SRAM is counted twice. At the top, each partition is counted as the power of
 its own sign-off run. The figures below are taken from the power check's table of
-instances in run R24, release 2.0 at commit 62ad6be (``make power-breakdown`` prints them):
+instances in run R26, release 2.1 at commit d60d0eb (``make power-breakdown`` prints them):
 
 =========================================  =========  ============
 Part                                       Power      Current at
@@ -1060,7 +1060,7 @@ of its logic.
     with every function to spare, its two registers onto spare flops, and its repair
     onto spare buffers. The bank holds 788 spares in 30 clusters and 95 tie cells, 3.6%
     of its cells, and every cell lies within 22.6 um of a cluster's centre (mean 8.2 um,
-    95th percentile 14.9 um).
+    95th percentile 15.0 um).
 ``asu_ingress``
     A grid cluster on each tile with at least 50 cells and four control clusters at the
     allocators' registers, whose arbiters and credit counts are the likeliest place for
@@ -1073,9 +1073,12 @@ of its logic.
     A grid cluster on each tile with at least 10 of the top's own cells, which puts
     clusters in the channels between partitions too, and four control clusters, three
     at the AXI unit's registers and one at the ring node's and register file's, whose
-    spare flops take ``ring_clk``. The top holds 1,696 spares in 101 clusters and 210
-    tie cells, and every cell lies within 84.7 um of a cluster's centre (mean 6.6 um,
-    95th percentile 12.1 um); the farthest are load buffers in the long channels.
+    spare flops take ``ring_clk``. The top holds 1,712 spares in 102 clusters and 212
+    tie cells, and every cell lies within 89.6 um of a cluster's centre (mean 6.5 um,
+    95th percentile 11.9 um); the farthest are load buffers in the long channels.
+
+The counts and distances above are those of the spare-cell report in run R26 (release
+2.1, commit d60d0eb).
 
 ``make checks`` runs the spare-cell report on every level (``make check-spares
 LEVEL=asu_bank``). It counts the spares by function and by cluster, measures the
@@ -1106,4 +1109,6 @@ clusters on those paths, so they need far more than one gate's 50 ps and a detou
 margin. Timing repair keeps 350 ps of setup slack there, by a larger setup
 uncertainty on those registers' clock pins while it runs, which is the most that the
 bank's repair reached without a loss elsewhere (400 ps left its worst path 0.5 ps
-short). The registers were chosen with the change known.
+short). The registers were chosen with the change known. In run R26 the flow's
+final report of the routed base bank, on its own extraction at the slow corner, gives
+them 355.6 ps of setup slack at worst (``u_issue.is_data_q[23]``).

@@ -190,19 +190,24 @@ chain of ``final.v``, with the chain lengths of the base's stitch record
 Figures
 -------
 
-From run R25 (commit 0352654, the ECO bank and the ECO top each signed off in a run
-of its own; record in ``runs/25_eco_extraction.rst``):
+From run R26, release 2.1 (one clean ``make signoff`` of commit d60d0eb, which holds
+the mapping of commit 0352654; record in ``runs/26_release_2_1.rst``). Every figure
+equals that of R25, where the ECO bank and the ECO top were each signed off in a run
+of its own, and the ECO bank's DEF is the same byte for byte:
 
 - 132 of the base bank's 788 spares used: XOR2 28, AO21 28, OA21 22, BUF 8 for new
   loads, OAI21 6, INV 6, AND4 6, OR4 5, NOR2 5, AND3 5, NAND2 3, AO32 3, the two scan
   flops of ``defer_count_q``, OR2 2, AOI21 1, AND5 1, AND2 1; no delay cell for hold.
 - 309 nets rewired; no cell added, removed, moved or resized.
-- Masks remade: M2 to M6 and V1 to V5; every front-end layer, V0 and M1 unchanged.
-- Sign-off: the ECO bank +5.9 ps setup, +9.4 ps hold, SIGNOFF PASS; the ECO top +82.8
-  / +8.1 ps, the ECO bank's view giving ``clk`` a minimum period 5.5 ps under the
-  period, SIGNOFF PASS. Flat timing of the ECO revision +5.7 / +6.8 ps.
-- The ECO build, from the patched RTL to the views: 8 minutes 13 seconds, 6 minutes 44
-  seconds of them the netlist comparison.
+- Masks remade: M2 to M6 and V1 to V5; every front-end layer, V0 and M1 unchanged
+  (vias: 3,070 added and 717 removed of the base's 249,727).
+- Sign-off, with the release bars: the ECO bank +5.9 ps setup, +9.4 ps hold, SIGNOFF
+  PASS; the ECO top +82.8 / +8.1 ps, the ECO bank's view giving ``clk`` a minimum
+  period 5.5 ps under the period, SIGNOFF PASS. Flat timing of the ECO revision +5.7 /
+  +6.8 ps.
+- The ECO build, from the patched RTL to the views: 5 minutes 55 seconds in R26, 4
+  minutes 46 seconds of them the netlist comparison (R25, on a loaded machine: 8
+  minutes 13 seconds).
 
 Release 2.0 (R24, commit 62ad6be) holds the mapping before commit 0352654, whose ECO
 top was open on the minimum period (4.7 ps over) and whose flat timing missed by

@@ -58,9 +58,14 @@ R24    62ad6be   asu_bank     ECO, rel. PASS  +6.4    0      +9.4   0         0 
 R24    62ad6be   asu_top      ECO, OPEN       +82.8   0      +8.1   0         0      2,557       ``24_release_2_0.rst``
 R25    0352654   asu_bank     ECO, PASS       +5.9    0      +9.4   0         0      3,872       ``25_eco_extraction.rst``
 R25    0352654   asu_top      ECO, PASS       +82.8   0      +8.1   0         0      2,557       ``25_eco_extraction.rst``
+R26    d60d0eb   asu_bank     release PASS    +7.5    0      +9.4   0         0      3,872       ``26_release_2_1.rst``
+R26    d60d0eb   asu_ingress  release PASS    +10.5   0      +5.2   0         0      13,458      ``26_release_2_1.rst``
+R26    d60d0eb   asu_top      release PASS    +82.8   0      +8.1   0         0      2,557       ``26_release_2_1.rst``
+R26    d60d0eb   asu_bank     ECO, rel. PASS  +5.9    0      +9.4   0         0      3,872       ``26_release_2_1.rst``
+R26    d60d0eb   asu_top      ECO, rel. PASS  +82.8   0      +8.1   0         0      2,557       ``26_release_2_1.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20 and R22 to
-R25 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
+R26 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
 router's own report.

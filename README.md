@@ -27,23 +27,22 @@ empty build folder (records in [runs/](runs/README.rst)):
 | 1.0 | caccc4b | R20 | The base revision at every level (`asu_bank`, `asu_ingress`, `asu_top`) and the ECO revision's bank `asu_bank-eco`, each SIGNOFF PASS with sign-off's release bars; the ECO top `asu_top-eco` was OPEN on `frozen` |
 | 1.1 | fb38d99 | R22 | Both revisions at every level: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars, every own check of both revisions passing and every own check failing on its bad input |
 | 2.0 | 62ad6be | R24 | Spare cells and decap in every level's base layout, and the deferred-eviction ECO in metal alone on the base bank's spares: `asu_bank`, `asu_ingress`, `asu_top` and `asu_bank-eco` each SIGNOFF PASS with the release bars; `asu_top-eco` SIGNOFF OPEN on `slack` (the ECO bank's view gives `clk` a minimum period 4.7 ps over the period) and the ECO revision's flat timing (own check) failing by 4.6 ps, both in that commit's signoff/pending; every other own check and `make check-bad` pass |
+| 2.1 | d60d0eb | R26 | The same base layouts as 2.0 and the ECO mapped by the flow of commit 0352654: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars; nothing pending; every own check of both revisions, the spare-cell report and `make check-bad` pass, and the mask comparison is recorded |
 
 Release 1.1 is built from its own commit, fb38d99: the flow since then gives every
 level spare cells and decap and builds the ECO in metal alone, so it no longer
-rebuilds 1.1's layouts. Release 2.0 is built from commit 62ad6be; it signs off the base
-revision at every level and the ECO bank, and leaves the ECO top open on one miss of
-the ECO's timing, listed with its figure and cause. Commit 0352654, after the release,
-changed the ECO's mapping to mend that miss: in run R25 the ECO bank and the ECO top
-each gave SIGNOFF PASS in a sign-off run of its own on it, and signoff/pending is
-empty. No release holds that mapping yet: the next `make signoff` on a clean checkout
-runs all five configurations with the release bars.
+rebuilds 1.1's layouts. Release 2.0 (commit 62ad6be) left the ECO top open on one miss
+of the ECO's timing; commit 0352654 changed the ECO's mapping to mend it, and release
+2.1 (commit d60d0eb, run R26) signs off both revisions at every level from one clean
+run, with nothing pending. Its base layouts are those of release 2.0: the rebuilt
+DEFs have the same SHA-256 sums.
 
 ## Targets and results
 
-Every figure in these tables comes from run R24, release 2.0's `make signoff` at
-commit 62ad6be, whose figures equal those of R23's runs of each level at commit b1f8070
-(records in [runs/](runs/README.rst)), unless its last column says
-otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+Every figure in these tables comes from run R26, release 2.1's `make signoff` at
+commit d60d0eb, whose base figures equal those of R24 (release 2.0) and whose ECO
+figures equal those of R25 (records in [runs/](runs/README.rst)), unless its last
+column says otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% OCV and the specification's uncertainty, from sign-off's own
 extraction. SRAM timing comes from the macros' typical views, derated. Power is
 sign-off's figure as the limits count it: standard cells, the SRAMs' own Liberty
@@ -53,7 +52,7 @@ it, since the library's timing views hold none.
 
 | Target | Specification | asu_bank | asu_ingress | asu_top | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict (R24, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R24 |
+| Sign-off verdict (R26, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R26 |
 | Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +7.5 ps (R22: +4.2) | +10.5 ps (R22: +8.3) | +82.8 ps (R22: +92.4) | sign-off `slack` |
 | Hold slack, FF | ≥ 0 | +9.4 ps | +5.2 ps | +8.1 ps | sign-off `slack` |
 | Shift mode at 100 MHz, setup / hold | ≥ 0 | +2.74 ns / +9.4 ps | +2.84 ns / +5.2 ps | +0.77 ns / +8.1 ps | sign-off `slack` |
@@ -68,8 +67,8 @@ it, since the library's timing views hold none.
 | Utilization, routed (cells, taps and macros over the core; decap and fill apart) | | 57.4% (R22: 56.6%) | 58.8% (R22: 58.3%) | 53.4% (R22: 53.1%) | sign-off `placement` |
 | Channels between partitions | ≤ 12 um | | | 11.8 to 12.0 um | `check-utilization`, `check-top-floorplan` |
 | Cells, routed (taps, fill and decap apart; spares and their tie cells in) | estimate 22,000, 22,000, 9,000 | 21,819 | 80,518 | 22,127 own | sign-off `placement` |
-| Spare cells, clusters, farthest cell from a cluster | | 788, 30, 22.6 um | 1,152, 67, 24.8 um | 1,696, 101, 84.7 um | `check-spares` |
-| Decap cells, share of the free area | | 14,771, 92.1% | 48,836, 90.3% | 78,182, 98.6% | `check-spares` |
+| Spare cells, clusters, farthest cell from a cluster | | 788, 30, 22.6 um | 1,152, 67, 24.8 um | 1,712, 102, 89.6 um | `check-spares` |
+| Decap cells, share of the free area | | 14,556, 92.3% | 48,836, 90.3% | 77,606, 98.7% | `check-spares` |
 | Cell area, routed (macros apart) | | 3,872 um2 | 13,458 um2 | 2,557 um2 own | sign-off `placement` |
 | SLVT share | ≤ 25% | 6.8% | 6.1% | 2.2% | `check-vt` |
 | Signal layers | M1-M6, M1-M7 | met | met | met | sign-off `routing` |
@@ -84,11 +83,11 @@ it, since the library's timing views hold none.
 | Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
 | Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 100 / 100% | 97 / 95% | sign-off `mutants` |
 
-The ECO revision as it now stands, from run R25 (commit 0352654, a sign-off run a configuration, not a release); R24's figures, release 2.0's ECO, in brackets where they differ:
+The ECO revision, from run R26 (release 2.1, commit d60d0eb; the same figures as R25's runs of each configuration at commit 0352654); R24's figures, release 2.0's ECO, in brackets where they differ:
 
 | Target | Limit | ECO bank | ECO top |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS** (R24: PASS with the release bars) | **PASS** (R24: OPEN on `slack`) |
+| Sign-off verdict (R26, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** (R24: OPEN on `slack`) |
 | What its sign-off covers | | the ECO bank's routed layout, with the base bank's limits and a `[frozen]` table against the base bank | the base top's layout, read from the base top's DEF, with the ECO bank's timing views and GDS in each bank's place: both modes at both corners, IR drop with the ECO bank's power, DRC and LVS of the merged GDS, `levels`; no `[frozen]` table, since its layout is the base top's DEF itself |
 | Cells added, moved, removed or resized in the bank master | 0 | 0, 0, 0, 0 | |
 | Frozen base layers, placement, pins, pin order, outline, clock tree | unchanged | unchanged, no exception | the base top's DEF |
@@ -130,11 +129,15 @@ Closed:
   pin order, outline and clock tree with no exception, proved equal to the patched RTL,
   with its scan chains shifted by the own check. It remakes the masks of M2 to M6 and V1
   to V5.
-- Release 2.0 (R24, commit 62ad6be): one clean `make signoff` gave SIGNOFF PASS with
-  the release bars for the bank, the ingress, the top and the ECO bank, and every own
-  check of both revisions but the ECO revision's flat timing passed, as did the
-  spare-cell report and `make check-bad`, in which every own check fails on its bad
-  input. The mask comparison is recorded. The ECO top is open (below).
+- Release 2.1 (R26, commit d60d0eb): one clean `make signoff` gave SIGNOFF PASS with
+  the release bars for all five configurations (`asu_bank`, `asu_ingress`, `asu_top`,
+  `asu_bank-eco`, `asu_top-eco`) with nothing pending; every own check of both
+  revisions, the spare-cell report and `make check-bad`, in which every own check
+  fails on its bad input, passed, and the mask comparison is recorded.
+- Release 2.0 (R24, commit 62ad6be) stays as it was made: SIGNOFF PASS for the bank,
+  the ingress, the top and the ECO bank, and SIGNOFF OPEN for the ECO top on the ECO
+  bank's minimum period (4.7 ps over), which commit 0352654 fixed in the ECO's timing
+  repair and release 2.1 signs off.
 - Release 1.1 (R22, commit fb38d99) signs off both revisions of the layouts without
   spares, each level SIGNOFF PASS with the release bars from one clean `make signoff`.
 - `make handoff` and `make handoff-eco` build the views of every level of both
@@ -142,21 +145,8 @@ Closed:
 
 Open:
 
-- Release 2.0 (R24) left the ECO top open on `slack`: the ECO bank's timing view,
-  written from the flow's extraction, gave the bank's clock a minimum period 4.7 ps
-  over the period, and the ECO revision's flat timing (own check) failed by 4.6 ps, on
-  the paths from `u_input_queue.read_ptr_q[1]` through the change to
-  `u_issue.is_data_q[49]`, `is_data_q[61]` and the issue stage's clock gate enable.
-  The ECO's mapping had repaired setup on placement estimates of every net, which read
-  21 ps better than the extraction of the routed change. Since commit 0352654 it times
-  the nets that the change leaves as they are on the base's own extraction and
-  estimates only the rewired nets, at 1.15 times the wire values (the measured ratio of
-  the routed rewired nets), which reads 6 ps better than the extraction. Both ECO
-  configurations passed on it in R25, but no release holds it: release 2.0's ECO top
-  stays open, and a new release needs one clean `make signoff` of all five
-  configurations, now all in `RELEASE_CONFIGS`.
 - The flow's own report of the ECO bank reads -1.9 ps on
-  `u_input_queue.in_data_q[31]` to `scan_out[0]` (R25): the change gives that flop's
+  `u_input_queue.in_data_q[31]` to `scan_out[0]` (R25, R26): the change gives that flop's
   output one more load, a spare. The flow times that path with `scan_en` free; sign-off
   times it only in shift mode, since func mode holds `scan_en` at 0 and with it the
   gated `scan_out` (shift setup +4.8 ns at worst).
@@ -178,7 +168,10 @@ Open:
   line of the index, and lets a woken replay of the victim miss (E2 to E4, E8); the
   first form of the `axi` run's fill-fairness check fails on a few random seeds of both
   revisions (its fixed seed passes; the second form passes on all 40); and the top's
-  farthest cell lies 84.7 um from a spare cluster, in a long channel.
+  farthest cell lies 89.6 um from a spare cluster, in a long channel.
+- The spare and decap figures of the bank and the top in this README, the integration
+  notes and the specification had been taken from an earlier layout (R23's spare
+  report) and are now those of R26, whose layouts are R24's.
 - The flow's timing repair widens a clock gate's setup uncertainty to every register
   behind it, so the bank's margin at the issue stage's clock gate also reaches the head
   of a scan chain behind it. In these layouts no chain starts there; a layout in which
