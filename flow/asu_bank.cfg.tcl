@@ -100,15 +100,18 @@ set clock_max_slew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
-# SRAM clock pins by master. The tree gives each a leaf buffer of its own,
-# balanced with the registers. That buffer is then moved up one level, at
-# a larger size, which clocks the macro 40 to 70 ps ahead of the
-# registers' mean at the slow corner and gives its inputs the hold time
-# they need.
+# SRAM clock pins by master. The tag macro's pin is on the tree: it gets a
+# leaf buffer of its own, balanced with the registers, which is then moved
+# up one level at a larger size. That clocks the macro 40 to 70 ps ahead of
+# the registers' mean at the slow corner and gives its inputs the hold time
+# they need. Each data macro pin has a clock gate of its own, whose clock
+# input is moved up the tree until the pin leads the registers' mean by
+# macro_clock_lead, in ps, the least lead of the ungated macros.
 set macro_clock_pins {
     fakeregfile_128x64 {rclk wclk}
     fakeram7_64x28 {clk}
 }
+set macro_clock_lead 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
 # Port buffers and the buffer tree of scan_en
@@ -133,7 +136,7 @@ set eco_margin 350
 set eco_margin_uncertainty 35
 set eco_margin_registers {
     u_issue.is_data_q* u_issue.credit_q* u_issue.is_valid_q* u_issue.is_evict_q* u_issue.is_atomic_q*
-    u_issue.u_is_gate.u_icg u_input_queue.count_q* u_input_queue.read_ptr_q* u_input_queue.write_ptr_q*
+    u_issue.u_is_gate.u_icg u_issue.is_read_columns_q* u_input_queue.count_q* u_input_queue.read_ptr_q* u_input_queue.write_ptr_q*
     u_input_queue.credit_q* u_miss_unit.state_q* u_evict_buffer.state_q*
 }
 

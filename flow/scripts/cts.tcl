@@ -39,27 +39,88 @@ proc net_driver {net} {
     return ""
 }
 
-# Find the leaf buffer of each macro clock pin
-set macro_leaves {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $macro_clock_pins $master]} {
-        continue
+# Mean clock arrival of the registers at the slow corner
+proc register_mean_arrival {block} {
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+            incr count
+        }
     }
-    foreach pin [dict get $macro_clock_pins $master] {
-        set leaf [net_driver [[$inst findITerm $pin] getNet]]
-        if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-            error "[$inst getName]/$pin has no leaf buffer"
-        }
-        if {[llength [[[$leaf findITerm Y] getNet] getITerms]] != 2} {
-            error "[$leaf getName] drives more than [$inst getName]/$pin"
-        }
-        lappend macro_leaves $leaf
+    return [expr {$total / $count}]
+}
+
+# Find the macros
+set macros {}
+foreach inst [$block getInsts] {
+    if {[dict exists $macro_clock_pins [[$inst getMaster] getName]]} {
+        lappend macros $inst
     }
 }
 
-# Clock the macros early. Each leaf buffer moves up one level of the
-# tree, onto the net that feeds its former parent, and takes a larger
+# Take out the buffer that the tree builder puts between each macro clock
+# gate and its one pin. The gate's own drive meets the pin's slew limit,
+# and the buffer would only add its delay to the macro's clock.
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    foreach pin [dict get $macro_clock_pins $master] {
+        set macro_iterm [$inst findITerm $pin]
+        set buffer [net_driver [$macro_iterm getNet]]
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set gate_net [[$buffer findITerm A] getNet]
+        set gate [net_driver $gate_net]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set buffer_net [$macro_iterm getNet]
+        if {[llength [$buffer_net getITerms]] != 2} {
+            error "[$buffer getName] drives more than [$inst getName]/$pin"
+        }
+        $macro_iterm disconnect
+        $macro_iterm connect $gate_net
+        puts "[$buffer getName] between [$gate getName] and [$inst getName]/$pin is taken out."
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+    }
+}
+
+# Sort the macro clock pins by what drives them: a leaf buffer of the tree,
+# or a clock gate of the macro's own
+set macro_leaves {}
+set macro_gates {}
+set macro_pins {}
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    foreach pin [dict get $macro_clock_pins $master] {
+        set driver [net_driver [[$inst findITerm $pin] getNet]]
+        if {$driver eq ""} {
+            error "[$inst getName]/$pin is driven by a port"
+        }
+        set driver_master [[$driver getMaster] getName]
+        if {[string match ICG* $driver_master]} {
+            set output [[$driver findITerm GCLK] getNet]
+            if {[llength [$output getITerms]] != 2} {
+                error "[$driver getName] drives more than [$inst getName]/$pin"
+            }
+            lappend macro_gates $driver
+        } elseif {[string match BUF* $driver_master]} {
+            if {[llength [[[$driver findITerm Y] getNet] getITerms]] != 2} {
+                error "[$driver getName] drives more than [$inst getName]/$pin"
+            }
+            lappend macro_leaves $driver
+        } else {
+            error "[$inst getName]/$pin is driven by $driver_master, neither a leaf buffer nor a clock gate"
+        }
+        lappend macro_pins "[$inst getName]/$pin"
+    }
+}
+
+# Clock the ungated macros early. Each leaf buffer moves up one level of
+# the tree, onto the net that feeds its former parent, and takes a larger
 # size for the longer wire.
 foreach leaf [lsort -unique $macro_leaves] {
     set input [$leaf findITerm A]
@@ -69,6 +130,34 @@ foreach leaf [lsort -unique $macro_leaves] {
     $input connect $upper_net
     replace_cell $leaf $macro_clock_buffer
     puts "[$leaf getName] moves from [[[$parent findITerm Y] getNet] getName] to [$upper_net getName]."
+}
+
+# Clock the gated macros early too. The tree builder took each macro clock
+# gate as a sink beside the registers, so its macro pin comes the gate's
+# delay after them. Move the gate's clock input up the tree, one level at a
+# time, until its macro pin leads the registers' mean by the margin.
+estimate_parasitics -placement
+set register_mean [register_mean_arrival $block]
+foreach gate [lsort -unique $macro_gates] {
+    set clock_input [$gate findITerm CLK]
+    while 1 {
+        set macro_net [[$gate findITerm GCLK] getNet]
+        foreach iterm [$macro_net getITerms] {
+            if {[$iterm getInst] ne $gate} {
+                set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        set parent [net_driver [$clock_input getNet]]
+        if {$arrival <= $register_mean - $macro_clock_lead || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            break
+        }
+        set upper_net [[$parent findITerm A] getNet]
+        $clock_input disconnect
+        $clock_input connect $upper_net
+        puts [format "%s moves up to %s, its macro pin was clocked at %.1f ps." [$gate getName] [$upper_net getName] $arrival]
+        estimate_parasitics -placement
+    }
 }
 
 # Time the port budgets from the tree's own mean arrival
@@ -88,22 +177,12 @@ source flow/scripts/scan_leaf_stitch.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
-set total 0.0
-set count 0
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-        incr count
-    }
-}
-puts [format "Registers are clocked at %.1f ps on average at the slow corner." [expr {$total / $count}]]
-foreach leaf [lsort -unique $macro_leaves] {
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            puts [format "%s is clocked at %.1f ps." [get_full_name $pin] [get_property $pin arrival_max_rise]]
-        }
-    }
+set register_mean [register_mean_arrival $block]
+puts [format "Registers are clocked at %.1f ps on average at the slow corner." $register_mean]
+foreach pin_name $macro_pins {
+    set pin [get_pins $pin_name]
+    puts [format "%s is clocked at %.1f ps, %.1f ps ahead of the registers, slew %.1f ps." $pin_name \
+        [get_property $pin arrival_max_rise] [expr {$register_mean - [get_property $pin arrival_max_rise]}] [get_property $pin slew_max_rise]]
 }
 report_corners 8_cts
 

@@ -100,7 +100,7 @@ module asu_bank
   logic                   tag_write;
   logic [INDEX_W-1:0]     tag_index;
   logic [TAG_W-1:0]       tag_value;
-  logic                   read_enable;
+  logic [3:0]             read_columns;
   logic [6:0]             read_row;
 
   // Pipeline
@@ -128,10 +128,9 @@ module asu_bank
   logic [BANK_REQ_W-1:0]  rd_data;
   logic                   rd_miss;
   logic                   rd_pending;
-  logic                   write_atomic;
+  logic [3:0]             write_columns;
   logic                   write_fill;
   logic [6:0]             write_row;
-  logic [1:0]             write_column;
   logic                   write_word;
   logic [31:0]            write_result;
   logic                   dirty_set;
@@ -208,7 +207,7 @@ module asu_bank
     .tag_write(tag_write),
     .tag_index(tag_index),
     .tag_value(tag_value),
-    .read_enable(read_enable),
+    .read_columns(read_columns),
     .read_row(read_row)
   );
 
@@ -241,16 +240,16 @@ module asu_bank
 
   asu_bank_data_array u_data_array (
     .clk(clk),
-    .read_enable(read_enable),
+    .scan_en(scan_en),
+    .read_columns(read_columns),
     .read_row(read_row),
     .lookup_column(m_column),
     .lookup_word(m_word),
     .lookup_data(m_macro_word),
     .row_data(m_row_data),
-    .write_atomic(write_atomic),
+    .write_columns(write_columns),
     .write_fill(write_fill),
     .write_row(write_row),
-    .write_column(write_column),
     .write_word(write_word),
     .write_result(write_result),
     .fill_data(fill_row_data)
@@ -292,10 +291,9 @@ module asu_bank
     .rd_entry(rd_entry),
     .rd_data(rd_data),
     .rd_miss(rd_miss),
-    .write_atomic(write_atomic),
+    .write_columns(write_columns),
     .write_fill(write_fill),
     .write_row(write_row),
-    .write_column(write_column),
     .write_word(write_word),
     .write_result(write_result),
     .dirty_set(dirty_set),

@@ -66,7 +66,7 @@ module asu_bank_issue
   output logic                   tag_write,
   output logic [INDEX_W-1:0]     tag_index,
   output logic [TAG_W-1:0]       tag_value,
-  output logic                   read_enable,
+  output logic [3:0]             read_columns,
   output logic [6:0]             read_row
 );
 
@@ -111,6 +111,8 @@ module asu_bank_issue
   logic                  any_go;
   logic [BANK_REQ_W-1:0] op_data;
   logic [BANK_REQ_W-1:0] next_data;
+  logic [3:0]            next_read_columns;
+  logic [3:0]            is_read_columns_q;
 
   assign is_key = is_data_q[REQ_ADDR_LSB +: 10];
   assign is_opcode = is_data_q[REQ_OPCODE_LSB +: 4];
@@ -212,6 +214,28 @@ module asu_bank_issue
     end
   end
 
+  // Choose the data macros that the op reads: an eviction op reads the
+  // whole row, an atomic the column of its word, an errored replay none
+  always_comb begin
+    next_read_columns = {4{second_go | first_go}};
+    if (replay_go && !replay_error) begin
+      next_read_columns[replay_key[2:1]] = 1'b1;
+    end
+    if (new_go) begin
+      next_read_columns[new_key[2:1]] = 1'b1;
+    end
+  end
+
+  // Load the column read enables beside the issue register. They open the
+  // macros' read clock gates, so they come straight from these registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      is_read_columns_q <= '0;
+    end else begin
+      is_read_columns_q <= next_read_columns;
+    end
+  end
+
   asu_clock_gate u_is_gate (
     .clk(clk),
     .enable(any_go),
@@ -254,7 +278,7 @@ module asu_bank_issue
   assign tag_write = is_evict_q & is_key[3];
   assign tag_index = is_key[9:4];
   assign tag_value = is_data_q[REQ_ADDR_LSB + 10 +: TAG_W];
-  assign read_enable = (is_atomic_q & ~is_error_q) | is_evict_q;
+  assign read_columns = is_read_columns_q;
   assign read_row = is_key[9:3];
 
 endmodule

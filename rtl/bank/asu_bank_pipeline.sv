@@ -50,10 +50,9 @@ module asu_bank_pipeline
   output logic                  rd_miss,
 
   // Data macro write from EX3
-  output logic                  write_atomic,
+  output logic [3:0]            write_columns,
   output logic                  write_fill,
   output logic [6:0]            write_row,
-  output logic [1:0]            write_column,
   output logic                  write_word,
   output logic [31:0]           write_result,
   output logic                  dirty_set,
@@ -142,6 +141,8 @@ module asu_bank_pipeline
   logic [31:0]           ex2_result_q;
   logic                  ex3_writes_q;
   logic                  ex3_fill_q;
+  logic [3:0]            ex2_write_columns;
+  logic [3:0]            ex3_write_columns_q;
   logic                  ex3_clk;
   logic [9:0]            ex3_key_q;
   logic [31:0]           ex3_result_q;
@@ -426,6 +427,24 @@ module asu_bank_pipeline
     end
   end
 
+  // Load the column write enables of EX3: a fill writes the whole row, an
+  // atomic the column of its word. They open the macros' write clock gates,
+  // so they come straight from these registers.
+  always_comb begin
+    ex2_write_columns = {4{ex2_fill_q}};
+    if (ex2_writes_q) begin
+      ex2_write_columns[ex2_key_q[2:1]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ex3_write_columns_q <= '0;
+    end else begin
+      ex3_write_columns_q <= ex2_write_columns;
+    end
+  end
+
   asu_clock_gate u_ex3_gate (
     .clk(clk),
     .enable(ex2_writes_q | ex2_fill_q),
@@ -439,10 +458,9 @@ module asu_bank_pipeline
   end
 
   // Write the data macros and the dirty bit
-  assign write_atomic = ex3_writes_q;
+  assign write_columns = ex3_write_columns_q;
   assign write_fill = ex3_fill_q;
   assign write_row = ex3_key_q[9:3];
-  assign write_column = ex3_key_q[2:1];
   assign write_word = ex3_key_q[0];
   assign write_result = ex3_result_q;
   assign dirty_set = ex3_writes_q;
