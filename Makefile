@@ -103,11 +103,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
 
-# Each level's sign-off power taken apart into standard cells, the macros'
-# Liberty power and the power that the configuration adds for each macro,
-# from the instances table of its whole sign-off run
+# Each level's sign-off power taken apart by group (macros, added estimates,
+# clock network, registers, logic, leakage) and by unit, from the instances
+# table, netlist and activity of its sign-off run, and written beside the run
+# as power_breakdown.txt and .csv
+POWER_CONFIGS ?= $(RELEASE_CONFIGS) $(OPEN_CONFIGS)
 power-breakdown:
-	@for config in $(RELEASE_CONFIGS) $(OPEN_CONFIGS); do \
+	@for config in $(POWER_CONFIGS); do \
 	  python3 scripts/power_breakdown.py signoff/$$config.toml build/signoff/$$config-full || exit 1; \
 	done
 
