@@ -122,9 +122,21 @@ check-bad-top-floorplan:
 	$(call expect_miss,CHECK_DEF=$(CHECK_BAD)/asu_top_placed_wide_channel.def $(TOP_FLOORPLAN_CHECK) > $(CHECK_BAD)/top_floorplan_wide_channel.log)
 	grep '^FAIL: channel u_ingress to u_bank1 .* wider than' $(CHECK_BAD)/top_floorplan_wide_channel.log
 
+# The bank's power table from its sign-off run cut after 90% of its rows, which
+# leaves instances of the netlist without a row and the groups short of the
+# run's total; the run must name both faults
+POWER_RUN = build/signoff/asu_bank-full
+check-bad-power-breakdown:
+	python3 tests/checks/cut_power_table.py $(POWER_RUN) $(CHECK_BAD)/power_cut 0.9
+	$(call expect_miss,python3 scripts/power_breakdown.py signoff/asu_bank.toml $(CHECK_BAD)/power_cut > $(CHECK_BAD)/power_cut.log)
+	grep '^  FAIL: .* instances of the netlist have no row in the power table' $(CHECK_BAD)/power_cut.log
+	grep '^  FAIL: the groups add up to .* not to sign-off' $(CHECK_BAD)/power_cut.log
+
 check-bad: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir check-bad-top-floorplan
+check-bad: check-bad-power-breakdown
 
 .PHONY: check-scan check-xreset check-xreset-netlist check-vt checks
 .PHONY: check-bad-scan check-bad-xreset check-bad-vt check-bad
 .PHONY: check-flat-timing check-clock-tree check-utilization check-ir
 .PHONY: check-bad-flat-timing check-bad-clock-tree check-bad-utilization check-bad-ir check-bad-top-floorplan
+.PHONY: check-bad-power-breakdown
