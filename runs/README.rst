@@ -63,9 +63,12 @@ R26    d60d0eb   asu_ingress  release PASS    +10.5   0      +5.2   0         0 
 R26    d60d0eb   asu_top      release PASS    +82.8   0      +8.1   0         0      2,557       ``26_release_2_1.rst``
 R26    d60d0eb   asu_bank     ECO, rel. PASS  +5.9    0      +9.4   0         0      3,872       ``26_release_2_1.rst``
 R26    d60d0eb   asu_top      ECO, rel. PASS  +82.8   0      +8.1   0         0      2,557       ``26_release_2_1.rst``
+R27    503a456   asu_bank     sign-off power  --      --     --     --        --     --          ``27_power_baseline.rst``
+R27    503a456   asu_ingress  sign-off power  --      --     --     --        --     --          ``27_power_baseline.rst``
+R27    503a456   asu_top      sign-off power  --      --     --     --        --     --          ``27_power_baseline.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20 and R22 to
 R26 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
-router's own report.
+router's own report. R27 ran sign-off's power check alone on release 2.1's layouts.
