@@ -12,7 +12,8 @@ to F9. A reader with the specification and the pool's RTL worked cases through t
 response-pool bypass of T1 and gave B1 to B4, and a reader with only the requirements
 and the bank pipeline section reviewed the deferred-eviction ECO's rule and gave E1 to
 E9. A review of the plan for spare cells, decap and the deferred-eviction ECO in
-metal alone gave P1 to P5. The plan and the specification were changed for every
+metal alone gave P1 to P5, and a review of the plan for gating the SRAMs' clocks
+and cutting the clock network's power gave G1 to G4. The plan and the specification were changed for every
 finding, except where a row gives the reason for none.
 
 The testbench runs that rows E1 to E9 name on the ECO revision are part of the ECO
@@ -493,3 +494,45 @@ passed.
        kit's transistor netlists and models.
      - The decap figures in the specification and the integration notes, from the
        spare-cell report and ``make decap-leakage``.
+   * - G1
+     - The clock gate wrapper's ICGx1 cannot drive a data macro's clock pin. Into
+       25 fF its output slew is about 220 ps at the typical corner and 400 ps at the
+       slow one, where the macros allow 227 ps, and its delay at the slow corner is
+       about 198 ps. The tree builder skips a net with one sink and repair leaves
+       clock nets alone, so nothing would mend it, and the gate's delay would take
+       away the macros' lead over the registers that R15 relies on.
+     - serious
+     - A macro clock gate wrapper with ICGx5, which drives 27 fF with 85 ps of slew
+       and 74 ps of delay at the slow corner. The buffer that the tree builder puts
+       behind each gate is taken out, and the gate's clock input moves up the tree
+       until its macro pin leads the registers' mean by 40 ps at the slow corner.
+     - The macro clock pins' slew and latency and the RD paths' slack in the release
+       run, and sign-off's ``electrical`` and ``clocks`` checks.
+   * - G2
+     - The deferred-eviction ECO's hold, applied after the column enable registers,
+       would shut the tag and column reads of an atomic already in the issue register,
+       which would then compare a stale tag and take a stale word. Left out of the
+       margin list, the enable registers would have no room for the change's logic.
+     - serious
+     - The hold acts through the issue choice alone: an eviction that it keeps back
+       never loads the enable registers. The read enable registers join the list of
+       the change's registers at the 350 ps margin.
+     - The ECO bank's setup slack in its sign-off run, and the ``hotspot`` run on the
+       ECO revision.
+   * - G3
+     - Timing functional mode in the flow with ``scan_en`` held at 0 would lose the
+       hold repair of the ``scan_en`` paths, which sign-off's shift mode failed by 2 to
+       5 ps before (R07).
+     - serious
+     - The repairs time functional mode with ``scan_en`` free, and every report of the
+       flow times each mode from its own constraints.
+     - Shift-mode hold at the fast corner in the release run.
+   * - G4
+     - A clock gate on the tag macro saves nothing on the workload, since every atomic
+       reads the tag macro and each bank takes one atomic a cycle, and it would put the
+       gate's delay ahead of the tag compare.
+     - minor
+     - The tag macro stays on the tree ungated, with its leaf buffer moved up one level
+       as before.
+     - The power breakdown of the release run: the tag macro's Liberty power stays
+       at 2.55 mW.

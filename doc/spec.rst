@@ -108,6 +108,36 @@ WB     6      write from the EX3 register into the macros, and the written word 
               the write-hold register, which keeps it for one more cycle
 =====  =====  ======================================================================
 
+Data macro access
+~~~~~~~~~~~~~~~~~
+
+Data macro ``c`` holds column ``c`` of each 256-bit row, bits ``[64c+63:64c]``, and an
+atomic's word lies in column ``addr[2:1]``. Each data macro's read clock and write
+clock pass a clock gate of their own, so a macro is clocked only in a cycle in which it
+reads or writes. Every gate's enable comes straight from a register, which is loaded
+one stage ahead of the macro's edge. The tag macro is read by every atomic and stays
+on the tree without a gate.
+
+=================  ======  =========================================  ======================================  ==========
+Macro              Clock   Opened by                                  Enable register, loaded at              Gated edge
+=================  ======  =========================================  ======================================  ==========
+data macro ``c``   rclk    an atomic whose word is in column ``c``,   ``u_issue.is_read_columns_q[c]``, at    1 (macro)
+                           and either eviction op                     edge 0 (IS)
+data macro ``c``   wclk    an atomic that hit with its word in        ``u_pipeline.ex3_write_columns_q[c]``,  6 (WB)
+                           column ``c``, and either fill op           at edge 5 (EX3)
+tag macro          clk     every edge, no gate                        none                                    none
+=================  ======  =========================================  ======================================  ==========
+
+An errored replay reads no column, and a fill op reads none. Each macro writes
+exactly where it wrote before the gates were added, and its read and write enables
+are its gates' enables.
+
+A data macro whose read clock is stopped keeps the row that it last read on its
+output, so in the RD stage the row bus carries, for each column that the op did not
+read, that column's last read row. Nothing uses it: the word select takes only the
+atomic's own column, an errored replay takes no word, and an eviction op, the only
+user of the whole row, reads all four columns.
+
 Forwarding and bypasses
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -640,6 +670,13 @@ output passes an AND gate with ``scan_en``, so it is 0 in functional mode. Clock
 are instantiated through the clock gate wrapper on every register group with an
 enable, and their test enable is ``scan_en``, so every gate is open during shift.
 
+The data macros' clock gates (see Data macro access) have ``scan_en`` as their test
+enable too, so in shift mode both clocks of every data macro run at the shift clock.
+Their read and write enables come from the column enable registers, which are in the
+scan chains, so during shift the macros read and write rows chosen by the shifted
+data. A macro's contents are therefore undefined after a scan load. No scan test
+relies on them, and the functional reset does not clear them.
+
 ==========  ======  ===============  =====================
 Level       Chains  Flops per chain  Load time at 100 MHz
 ==========  ======  ===============  =====================
@@ -693,14 +730,14 @@ After placement, the clock tree, hold repair and routing the levels hold the cel
 below (taps and fill left out; the router's final report of each level, commit
 0948ab1). Delay cells are those that hold repair added.
 
-===============  ========  =========  ======  ===========  =====================================
-Level            Estimate  Synthesis  Routed  Delay cells  Added mostly by
-===============  ========  =========  ======  ===========  =====================================
-``asu_bank``     22,000    16,769     20,779  2,064        clock tree, hold repair at the macros
-``asu_ingress``  22,000    60,787     79,968  6,017        hold repair, repeaters of the crossbars
-top own logic    9,000     6,339      18,681  2,370        repeaters of the buses across the L
+===============  ========  =========  =======  ===========  ========================================
+Level            Estimate  Synthesis  Routed   Delay cells  Added mostly by
+===============  ========  =========  =======  ===========  ========================================
+``asu_bank``     22,000    16,769     20,779   2,064        clock tree, hold repair at the macros
+``asu_ingress``  22,000    60,787     79,968   6,017        hold repair, repeaters of the crossbars
+top own logic    9,000     6,339      18,681   2,370        repeaters of the buses across the L
 whole block      119,000              181,765
-===============  ========  =========  ======  ===========  =====================================
+===============  ========  =========  =======  ===========  ========================================
 
 The planned size of the ingress is therefore 61,000 cells after synthesis and about
 80,000 placed, not 22,000. Its buffers, which the credit loops of the interface size,
@@ -944,12 +981,19 @@ boundary path with the real arrivals.
 The data macros need about 58 ps of hold at their inputs at the fast corner, and a
 flop gives about 40 ps. With 8 ps of hold uncertainty, each input path is about 26 ps
 short, before OCV. A bank has 612 macro inputs (144 per data macro and 36 on the tag
-macro). The bank's tree therefore gives each macro clock pin a leaf buffer of its own,
-balanced with the flops, and then moves that buffer one level up at a larger size,
-which clocks the macros 40 to 60 ps ahead of the flops that drive them. The paths
-from the issue and EX3 registers into the macros lose that much setup time, and the
-read paths out of the macros gain it. Delay cells at the macro inputs repair what hold
-slack remains. The hold slack at the fast corner of the bank's routed run decides.
+macro). The bank's tree therefore clocks the macros ahead of the flops that drive
+them. The tag macro's clock pin gets a leaf buffer of its own, balanced with the
+flops, and that buffer is then moved one level up at a larger size. Each data macro
+clock pin is driven by its own clock gate, an ICGx5 through the macro clock gate
+wrapper, which drives the pin's 25 fF with about 85 ps of slew and 74 ps of delay at
+the slow corner (the macros allow 227 ps of slew). The tree builder treats the gate as
+a sink beside the flops and puts a buffer between the gate and its one pin. The flow
+takes that buffer out and moves the gate's clock input up the tree, one level at a
+time, until the macro pin leads the flops' mean arrival by at least 40 ps at the slow
+corner. The paths from the issue and EX3 registers into the macros lose that lead in
+setup time, and the read paths out of the macros gain it. Delay cells at the macro
+inputs repair what hold slack remains. The hold slack at the fast corner of the
+bank's routed run decides.
 
 Power
 ~~~~~

@@ -14,7 +14,7 @@
    logic                  is_new;
    logic [1:0]            new_in_flight;
    logic                  room_ok;
-@@ -145,10 +152,37 @@
+@@ -146,10 +153,37 @@
      end
    end
  
@@ -53,7 +53,7 @@
  
    // Keep a replay entry for every new atomic that can still miss
    assign is_new = is_atomic_q & ~is_replay_q;
-@@ -165,7 +199,7 @@
+@@ -166,7 +200,7 @@
    assign replay_go = lower_open & replay_valid & credit_ok & ~replay_fp_hold;
    assign first_go = first_open & ~(is_valid_q & (is_key[9:4] == evict_index));
    assign new_go = lower_open & ~replay_valid & ~first_open & new_valid & credit_ok & room_ok & ~new_fp_hold

@@ -68,6 +68,7 @@ set spare_control_cells {
     AND2x2_ASAP7_75t_L 1 AND3x1_ASAP7_75t_L 2 AND4x1_ASAP7_75t_L 2 AND5x1_ASAP7_75t_L 1
     OR2x2_ASAP7_75t_L 1 OR3x1_ASAP7_75t_L 2 OR4x1_ASAP7_75t_L 1 OR5x1_ASAP7_75t_L 1
     OA211x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_SL 1 AOI21x1_ASAP7_75t_SL 1
     BUFx4_ASAP7_75t_L 3 HB1xp67_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 1
     XOR2x2_ASAP7_75t_SL 2 AO21x2_ASAP7_75t_SL 2 OA21x2_ASAP7_75t_SL 2 INVx2_ASAP7_75t_SL 2
     BUFx4_ASAP7_75t_SL 1 AND2x2_ASAP7_75t_SL 1 AND3x1_ASAP7_75t_SL 1 AND4x1_ASAP7_75t_SL 1
@@ -132,11 +133,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* D
 # victim and fill-issue logic. Repair keeps 350 ps of setup slack there,
 # which the change's first mapping onto spares showed it needs. These
 # registers were chosen with the change known.
-set eco_margin 350
+set eco_margin 420
 set eco_margin_uncertainty 35
 set eco_margin_registers {
     u_issue.is_data_q* u_issue.credit_q* u_issue.is_valid_q* u_issue.is_evict_q* u_issue.is_atomic_q*
-    u_issue.u_is_gate.u_icg u_issue.is_read_columns_q* u_input_queue.count_q* u_input_queue.read_ptr_q* u_input_queue.write_ptr_q*
+    u_issue.is_read_columns_q* u_input_queue.count_q* u_input_queue.read_ptr_q* u_input_queue.write_ptr_q*
     u_input_queue.credit_q* u_miss_unit.state_q* u_evict_buffer.state_q*
 }
 

@@ -107,3 +107,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location after global placement"
+
+# Power on the workload run, as signed off. The SRAMs' Liberty power is the
+# power check's macro figure less the limits' added estimates (4 x 1.5 mW for
+# the data macros and 0.4 mW for the tag macro).
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
+[[goal]]
+figure = "sram_liberty_power_mw"
+value = "macro_power_mw - 6.4"
+max = 10.0

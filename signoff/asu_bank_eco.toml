@@ -134,3 +134,14 @@ max = 0
 figure = "eco_cells_resized"
 value = "cells_resized"
 max = 0
+
+# Power on the workload run, with the base bank's bars. The SRAMs' Liberty
+# power is the power check's macro figure less the limits' added estimates.
+[[goal]]
+figure = "power_mw"
+max = 22.0
+
+[[goal]]
+figure = "sram_liberty_power_mw"
+value = "macro_power_mw - 6.4"
+max = 10.0

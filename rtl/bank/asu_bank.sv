@@ -214,6 +214,7 @@ module asu_bank
   asu_bank_tag_array u_tag_array (
     .clk(clk),
     .rst_n(reset_pin_q),
+    .scan_en(scan_en),
     .port_enable(tag_enable),
     .port_write(tag_write),
     .port_index(tag_index),

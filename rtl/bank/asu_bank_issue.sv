@@ -109,6 +109,7 @@ module asu_bank_issue
   logic                  first_go;
   logic                  new_go;
   logic                  any_go;
+  logic                  any_waiting;
   logic [BANK_REQ_W-1:0] op_data;
   logic [BANK_REQ_W-1:0] next_data;
   logic [3:0]            next_read_columns;
@@ -183,8 +184,7 @@ module asu_bank_issue
     end
   end
 
-  // Select the payload by priority alone. The issue register loads it only
-  // when an op goes.
+  // Select the payload by priority alone
   always_comb begin
     if (evict_second || fill_request || (!replay_valid && first_open)) begin
       next_data = op_data;
@@ -236,9 +236,14 @@ module asu_bank_issue
     end
   end
 
+  // Open the payload's gate whenever an op waits, whether or not it goes,
+  // so that its enable comes from the request sources and not from the late
+  // issue choice. The payload is not used while the issue register is empty.
+  assign any_waiting = evict_second | fill_request | replay_valid | evict_ready | new_valid;
+
   asu_clock_gate u_is_gate (
     .clk(clk),
-    .enable(any_go),
+    .enable(any_waiting),
     .test_enable(scan_en),
     .gated_clk(is_clk)
   );

@@ -50,6 +50,7 @@ module asu_bank_replay_queue
   logic [DEPTH-1:0]       older_q [DEPTH];
   logic [BANK_REQ_W-1:0]  data_q [DEPTH];
   logic [DEPTH-1:0]       entry_clk;
+  logic                   order_clk;
   logic [FREE_W-1:0]      free_q;
 
   logic                   wake_last_valid_q;
@@ -209,8 +210,16 @@ module asu_bank_replay_queue
     end
   end
 
-  // Keep the age order: a new entry is younger than every valid entry
-  always_ff @(posedge clk) begin
+  // Keep the age order: a new entry is younger than every valid entry. The
+  // order changes only when an entry is allocated.
+  asu_clock_gate u_order_gate (
+    .clk(clk),
+    .enable(enqueue),
+    .test_enable(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (alloc[i]) begin
         older_q[i] <= valid_q;

@@ -5,6 +5,7 @@ module asu_bank_tag_array
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Tag port, driven from the issue register
   input  logic               port_enable,
@@ -44,6 +45,8 @@ module asu_bank_tag_array
   logic [LINES-1:0] valid_q;
   logic [LINES-1:0] dirty_q;
   logic [LINES-1:0] pending_q;
+  logic             state_change;
+  logic             state_clk;
 
   asu_tag_macro u_macro (
     .clk(clk),
@@ -60,8 +63,20 @@ module asu_bank_tag_array
   assign victim_dirty = valid_q[victim_index] & dirty_q[victim_index];
   assign pending = pending_q[pending_index];
 
+  // Clock the line state only when it can change. A dirty bit that is
+  // already set stays as it is, so setting it again needs no clock.
+  assign state_change = ~rst_n | invalidate | valid_set | pending_set | pending_clear
+                      | (dirty_set & ~dirty_q[dirty_index]);
+
+  asu_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(state_change),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
   // Update line state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       dirty_q <= '0;
