@@ -43,13 +43,92 @@ proc eco_margin_clock_pins {} {
     return $pins
 }
 
+# Find the outputs of the clock gates among those registers
+proc eco_margin_gate_outputs {} {
+    global eco_margin_registers
+    set pins {}
+    foreach pattern $eco_margin_registers {
+        lappend pins {*}[get_pins -quiet $pattern/GCLK]
+    }
+    return $pins
+}
+
 proc hold_eco_margin {} {
     global eco_margin eco_margin_uncertainty
     if {![info exists eco_margin]} {
         return
     }
     set_clock_uncertainty -setup [expr {$eco_margin_uncertainty + $eco_margin}] [eco_margin_clock_pins]
-    puts "Setup margin of $eco_margin ps held at [llength [eco_margin_clock_pins]] registers behind the planned change."
+
+    # OpenSTA passes the uncertainty of a clock pin on to every clock pin
+    # behind it. Give each gate's output the plain uncertainty again, so
+    # that the margin holds at the gate's enable check and not at the
+    # registers, gates and macros that it clocks.
+    set gate_outputs [eco_margin_gate_outputs]
+    if {[llength $gate_outputs]} {
+        set_clock_uncertainty -setup $eco_margin_uncertainty $gate_outputs
+    }
+    puts "Setup margin of $eco_margin ps held at [llength [eco_margin_clock_pins]] registers behind the planned change,\
+        [llength $gate_outputs] of them clock gates that hold it at their enable alone."
+}
+
+# Read the clock uncertainty of the worst path to a pin or cell, as it is
+# subtracted from the required time, or "" where no path ends there
+proc check_uncertainty {object side} {
+    with_output_to_variable report {
+        report_checks -path_delay $side -to $object -format full_clock_expanded
+    }
+    if {![regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $report -> value]} {
+        return ""
+    }
+    return [expr {abs($value)}]
+}
+
+# Find the clock pins that a clock pin drives through buffers and inverters
+proc clock_pins_behind {pin} {
+    set found {}
+    foreach sink [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $sink]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            lappend found {*}[clock_pins_behind [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+            lappend found $sink
+        }
+    }
+    return $found
+}
+
+# Report, as the repairs see them, the setup uncertainty at the enable
+# check of each clock gate that holds the margin, and the setup and hold
+# uncertainties at the clock pins behind it
+proc report_eco_gates {stage} {
+    global eco_margin build
+    if {![info exists eco_margin]} {
+        return {}
+    }
+    set listed [lmap pin [eco_margin_clock_pins] { get_full_name $pin }]
+    set lines {}
+    foreach output [eco_margin_gate_outputs] {
+        set gate [get_full_name [get_cells -of_objects $output]]
+        set line [format "clock gate %s: setup uncertainty %s ps at ENA" $gate [check_uncertainty [get_pins $gate/ENA] max]]
+        set behind {unlisted {} listed {}}
+        foreach pin [clock_pins_behind $output] {
+            set cell [get_cells -of_objects $pin]
+            set group [expr {[get_full_name $pin] in $listed ? "listed" : "unlisted"}]
+            dict lappend behind $group "[check_uncertainty $cell max] / [check_uncertainty $cell min]"
+        }
+        dict for {group values} $behind {
+            append line [format "; %d %s clock pins behind it at %s ps setup / hold" \
+                [llength $values] $group [join [lsort -unique $values] ", "]]
+        }
+        lappend lines $line
+    }
+    set report [open $build/${stage}_eco_gates.txt w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+    return $lines
 }
 
 # Report the worst setup slack, without the margin, at those registers

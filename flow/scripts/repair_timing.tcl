@@ -14,6 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_corners 8_repair_before
+report_eco_gates 8_repair_before
 
 # Repair slew and load, then setup at the slow corner and hold at both
 repair_design
