@@ -18,12 +18,13 @@ set fast_libraries [lmap library [get_libs *] {
 define_scene slow -liberty $slow_libraries
 define_scene fast -liberty [concat $fast_libraries $macro_libraries]
 
-# Read the functional constraints with scan_en free. They hold it at 0,
-# which would leave its paths to the scan flops without hold repair, so
-# it gets the shift mode's least input delay in place of the constant.
+# Read the functional constraints with scan_en free, for the repairs. They
+# hold it at 0, which would leave its paths to the scan flops without hold
+# repair, so it gets the shift mode's least input delay in place of the
+# constant. The reports read each mode's own constraints instead.
 proc read_flow_constraints {} {
-    global constraints scan_enable_port
-    read_constraints $constraints
+    global scan_enable_port
+    read_mode_constraints func
     set port [get_ports $scan_enable_port]
     unset_case_analysis $port
     set_input_delay {*}[at_mean_arrival clk] -min 0 $port
@@ -70,6 +71,15 @@ proc hold_eco_margin {} {
     }
     puts "Setup margin of $eco_margin ps held at [llength [eco_margin_clock_pins]] registers behind the planned change,\
         [llength $gate_outputs] of them clock gates that hold it at their enable alone."
+}
+
+# Take the margin off again, for the reports
+proc drop_eco_margin {} {
+    global eco_margin
+    if {![info exists eco_margin]} {
+        return
+    }
+    unset_clock_uncertainty -setup [concat [eco_margin_clock_pins] [eco_margin_gate_outputs]]
 }
 
 # Read the clock uncertainty of the worst path to a pin or cell, as it is
@@ -131,12 +141,15 @@ proc report_eco_gates {stage} {
     return $lines
 }
 
-# Report the worst setup slack, without the margin, at those registers
+# Report the worst setup slack, without the margin, at those registers in
+# functional mode
 proc report_eco_margin {stage} {
     global eco_margin build
     if {![info exists eco_margin]} {
         return {}
     }
+    drop_eco_margin
+    read_mode_constraints func
     set worst ""
     set worst_pin ""
     foreach clock_pin [eco_margin_clock_pins] {
@@ -149,24 +162,35 @@ proc report_eco_margin {stage} {
             }
         }
     }
-    set line [format "planned-change registers: worst setup slack %.1f ps at %s, margin asked %d ps" $worst $worst_pin $eco_margin]
+    read_flow_constraints
+    set line [format "planned-change registers: worst func setup slack %.1f ps at %s, margin asked %d ps" $worst $worst_pin $eco_margin]
     puts $line
     return [list $line]
 }
 
-# Report the worst setup and hold slack over both corners, with the paths
-# of setup at the slow corner and of hold at the fast one
+# Return the worst slack of one scene
+proc scene_slack {scene side} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]
+}
+
+# Report the worst setup and hold slack of each mode at both corners, each
+# mode timed from its own constraints, with the paths of setup at the slow
+# corner and of hold at the fast one. The repairs' constraints are read
+# again after.
 proc report_corners {stage} {
     global build
-    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_setup.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_hold.rpt
-    set lines [list \
-        [format "setup WNS %.1f ps, TNS %.1f ps" $setup_slack $setup_tns] \
-        [format "hold WNS %.1f ps, TNS %.1f ps" $hold_slack $hold_tns]]
+    drop_eco_margin
+    set lines {}
+    foreach mode {func shift} {
+        read_mode_constraints $mode
+        report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_${mode}_setup.rpt
+        report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_${mode}_hold.rpt
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%s %s WNS %.1f ps slow, %.1f ps fast, TNS %.1f ps" $mode $check \
+                [scene_slack slow $side] [scene_slack fast $side] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+        }
+    }
+    read_flow_constraints
     foreach line $lines {
         puts $line
     }

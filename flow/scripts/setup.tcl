@@ -40,6 +40,22 @@ proc read_constraints {file} {
     }
 }
 
+# Read one mode's constraints in place of those read before, as sign-off
+# reads them. Deleting the clocks takes their port delays with them, and
+# the case analysis on scan_en is the one other setting that the two
+# modes do not share. No command takes a driving cell off a port, so once
+# shift mode has been read scan_en keeps its driver. Functional mode holds
+# scan_en constant and times the same with it.
+set mode_constraints [dict create func $constraints shift flow/constraints/$level.shift.sdc]
+proc read_mode_constraints {mode} {
+    global mode_constraints scan_enable_port
+    if {[llength [all_clocks]]} {
+        delete_clock [all_clocks]
+    }
+    unset_case_analysis [get_ports $scan_enable_port]
+    read_constraints [dict get $mode_constraints $mode]
+}
+
 # Stop at any timing endpoint that no constraint reaches. Pins that match
 # one of the patterns are passed over, such as scan inputs before stitching.
 proc check_endpoints {{passed_over {}}} {

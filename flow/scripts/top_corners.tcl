@@ -20,32 +20,42 @@ set fast_libraries [lmap library [get_libs *] {
 define_scene slow -liberty $slow_libraries
 define_scene fast -liberty $fast_libraries
 
-# Read the functional constraints with scan_en free. They hold it at 0,
-# which would leave its paths to the scan flops and the partitions' scan
-# pins without hold repair, so it gets the least input delay instead.
+# Read the functional constraints with scan_en free, for the repairs. They
+# hold it at 0, which would leave its paths to the scan flops and the
+# partitions' scan pins without hold repair, so it gets the least input
+# delay instead. The reports read each mode's own constraints.
 proc read_flow_constraints {} {
-    global constraints scan_enable_port
-    read_constraints $constraints
+    global scan_enable_port
+    read_mode_constraints func
     set port [get_ports $scan_enable_port]
     unset_case_analysis $port
     set_input_delay {*}[at_mean_arrival clk] -min 0 $port
 }
 
-# Report the worst setup and hold slack over both corners, with the paths
-# of setup at the slow corner and of hold at the fast one
+# Return the worst slack of one scene
+proc scene_slack {scene side} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]
+}
+
+# Report the worst setup and hold slack of each mode at both corners, each
+# mode timed from its own constraints, with the paths and endpoints of
+# setup at the slow corner and of hold at the fast one. The repairs'
+# constraints are read again after.
 proc report_corners {stage} {
     global build
-    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_setup.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_hold.rpt
-    report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -format end > $build/${stage}_setup_endpoints.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -format end > $build/${stage}_hold_endpoints.rpt
-    set lines [list \
-        [format "setup WNS %.1f ps, TNS %.1f ps" $setup_slack $setup_tns] \
-        [format "hold WNS %.1f ps, TNS %.1f ps" $hold_slack $hold_tns]]
+    set lines {}
+    foreach mode {func shift} {
+        read_mode_constraints $mode
+        report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_${mode}_setup.rpt
+        report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $build/${stage}_${mode}_hold.rpt
+        report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -format end > $build/${stage}_${mode}_setup_endpoints.rpt
+        report_checks -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 -format end > $build/${stage}_${mode}_hold_endpoints.rpt
+        foreach {check side} {setup max hold min} {
+            lappend lines [format "%s %s WNS %.1f ps slow, %.1f ps fast, TNS %.1f ps" $mode $check \
+                [scene_slack slow $side] [scene_slack fast $side] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+        }
+    }
+    read_flow_constraints
     foreach line $lines {
         puts $line
     }

@@ -134,13 +134,18 @@ foreach unit [lsort [dict keys $units]] {
         [expr {double([tcl::mathfunc::min {*}$ys]) / $micron}] [expr {double([tcl::mathfunc::max {*}$ys]) / $micron}]]
 }
 
-# Setup at the slow corner, with ideal clocks and the partitions' views
+# Functional setup at the slow corner, with ideal clocks and the
+# partitions' views. Shift mode is timed from the clock tree stage on,
+# because scan_en has no buffer tree before it and its paths would read
+# nanoseconds late here.
 estimate_parasitics -placement
 with_output_to_variable summary {
     report_worst_slack -max
     report_tns
 }
-say [string trim $summary]
+foreach line [split [string trim $summary] \n] {
+    say "func $line"
+}
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/7_detail_endpoints.rpt
 report_checks -path_delay max -path_group clk -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $build/7_detail_clk_paths.rpt
 
