@@ -1153,6 +1153,11 @@ clusters on those paths, so they need far more than one gate's 50 ps and a detou
 margin. Timing repair keeps 350 ps of setup slack there, by a larger setup
 uncertainty on those registers' clock pins while it runs, which is the most that the
 bank's repair reached without a loss elsewhere (400 ps left its worst path 0.5 ps
-short). The registers were chosen with the change known. In run R26 the flow's
-final report of the routed base bank, on its own extraction at the slow corner, gives
-them 355.6 ps of setup slack at worst (``u_issue.is_data_q[23]``).
+short). At the issue stage's clock gate the margin holds at the gate's enable check
+alone: the gate's output takes the clock's own uncertainty again, because the timer
+would otherwise pass the margin on to every register that the gate clocks and keep
+hold repair away from their inputs. The registers were chosen with the change known.
+In run R26 the flow's final report of the routed base bank, on its own extraction at
+the slow corner, gives them 355.6 ps of setup slack at worst
+(``u_issue.is_data_q[23]``). In run R28, the first built with the margin at the gate's
+enable alone, the gate's enable keeps 343.0 ps, 7 ps short of the margin.

@@ -66,9 +66,15 @@ R26    d60d0eb   asu_top      ECO, rel. PASS  +82.8   0      +8.1   0         0 
 R27    503a456   asu_bank     sign-off power  --      --     --     --        --     --          ``27_power_baseline.rst``
 R27    503a456   asu_ingress  sign-off power  --      --     --     --        --     --          ``27_power_baseline.rst``
 R27    503a456   asu_top      sign-off power  --      --     --     --        --     --          ``27_power_baseline.rst``
+R28    0076cf0   asu_bank     routed, slack   +1.0    0      +9.3   0         0      3,858       ``28_flow_modes.rst``
+R28    0076cf0   asu_ingress  routed, slack   +5.6    0      +4.4   0         0      13,453      ``28_flow_modes.rst``
+R28    0076cf0   asu_top      routed, slack   +119.4  0      +7.2   0         0      2,396       ``28_flow_modes.rst``
+R28    0076cf0   asu_bank     ECO, slack FAIL -2.0    -2.0   +9.3   0         0      3,858       ``28_flow_modes.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
-area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20 and R22 to
-R26 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
-router's own report. R27 ran sign-off's power check alone on release 2.1's layouts.
+area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20, R22 to
+R26 and R28 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
+router's own report, as are R28's areas. R28 ran the flow of 0076cf0 on release
+2.1's RTL. R27 ran sign-off's power check alone on
+release 2.1's layouts.

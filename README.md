@@ -142,14 +142,25 @@ Closed:
   spares, each level SIGNOFF PASS with the release bars from one clean `make signoff`.
 - `make handoff` and `make handoff-eco` build the views of every level of both
   revisions.
+- The flow's reports time functional mode from the functional constraints as they
+  stand (`scan_en` held at 0) and shift mode from the shift constraints, each at both
+  corners, and its repairs alone time `scan_en` free. The bank's planned-change margin
+  holds at the issue stage's clock gate's enable alone and no longer reaches the
+  registers that the gate clocks (R28, commits c37471e and 0076cf0, after release 2.1).
 
 Open:
 
-- The flow's own report of the ECO bank reads -1.9 ps on
-  `u_input_queue.in_data_q[31]` to `scan_out[0]` (R25, R26): the change gives that flop's
-  output one more load, a spare. The flow times that path with `scan_en` free; sign-off
-  times it only in shift mode, since func mode holds `scan_en` at 0 and with it the
-  gated `scan_out` (shift setup +4.8 ns at worst).
+- The ECO bank built on R28's base layout misses setup: sign-off's slack group reads
+  -2.0 ps on `u_input_queue.read_ptr_q[0]` to `u_input_queue.count_q[3]`, and the flow's
+  extraction reads its rewired paths 18 ps or more lower still. On that base the
+  change's registers keep 343.0 ps of the 350 ps margin at worst (the issue stage's
+  clock gate's enable; R26: 355.6 ps) and `u_issue.is_data_q[48]` 370.6 ps (R26:
+  390.4 ps), where the change takes 392 ps. Releases 2.1 and earlier are built on R26's
+  layouts and are not affected; the next release from this flow needs a larger margin
+  or a better mapping. In R28 the bank's and the ingress's functional setup at sign-off
+  are +1.0 and +5.6 ps (R26: +7.5 and +10.5 ps).
+- The flow reads output-port setup 50 to 66 ps lower than sign-off, since the router
+  times the reference clock of an output delay at its early arrival (R28).
 - No metal layer is held whole by the ECO, since every rewired pin takes a V1 via and
   the router routes many of the rewired nets, which run on M4 to M6, again whole.
 - Four mutants survive that cannot change the ports under the interface's rules (two
@@ -172,10 +183,6 @@ Open:
 - The spare and decap figures of the bank and the top in this README, the integration
   notes and the specification had been taken from an earlier layout (R23's spare
   report) and are now those of R26, whose layouts are R24's.
-- The flow's timing repair widens a clock gate's setup uncertainty to every register
-  behind it, so the bank's margin at the issue stage's clock gate also reaches the head
-  of a scan chain behind it. In these layouts no chain starts there; a layout in which
-  one did missed hold on that chain's scan input by 46 ps.
 
 ## Using the repository
 
