@@ -87,3 +87,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location after global placement"
+
+# Power on the workload run, as signed off, at most release 2.1's (run R26)
+[[goal]]
+figure = "power_mw"
+max = 15.17
