@@ -96,6 +96,8 @@ signoff:
 	$(MAKE) --no-print-directory check-bad || failed="$$failed check-bad"; \
 	echo "== power of each level, taken apart"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
+	echo "== macro clocks, gate enables and macro hold cells of both banks"; \
+	$(MAKE) --no-print-directory asu_bank-macro-report asu_bank_eco-macro-report || failed="$$failed macro-report"; \
 	echo "== masks of the ECO bank against the base bank"; \
 	$(MAKE) --no-print-directory asu_bank_eco-masks || failed="$$failed asu_bank_eco-masks"; \
 	echo "== leakage estimate of the decap cells"; \
@@ -118,12 +120,13 @@ power-breakdown:
 # Layout pictures for the documents, scaled down from the routed layouts and
 # from the placed ones, which show macros, halos and cells, and the bank's
 # spare clusters over its routed layout
-pictures:
+pictures: build/asu_bank/final_gates.png
 	mkdir -p doc/images
 	for level in asu_bank asu_ingress asu_top; do \
 	  convert build/$$level/final.png -resize 640x640 -strip -colors 128 doc/images/$$level.png; \
 	  convert build/$$level/7_detail.png -resize 800x800 -strip -colors 64 doc/images/$${level}_placed.png; \
 	done
 	convert build/asu_bank/final_spares.png -resize 800x800 -strip -colors 32 doc/images/asu_bank_spares.png
+	convert build/asu_bank/final_gates.png -resize 800x800 -strip -colors 32 doc/images/asu_bank_gates.png
 
 .PHONY: signoff pictures

@@ -516,7 +516,8 @@ passed.
      - serious
      - The hold acts through the issue choice alone: an eviction that it keeps back
        never loads the enable registers. The read enable registers join the list of
-       the change's registers at the 350 ps margin.
+       the change's registers, whose margin is 420 ps, since the change's mapping took
+       389 to 416 ps of the base's slack on the first layouts of the gated bank.
      - The ECO bank's setup slack in its sign-off run, and the ``hotspot`` run on the
        ECO revision.
    * - G3
@@ -532,7 +533,7 @@ passed.
        reads the tag macro and each bank takes one atomic a cycle, and it would put the
        gate's delay ahead of the tag compare.
      - minor
-     - The tag macro stays on the tree ungated, with its leaf buffer moved up one level
-       as before.
+     - The tag macro stays on the tree ungated, with its leaf buffer moved up the tree
+       like the data macros' gates.
      - The power breakdown of the release run: the tag macro's Liberty power stays
        at 2.55 mW.

@@ -983,13 +983,13 @@ flop gives about 40 ps. With 8 ps of hold uncertainty, each input path is about 
 short, before OCV. A bank has 612 macro inputs (144 per data macro and 36 on the tag
 macro). The bank's tree therefore clocks the macros ahead of the flops that drive
 them. The tag macro's clock pin gets a leaf buffer of its own, balanced with the
-flops, and that buffer is then moved one level up at a larger size. Each data macro
-clock pin is driven by its own clock gate, an ICGx5 through the macro clock gate
-wrapper, which drives the pin's 25 fF with about 85 ps of slew and 74 ps of delay at
-the slow corner (the macros allow 227 ps of slew). The tree builder treats the gate as
-a sink beside the flops and puts a buffer between the gate and its one pin. The flow
-takes that buffer out and moves the gate's clock input up the tree, one level at a
-time, until the macro pin leads the flops' mean arrival by at least 40 ps at the slow
+flops, which then takes a larger size. Each data macro clock pin is driven by its own
+clock gate, an ICGx5 through the macro clock gate wrapper, which drives the pin's
+25 fF with about 85 ps of slew and 74 ps of delay at the slow corner (the macros allow
+227 ps of slew). The tree builder treats the gate as a sink beside the flops and puts
+a buffer between the gate and its one pin, which the flow takes out. The flow then
+moves the leaf buffer's or the gate's clock input up the tree, one level at a time,
+until the macro pin leads the flops' mean arrival by at least 40 ps at the slow
 corner. The paths from the issue and EX3 registers into the macros lose that lead in
 setup time, and the read paths out of the macros gain it. Delay cells at the macro
 inputs repair what hold slack remains. The hold slack at the fast corner of the
@@ -1144,20 +1144,20 @@ power either way.
 
 The base bank is built with setup margin at the registers that the deferred-eviction
 change lengthens: those behind the issue stage's victim, tag-write and fill-issue
-logic (the issue stage's data and credit registers and its clock gate's enable, the
-input queue's pointers and count, and the state of the miss unit and eviction buffer,
-150 registers in all). The change puts its address compare and deferral logic, six
-gates deep after its synthesis for delay, and the detours of its wires to the spare
+logic (the issue stage's data, credit and column read enable registers, the input
+queue's pointers and count, and the state of the miss unit and eviction buffer, 153
+registers in all). The change puts its address compare and deferral logic, six gates
+deep after its synthesis for delay, and the detours of its wires to the spare
 clusters on those paths, so they need far more than one gate's 50 ps and a detour's
 25 ps: the first mapping of the change onto spares missed by 111 ps with 75 ps of
-margin. Timing repair keeps 350 ps of setup slack there, by a larger setup
-uncertainty on those registers' clock pins while it runs, which is the most that the
-bank's repair reached without a loss elsewhere (400 ps left its worst path 0.5 ps
-short). At the issue stage's clock gate the margin holds at the gate's enable check
-alone: the gate's output takes the clock's own uncertainty again, because the timer
-would otherwise pass the margin on to every register that the gate clocks and keep
-hold repair away from their inputs. The registers were chosen with the change known.
-In run R26 the flow's final report of the routed base bank, on its own extraction at
-the slow corner, gives them 355.6 ps of setup slack at worst
-(``u_issue.is_data_q[23]``). In run R28, the first built with the margin at the gate's
-enable alone, the gate's enable keeps 343.0 ps, 7 ps short of the margin.
+margin. Timing repair keeps 420 ps of setup slack there, by a larger setup
+uncertainty on those registers' clock pins while it runs. Release 2.1 kept 350 ps,
+and on the first layouts with the data macros' gates the change's mapping took 389 to
+416 ps of the base's slack. The issue register's payload gate opens whenever an op
+waits, not when one goes, so its enable does not depend on the change at all: fed by
+the issue choice, the gate's enable check, clocked about 185 ps ahead of the
+registers that launch into it, was the change's worst endpoint. Where a clock gate is
+in the list, the margin holds at the gate's enable check alone: the gate's output
+takes the clock's own uncertainty again, because the timer would otherwise pass the
+margin on to every register that the gate clocks and keep hold repair away from their
+inputs. The registers were chosen with the change known.

@@ -174,6 +174,14 @@ asu_bank_eco-signoff: asu_bank_eco-gds designs/asu_bank_eco.json
 .PHONY: asu_bank_eco-views asu_bank_eco-backend asu_bank_eco-equivalence
 .PHONY: asu_bank_eco-signoff-timing asu_bank_eco-signoff
 
+# The ECO bank's macro clocks, gate enables and macro hold cells
+asu_bank_eco-macro-report: $(ECO_DIR)/final.def flow/scripts/macro_report.tcl
+	$(ECO_ENV) $(ROUTER) flow/scripts/macro_report.tcl > $(ECO_DIR)/13_macro_report.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/13_macro_report.log; exit 1; }
+	cat $(ECO_DIR)/13_macro_report.txt
+
+.PHONY: asu_bank_eco-macro-report
+
 # Hold the power grid: the supply wiring must equal the base's
 asu_bank_eco-check-grid: $(ECO_DIR)/final.def
 	python3 eco/check_grid.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def

@@ -101,13 +101,12 @@ set clock_max_slew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
-# SRAM clock pins by master. The tag macro's pin is on the tree: it gets a
-# leaf buffer of its own, balanced with the registers, which is then moved
-# up one level at a larger size. That clocks the macro 40 to 70 ps ahead of
-# the registers' mean at the slow corner and gives its inputs the hold time
-# they need. Each data macro pin has a clock gate of its own, whose clock
-# input is moved up the tree until the pin leads the registers' mean by
-# macro_clock_lead, in ps, the least lead of the ungated macros.
+# SRAM clock pins by master. The tag macro's pin is on the tree, with a
+# leaf buffer of its own that takes a larger size. Each data macro pin has
+# a clock gate of its own. The buffer's or the gate's clock input is moved
+# up the tree until the macro pin leads the registers' mean by
+# macro_clock_lead, in ps, at the slow corner, which gives the macros'
+# inputs the hold time they need.
 set macro_clock_pins {
     fakeregfile_128x64 {rclk wclk}
     fakeram7_64x28 {clk}

@@ -76,3 +76,18 @@ $(1)-signoff: $(1)-gds
 endef
 
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
+
+# The bank's macro clocks against its registers, the enable checks of the
+# macros' clock gates, the hold cells ahead of the macros' inputs and the
+# paths out of the macros, from the routed layout
+asu_bank-macro-report: build/asu_bank/10_final.odb build/asu_bank/final.def flow/scripts/macro_report.tcl
+	$(call run_stage,asu_bank,macro_report,13_macro_report)
+	cat build/asu_bank/13_macro_report.txt
+
+.PHONY: asu_bank-macro-report
+
+# The data macros' clock gates marked over the bank's cells
+build/asu_bank/final_gates.png: build/asu_bank/final.gds build/asu_bank/final.def flow/scripts/gate_picture.py
+	$(KLAYOUT) -r flow/scripts/gate_picture.py -rd gds=build/asu_bank/final.gds -rd def_file=build/asu_bank/final.def \
+	  -rd image=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 -rd master=ICGx5_ASAP7_75t_R > build/asu_bank/11_gates_picture.log 2>&1 \
+	  || { tail -n 20 build/asu_bank/11_gates_picture.log; exit 1; }

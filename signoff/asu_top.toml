@@ -231,6 +231,17 @@ names = [
 ]
 reason = "request flit bits [127:122] are reserved, and bit 0 of bresp and rresp does not change whether a response is an error"
 
+# Power on the workload run, as signed off, with each partition at its own
+# sign-off figure, and the top's own cells at most release 2.1's (run R26)
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
+[[goal]]
+figure = "top_cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.06
+
 # Supply bumps on the M9 straps, an array of each rail derived from the
 # partitions' middles, each bump feeding its strap at nine points under its
 # 16 um pad. The sources lists are generated: make asu_top-bump-sources

@@ -119,34 +119,27 @@ foreach inst $macros {
     }
 }
 
-# Clock the ungated macros early. Each leaf buffer moves up one level of
-# the tree, onto the net that feeds its former parent, and takes a larger
-# size for the longer wire.
+# Clock the macros early. The tag macro's leaf buffer takes a larger size
+# for the longer wire, and the tree builder took each data macro's clock
+# gate as a sink beside the registers, so its pin comes the gate's delay
+# after them. Move the leaf buffer's or the gate's clock input up the tree,
+# one level at a time, until its macro pin leads the registers' mean by
+# the margin.
 foreach leaf [lsort -unique $macro_leaves] {
-    set input [$leaf findITerm A]
-    set parent [net_driver [$input getNet]]
-    set upper_net [[$parent findITerm A] getNet]
-    $input disconnect
-    $input connect $upper_net
     replace_cell $leaf $macro_clock_buffer
-    puts "[$leaf getName] moves from [[[$parent findITerm Y] getNet] getName] to [$upper_net getName]."
 }
-
-# Clock the gated macros early too. The tree builder took each macro clock
-# gate as a sink beside the registers, so its macro pin comes the gate's
-# delay after them. Move the gate's clock input up the tree, one level at a
-# time, until its macro pin leads the registers' mean by the margin.
 estimate_parasitics -placement
 set register_mean [register_mean_arrival $block]
-foreach gate [lsort -unique $macro_gates] {
-    set clock_input [$gate findITerm CLK]
-    while 1 {
-        set macro_net [[$gate findITerm GCLK] getNet]
-        foreach iterm [$macro_net getITerms] {
-            if {[$iterm getInst] ne $gate} {
-                set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
+foreach driver [concat [lsort -unique $macro_leaves] [lsort -unique $macro_gates]] {
+    set is_gate [string match ICG* [[$driver getMaster] getName]]
+    set clock_input [$driver findITerm [expr {$is_gate ? "CLK" : "A"}]]
+    set macro_net [[$driver findITerm [expr {$is_gate ? "GCLK" : "Y"}]] getNet]
+    foreach iterm [$macro_net getITerms] {
+        if {[$iterm getInst] ne $driver} {
+            set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
+    }
+    while 1 {
         set arrival [get_property [get_pins $pin_name] arrival_max_rise]
         set parent [net_driver [$clock_input getNet]]
         if {$arrival <= $register_mean - $macro_clock_lead || $parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
@@ -155,7 +148,7 @@ foreach gate [lsort -unique $macro_gates] {
         set upper_net [[$parent findITerm A] getNet]
         $clock_input disconnect
         $clock_input connect $upper_net
-        puts [format "%s moves up to %s, its macro pin was clocked at %.1f ps." [$gate getName] [$upper_net getName] $arrival]
+        puts [format "%s moves up to %s, its macro pin was clocked at %.1f ps." [$driver getName] [$upper_net getName] $arrival]
         estimate_parasitics -placement
     }
 }
