@@ -4,6 +4,7 @@
     "build/eco/src/rtl/common/asu_pkg.sv",
     "build/eco/src/rtl/common/asu_clock_gate.sv",
     "build/eco/src/rtl/common/asu_data_macro.sv",
+    "build/eco/src/rtl/common/asu_macro_clock_gate.sv",
     "build/eco/src/rtl/common/asu_reset_sync.sv",
     "build/eco/src/rtl/common/asu_sync.sv",
     "build/eco/src/rtl/common/asu_tag_macro.sv",

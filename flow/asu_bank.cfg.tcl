@@ -10,6 +10,11 @@ set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLD
 # it is high, which gives the 140 um by 53 um of the first estimate.
 set utilization 0.52
 set utilization_tolerance 0.02
+
+# The outline is held at the one that the starting utilization gave the
+# first layouts, so that the top and the partitions' pins stay as they are.
+# The core is in um, inside the margin below.
+set core_size {152.982 58.32}
 set aspect_ratio 0.38
 set width_like ""
 set core_margin 0.54

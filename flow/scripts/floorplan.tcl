@@ -45,12 +45,15 @@ set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
 
 # Size the core for the target utilization, in whole rows and sites,
-# unless the level draws its own outline
+# unless the level draws its own outline or holds a fixed core
 if {$outline_script ne ""} {
     source $outline_script
 } else {
     set core_area [expr {($cell_area + $macro_area) / $utilization}]
-    if {$width_like ne ""} {
+    if {[info exists core_size]} {
+        set core_width [lindex $core_size 0]
+        set core_area [expr {[lindex $core_size 0] * [lindex $core_size 1]}]
+    } elseif {$width_like ne ""} {
         set floorplan [open build/$width_like/3_scan.def]
         regexp {DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)} [read $floorplan] -> left right
         close $floorplan
@@ -59,7 +62,7 @@ if {$outline_script ne ""} {
         set core_width [expr {sqrt($core_area / $aspect_ratio)}]
     }
     set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height - 1e-6) * $row_height}]
     set die_width [expr {$core_width + 2 * $core_margin}]
     set die_height [expr {$core_height + 2 * $core_margin}]
     puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
