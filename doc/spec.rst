@@ -774,6 +774,11 @@ follows from its area. Widths are rounded to whole sites (0.054 um) and heights 
 (0.27 um). Each outline adds a 0.54 um margin on every side, so the bank is
 154.062 x 59.40 um and the ingress 154.062 x 151.47 um.
 
+The bank's core is held at 152.982 x 58.32 um since release 3.0. The data macros'
+clock gates and column enable registers, with the other power changes, added enough
+cells that the same utilization would have widened it by one site, and the ingress
+and the top with it. Held, it is filled to 52.0% at the floorplan.
+
 The bank's four data macros stand in two pairs, each pair facing the row logic
 between them. The outer two are at the west and east core edges and the inner two
 back to back at the centre line, all at mid-height. The tag macro is under the inner
