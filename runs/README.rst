@@ -70,11 +70,16 @@ R28    0076cf0   asu_bank     routed, slack   +1.0    0      +9.3   0         0 
 R28    0076cf0   asu_ingress  routed, slack   +5.6    0      +4.4   0         0      13,453      ``28_flow_modes.rst``
 R28    0076cf0   asu_top      routed, slack   +119.4  0      +7.2   0         0      2,396       ``28_flow_modes.rst``
 R28    0076cf0   asu_bank     ECO, slack FAIL -2.0    -2.0   +9.3   0         0      3,858       ``28_flow_modes.rst``
+R29    a8788f1   asu_bank     routed, power   --      --     --     0         0      3,928       ``29_power_recovery.rst``
+R29    a8788f1   asu_ingress  routed, power   --      --     --     0         0      13,458      ``29_power_recovery.rst``
+R29    a8788f1   asu_top      routed, power   +113.7  0      +10.1  0         0      2,434       ``29_power_recovery.rst``
+R29    a8788f1   asu_bank     ECO, power      --      --     --     0         0      3,928       ``29_power_recovery.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20, R22 to
 R26 and R28 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
 router's own report, as are R28's areas. R28 ran the flow of 0076cf0 on release
-2.1's RTL. R27 ran sign-off's power check alone on
+2.1's RTL. R29's areas and the top's slack are sign-off's, from runs of its placement,
+power and slack checks alone. R27 ran sign-off's power check alone on
 release 2.1's layouts.

@@ -35,7 +35,16 @@ rebuilds 1.1's layouts. Release 2.0 (commit 62ad6be) left the ECO top open on on
 of the ECO's timing; commit 0352654 changed the ECO's mapping to mend it, and release
 2.1 (commit d60d0eb, run R26) signs off both revisions at every level from one clean
 run, with nothing pending. Its base layouts are those of release 2.0: the rebuilt
-DEFs have the same SHA-256 sums.
+DEFs have the same SHA-256 sums. Release 2.1 is built from its own commit too: the
+flow since then gates the data SRAMs' clocks and holds the planned change's margin
+at 420 ps, so it no longer rebuilds 2.1's layouts.
+
+Release 3.0 cuts the block's power on the workload from 156.19 to 89.75 mW (R29): each
+data SRAM's read and write clock passes a clock gate of its own, opened only in a
+cycle in which that macro reads or writes, and registers that clocked without
+changing in the bank take clock gates. Its release run, one `make signoff` on a clean
+checkout, is R30; until its record lands, the tables below give release 2.1's figures
+with the power rows from R29.
 
 ## Targets and results
 
@@ -75,7 +84,8 @@ it, since the library's timing views hold none.
 | DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.28% | 1.35% VDD, 1.90% VSS | sign-off `ir` |
 | IR drop of a partition under the top (own check) | ≤ 3% | 2.75% | 2.18% | | `check-ir` |
-| Power on the workload run, as signed off (decap not counted) | | 34.49 mW: 5.42 cells, 22.66 SRAMs' Liberty power, 6.40 added estimates | 15.17 mW, all cells | 156.19 mW: 3.06 own cells, 4 x 34.49 banks, 15.17 ingress | sign-off `power`, `make power-breakdown` |
+| Power on the workload run, as signed off (decap not counted) | ≤ 22.0, ≤ 15.17, ≤ 110 mW | 17.90 mW: 4.60 cells, 6.90 SRAMs' Liberty power, 6.40 added estimates (R26: 34.49) | 15.15 mW, all cells (R26: 15.17) | 89.75 mW: 3.00 own cells, 4 x 17.90 banks, 15.15 ingress (R26: 156.19) | sign-off `power`, `make power-breakdown`, R29 |
+| SRAMs' Liberty power in a bank, top's own cells | ≤ 10.0 mW, ≤ 3.06 mW | 6.90 mW (R26: 22.66) | | 3.00 mW (R26: 3.06) | sign-off `power`, R29 |
 | Scan shift through every chain, four-state reset (own checks) | pass | pass | pass | pass (22 chains) | `check-scan`, `check-xreset` |
 | Hit latency, integer / floating point | ≤ 12 / ≤ 14 cycles | | | 12 / 12 | bench `latency` |
 | Hits, all planes and banks | 4 per cycle | | | 4000 per 1,000 cycles | bench `workload` |
@@ -104,7 +114,7 @@ The ECO revision, from run R26 (release 2.1, commit d60d0eb; the same figures as
 | IR drop of a partition under the top (own check) | ≤ 3% | 2.76% | |
 | Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
 | DRC, LVS | clean | clean | clean |
-| Power on the workload run, as signed off | | 34.51 mW: 5.44 cells, 22.67 SRAMs' Liberty power, 6.40 added estimates | 156.27 mW: 3.06 own cells, 4 x 34.51 banks, 15.17 ingress |
+| Power on the workload run, as signed off | ≤ 22.0, ≤ 110 mW | 17.92 mW (R29; R26: 34.51) | 89.83 mW: 3.00 own cells, 4 x 17.92 banks, 15.15 ingress (R29; R26: 156.27) |
 | Mutants, all / control | ≥ 85% / 70% | 97 / 95% | 97 / 95% |
 | Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 | 131 |
 
@@ -117,13 +127,13 @@ Closed:
 - Both revisions' RTL, the specification and interface guide, the review table (R1 to
   R15, S1 to S6, T1, F1 to F9 for the second floorplan, B1 to B4 for the response-pool
   bypass, E1 to E9 for the ECO, P1 to P5 for the spare cells and the ECO in metal
-  alone), two Murphi models and a self-checking testbench of 12 runs and 34 case files,
+  alone, G1 to G4 for the gated SRAM clocks), two Murphi models and a self-checking testbench of 12 runs and 34 case files,
   which pass on both revisions.
 - Spare cells and decap in every level's base layout: clusters of tied-off spare gates
   and scan flops on a 20 um grid and at the control logic, sized in the bank for the
   deferred-eviction change, with the spare flops on ungated clock leaves and in the scan
-  chains, and decap in every free gap of the rows. The bank keeps 350 ps of setup margin
-  at the registers behind that change.
+  chains, and decap in every free gap of the rows. The bank keeps 420 ps of setup margin
+  at the registers behind that change (350 ps up to release 2.1).
 - The ECO bank as a change in metal alone on the base bank's spares: no cell added,
   moved, removed or resized, the `[frozen]` table holding base layers, placement, pins,
   pin order, outline and clock tree with no exception, proved equal to the patched RTL,
@@ -142,6 +152,16 @@ Closed:
   spares, each level SIGNOFF PASS with the release bars from one clean `make signoff`.
 - `make handoff` and `make handoff-eco` build the views of every level of both
   revisions.
+- Power recovery (R29): each data SRAM's read and write clock has its own clock gate
+  (an ICGx5 through the macro clock gate wrapper), enabled by registers loaded at issue
+  and at EX3, so a data macro is clocked only when it reads or writes. The tag macro
+  stays ungated, since every atomic reads it. The bank's tag-line state and replay age
+  order clock only when they can change. The bank's outline is held at release 2.1's.
+  On this flow's layouts the block draws 89.75 mW on the workload (goal 110 mW), a bank
+  17.90 mW (22.0) with 6.90 mW of SRAM Liberty power (10.0), the ingress 15.15 mW and
+  the top's own cells 3.00 mW. `make power-breakdown` takes each level's power apart by
+  group and by unit (R27), and `make asu_bank-macro-report` gives the macro clocks,
+  the gates' enable checks and the hold cells at the macros.
 - The flow's reports time functional mode from the functional constraints as they
   stand (`scan_en` held at 0) and shift mode from the shift constraints, each at both
   corners, and its repairs alone time `scan_en` free. The bank's planned-change margin
@@ -150,15 +170,18 @@ Closed:
 
 Open:
 
-- The ECO bank built on R28's base layout misses setup: sign-off's slack group reads
-  -2.0 ps on `u_input_queue.read_ptr_q[0]` to `u_input_queue.count_q[3]`, and the flow's
-  extraction reads its rewired paths 18 ps or more lower still. On that base the
-  change's registers keep 343.0 ps of the 350 ps margin at worst (the issue stage's
-  clock gate's enable; R26: 355.6 ps) and `u_issue.is_data_q[48]` 370.6 ps (R26:
-  390.4 ps), where the change takes 392 ps. Releases 2.1 and earlier are built on R26's
-  layouts and are not affected; the next release from this flow needs a larger margin
-  or a better mapping. In R28 the bank's and the ingress's functional setup at sign-off
-  are +1.0 and +5.6 ps (R26: +7.5 and +10.5 ps).
+- The ECO bank built on R28's base layout (release 2.1's RTL with the flow of R28)
+  missed setup by 2.0 ps at sign-off, with 350 ps of margin at the change's registers.
+  The gated bank's flow holds 420 ps there and opens the issue register's payload gate
+  whenever an op waits, and on its layouts the ECO bank leaves the change's registers
+  +55.4 ps in the flow's extraction (R29).
+- The ingress keeps release 2.1's RTL. Gating its request buffers' age order, which
+  clocks every cycle and changes in one of eleven, would save about 0.24 mW, but the
+  layout built with it missed port timing at the pools' input registers by 11.3 ps of
+  setup and 8.6 ps of hold in the flow, and the change was taken back (R29). The top's
+  own cells are not changed: their power is in the repeaters of the buses between the
+  partitions and in the clock tree that matches the partitions' insertion delay and
+  reaches the spare flops of the spare-cell plan (R29).
 - The flow reads output-port setup 50 to 66 ps lower than sign-off, since the router
   times the reference clock of an output delay at its early arrival (R28).
 - No metal layer is held whole by the ECO, since every rewired pin takes a V1 via and
