@@ -1017,28 +1017,31 @@ activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a d
 macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
 so each SRAM is counted twice. At the top, each partition is counted as the power of
 its own sign-off run. The figures below are taken from the power check's table of
-instances in run R26, release 2.1 at commit d60d0eb (``make power-breakdown`` prints them):
+instances in run R29, on the layouts of release 3.0's flow (``make power-breakdown``
+prints them, by group and by unit), with release 2.1's (run R26) beside them:
 
-=========================================  =========  ============
-Part                                       Power      Current at
+=========================================  =========  ============  ===========
+Part                                       Power      Current at    Release 2.1
                                                       0.63 V
-=========================================  =========  ============
-one bank: standard cells                   5.42 mW    8.6 mA
-one bank: four data macros, Liberty power  20.11 mW   31.9 mA
-one bank: tag macro, Liberty power         2.55 mW    4.0 mA
-one bank: added estimates (4 x 1.5 + 0.4)  6.40 mW    10.2 mA
-one bank, as signed off                    34.49 mW   54.7 mA
-ingress: standard cells                    15.17 mW   24.1 mA
-top's own standard cells                   3.06 mW    4.9 mA
-whole block, as signed off                 156.19 mW  247.9 mA
-=========================================  =========  ============
+=========================================  =========  ============  ===========
+one bank: standard cells                   4.60 mW    7.3 mA        5.42 mW
+one bank: four data macros, Liberty power  4.35 mW    6.9 mA        20.11 mW
+one bank: tag macro, Liberty power         2.55 mW    4.0 mA        2.55 mW
+one bank: added estimates (4 x 1.5 + 0.4)  6.40 mW    10.2 mA       6.40 mW
+one bank, as signed off                    17.90 mW   28.4 mA       34.49 mW
+ingress: standard cells                    15.15 mW   24.0 mA       15.17 mW
+top's own standard cells                   3.00 mW    4.8 mA        3.06 mW
+whole block, as signed off                 89.75 mW   142.5 mA      156.19 mW
+=========================================  =========  ============  ===========
 
-Of the whole block's 156.19 mW, 39.91 mW is standard cells, 90.68 mW the SRAMs'
-Liberty power and 25.60 mW the added estimates. Every IR drop in this specification
+Of the whole block's 89.75 mW, 36.55 mW is standard cells, 27.60 mW the SRAMs' Liberty
+power and 25.60 mW the added estimates. The data macros' Liberty power is almost all
+on their clock pins, which their gates now open only for a read or a write (see Data
+macro access). Every IR drop in this specification
 and in the sign-off reports is computed from the figure as signed off, so it is an
 upper bound for the workload run's activity: the SRAMs' current is counted once by
 their Liberty power and again by the estimates. Sign-off's activity comes from a run
-without cell delays, so glitch power is left out. A bank draws 3.8 W/mm2 over its
+without cell delays, so glitch power is left out. A bank draws 2.0 W/mm2 over its
 outline and the ingress 0.6 W/mm2, so the banks set the grid.
 
 The partitions' grids use M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch,

@@ -81,7 +81,9 @@ The data macros' pins are driven by their gates' own outputs (ICGx5), where rele
 2.1 had a BUFx12f leaf buffer on each, so their slew rose from about 27 to 65 ps,
 well inside the macros' 227 ps. Column 3's gates took their clock from one level
 higher than the others and lead by 87 ps. The hold cells at the macros' inputs
-doubled, from 90 to 187; where they were added was not traced. The release run
+doubled, from 90 to 187: 126 are on the write data of data macros 1 and 2, 53 on the
+tag macro's write data and 8 on enables and addresses. Why hold repair put them on
+those two macros' write data and not on the others' was not traced. The release run
 records the final figures.
 
 The deferred-eviction change's margin

@@ -223,10 +223,12 @@ The test command is `make ci`.
 | `make model` | The two protocol models (outside CI) |
 | `make LEVEL-STAGE` | One stage of one level: `synth`, `floorplan`, `scan`, `pdn`, `place`, `stitch`, `detail`, `cts`, `repair`, `groute`, `route`, `final`, `gds`, `views` |
 | `make asu_bank_eco-backend`, `make asu_top_eco-gds` | The ECO revision of the bank, as a change in metal alone on the routed base bank's spare cells, and the top with it |
+| `make asu_bank-macro-report`, `make asu_bank_eco-macro-report` | The bank's macro clocks against its registers, the enable checks of the data macros' clock gates, the hold cells ahead of the macros' inputs and the paths out of the macros, from the routed layout |
+| `make power-breakdown` | Each level's sign-off power taken apart by group and by unit, from its whole sign-off run (`POWER_CONFIGS` narrows the levels) |
 | `make handoff`, `make handoff-eco` | Hand-off views of every level of the base and the ECO revision: routed database, GDS, LEF, slow and fast Liberty, netlist, SPEF and both modes' SDC, in `build/handoff/base` and `build/handoff/eco` |
 | `make checks` | The project's own checks: scan shift through every chain, the four-state reset check, SLVT share, flat timing, clock tree across levels, utilization and channels, the top's floorplan, IR drop across levels, the spare-cell report of every level; flat timing, the clock tree and IR for both revisions |
 | `make check-bad` | Each own check on its bad input, which it must fail |
-| `make signoff` | Both revisions of every level from an empty build folder to GDS, then sign-off of each, with the release bars where nothing is pending, the own checks, the own checks on their bad inputs, each level's power taken apart (`make power-breakdown`), the ECO's masks against the base (`make asu_bank_eco-masks`) and the decap's leakage estimate (`make decap-leakage`) |
+| `make signoff` | Both revisions of every level from an empty build folder to GDS, then sign-off of each, with the release bars where nothing is pending, the own checks, the own checks on their bad inputs, each level's power taken apart (`make power-breakdown`), the macro reports of both banks, the ECO's masks against the base (`make asu_bank_eco-masks`) and the decap's leakage estimate (`make decap-leakage`) |
 
 | Folder | Contents |
 |---|---|
