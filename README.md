@@ -17,7 +17,8 @@ south-east quarter, the AXI unit in the band between bank0 and the notch, and th
 notch for the HBM controller at the north-east, with the AXI4 pins on its south edge.
 Placed views of every level, which show macros, halos and cells, are in
 [doc/images](doc/images), with the bank's spare clusters in red over its routed layout
-(`asu_bank_spares.png`).
+(`asu_bank_spares.png`) and the data SRAMs' eight clock gates marked in red over its
+cells (`asu_bank_gates.png`, a read and a write gate beside each data macro's pins).
 
 Releases, each made by one `make signoff` on a clean checkout of its commit, from an
 empty build folder (records in [runs/](runs/README.rst)):
