@@ -11,18 +11,19 @@ asu_bank-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_bank-base,bench_hotspot_writebacks_per_katomic,154
 asu_bank-base,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-base,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-base,cell_area_um2,3872.36
+asu_bank-base,cell_area_um2,3927.56
 asu_bank-base,core_area_um2,8921.91
 asu_bank-base,die_area_um2,9151.28
 asu_bank-base,excepted_endpoints,0
 asu_bank-base,exceptions,1
 asu_bank-base,hold_slack_ns,0.009432
 asu_bank-base,period_ns,1.111
-asu_bank-base,power_mw,34.4908
+asu_bank-base,power_mw,17.902
 asu_bank-base,setup_slack_ns,0.007453
-asu_bank-base,synth_cells,16769
-asu_bank-base,timed_endpoints,32992
-asu_bank-base,wire_length_um,159498
+asu_bank-base,sram_liberty_power_mw,6.89955
+asu_bank-base,synth_cells,16998
+asu_bank-base,timed_endpoints,33062
+asu_bank-base,wire_length_um,159956
 asu_bank-eco,bench_hit_latency_fp_cycles,12
 asu_bank-eco,bench_hit_latency_int_contended_cycles,13
 asu_bank-eco,bench_hit_latency_int_cycles,12
@@ -35,7 +36,7 @@ asu_bank-eco,bench_hotspot_spread_ops_per_kcycle,994
 asu_bank-eco,bench_hotspot_writebacks_per_katomic,138
 asu_bank-eco,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-eco,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-eco,cell_area_um2,3872.36
+asu_bank-eco,cell_area_um2,3927.56
 asu_bank-eco,core_area_um2,8921.91
 asu_bank-eco,die_area_um2,9151.28
 asu_bank-eco,eco_cells_added,0
@@ -46,11 +47,12 @@ asu_bank-eco,excepted_endpoints,0
 asu_bank-eco,exceptions,1
 asu_bank-eco,hold_slack_ns,0.009432
 asu_bank-eco,period_ns,1.111
-asu_bank-eco,power_mw,34.5094
+asu_bank-eco,power_mw,17.9248
 asu_bank-eco,setup_slack_ns,0.005902
-asu_bank-eco,synth_cells,16878
-asu_bank-eco,timed_endpoints,32996
-asu_bank-eco,wire_length_um,163936
+asu_bank-eco,sram_liberty_power_mw,6.90008
+asu_bank-eco,synth_cells,17258
+asu_bank-eco,timed_endpoints,33066
+asu_bank-eco,wire_length_um,164824
 asu_ingress-base,bench_hit_latency_fp_cycles,12
 asu_ingress-base,bench_hit_latency_int_contended_cycles,13
 asu_ingress-base,bench_hit_latency_int_cycles,12
@@ -63,7 +65,7 @@ asu_ingress-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_ingress-base,bench_hotspot_writebacks_per_katomic,154
 asu_ingress-base,bench_same_address_fp_ops_per_kcycle,333
 asu_ingress-base,bench_same_address_int_ops_per_kcycle,1000
-asu_ingress-base,cell_area_um2,13457.9
+asu_ingress-base,cell_area_um2,13459.3
 asu_ingress-base,core_area_um2,23007
 asu_ingress-base,die_area_um2,23335.8
 asu_ingress-base,excepted_endpoints,0
@@ -74,7 +76,7 @@ asu_ingress-base,power_mw,15.1703
 asu_ingress-base,setup_slack_ns,0.010489
 asu_ingress-base,synth_cells,60787
 asu_ingress-base,timed_endpoints,80758
-asu_ingress-base,wire_length_um,929849
+asu_ingress-base,wire_length_um,939182
 asu_top-base,bench_hit_latency_fp_cycles,12
 asu_top-base,bench_hit_latency_int_contended_cycles,13
 asu_top-base,bench_hit_latency_int_cycles,12
@@ -87,19 +89,20 @@ asu_top-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_top-base,bench_hotspot_writebacks_per_katomic,154
 asu_top-base,bench_same_address_fp_ops_per_kcycle,333
 asu_top-base,bench_same_address_int_ops_per_kcycle,1000
-asu_top-base,cell_area_um2,2557
+asu_top-base,cell_area_um2,2433.56
 asu_top-base,core_area_um2,117503
 asu_top-base,die_area_um2,118245
 asu_top-base,excepted_endpoints,324
 asu_top-base,exceptions,21
-asu_top-base,hold_slack_ns,0.008064
+asu_top-base,hold_slack_ns,0.010133
 asu_top-base,max_delays_ns,7.7
 asu_top-base,period_ns,1.111
-asu_top-base,power_mw,156.192
-asu_top-base,setup_slack_ns,0.082845
+asu_top-base,power_mw,89.7469
+asu_top-base,setup_slack_ns,0.113707
 asu_top-base,synth_cells,6339
-asu_top-base,timed_endpoints,16319
-asu_top-base,wire_length_um,266260
+asu_top-base,timed_endpoints,16313
+asu_top-base,top_cells_power_mw,2.99693
+asu_top-base,wire_length_um,265404
 asu_top-eco,bench_hit_latency_fp_cycles,12
 asu_top-eco,bench_hit_latency_int_contended_cycles,13
 asu_top-eco,bench_hit_latency_int_cycles,12
@@ -112,16 +115,17 @@ asu_top-eco,bench_hotspot_spread_ops_per_kcycle,994
 asu_top-eco,bench_hotspot_writebacks_per_katomic,138
 asu_top-eco,bench_same_address_fp_ops_per_kcycle,333
 asu_top-eco,bench_same_address_int_ops_per_kcycle,1000
-asu_top-eco,cell_area_um2,2557
+asu_top-eco,cell_area_um2,2433.56
 asu_top-eco,core_area_um2,117503
 asu_top-eco,die_area_um2,118245
 asu_top-eco,excepted_endpoints,324
 asu_top-eco,exceptions,21
-asu_top-eco,hold_slack_ns,0.008064
+asu_top-eco,hold_slack_ns,0.010133
 asu_top-eco,max_delays_ns,7.7
 asu_top-eco,period_ns,1.111
-asu_top-eco,power_mw,156.272
-asu_top-eco,setup_slack_ns,0.082845
+asu_top-eco,power_mw,89.8269
+asu_top-eco,setup_slack_ns,0.113707
 asu_top-eco,synth_cells,6339
-asu_top-eco,timed_endpoints,16319
-asu_top-eco,wire_length_um,266260
+asu_top-eco,timed_endpoints,16313
+asu_top-eco,top_cells_power_mw,2.99693
+asu_top-eco,wire_length_um,265404
