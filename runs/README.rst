@@ -74,6 +74,7 @@ R29    a8788f1   asu_bank     routed, power   --      --     --     0         0 
 R29    a8788f1   asu_ingress  routed, power   --      --     --     0         0      13,458      ``29_power_recovery.rst``
 R29    a8788f1   asu_top      routed, power   +113.7  0      +10.1  0         0      2,434       ``29_power_recovery.rst``
 R29    a8788f1   asu_bank     ECO, power      --      --     --     0         0      3,928       ``29_power_recovery.rst``
+R30    77f0b06   asu_bank     release FAIL    +6.3    0      +8.2   0         0      3,928       ``30_release_3_0_first.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's

@@ -43,9 +43,11 @@ at 420 ps, so it no longer rebuilds 2.1's layouts.
 Release 3.0 cuts the block's power on the workload from 156.19 to 89.75 mW (R29): each
 data SRAM's read and write clock passes a clock gate of its own, opened only in a
 cycle in which that macro reads or writes, and registers that clocked without
-changing in the bank take clock gates. Its release run, one `make signoff` on a clean
-checkout, is R30; until its record lands, the tables below give release 2.1's figures
-with the power rows from R29.
+changing in the bank take clock gates. The first release run (R30, commit 77f0b06)
+failed the bank's record check, because the renewed record of the moved figures had
+not been committed, and was stopped; every other check of the bank passed. The
+release run is R31, from commit ea59673; until its record lands, the tables below give
+release 2.1's figures with the power rows from R29.
 
 ## Targets and results
 
