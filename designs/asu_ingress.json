@@ -4,6 +4,7 @@
     "rtl/common/asu_pkg.sv",
     "rtl/common/asu_clock_gate.sv",
     "rtl/common/asu_data_macro.sv",
+    "rtl/common/asu_macro_clock_gate.sv",
     "rtl/common/asu_reset_sync.sv",
     "rtl/common/asu_sync.sv",
     "rtl/common/asu_tag_macro.sv",
