@@ -75,6 +75,8 @@ R29    a8788f1   asu_ingress  routed, power   --      --     --     0         0 
 R29    a8788f1   asu_top      routed, power   +113.7  0      +10.1  0         0      2,434       ``29_power_recovery.rst``
 R29    a8788f1   asu_bank     ECO, power      --      --     --     0         0      3,928       ``29_power_recovery.rst``
 R30    77f0b06   asu_bank     release FAIL    +6.3    0      +8.2   0         0      3,928       ``30_release_3_0_first.rst``
+R31    ea59673   asu_bank     release PASS    --      --     --     --        0      --          ``31_release_3_0_second.rst``
+R31    ea59673   asu_ingress  release FAIL    --      --     --     --        --     --          ``31_release_3_0_second.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
@@ -83,4 +85,5 @@ R26 and R28 are sign-off's, with parasitics it extracted itself; R12's to R15's 
 router's own report, as are R28's areas. R28 ran the flow of 0076cf0 on release
 2.1's RTL. R29's areas and the top's slack are sign-off's, from runs of its placement,
 power and slack checks alone. R27 ran sign-off's power check alone on
-release 2.1's layouts.
+release 2.1's layouts. R31's log was lost with its machine: only its verdicts are
+known, and its bank's DRC figure is that of its PASS.

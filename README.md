@@ -46,8 +46,11 @@ cycle in which that macro reads or writes, and registers that clocked without
 changing in the bank take clock gates. The first release run (R30, commit 77f0b06)
 failed the bank's record check, because the renewed record of the moved figures had
 not been committed, and was stopped; every other check of the bank passed. The
-release run is R31, from commit ea59673; until its record lands, the tables below give
-release 2.1's figures with the power rows from R29.
+second (R31, commit ea59673) signed off the bank, but the ingress's bench could not
+build, since the ingress's design files did not list the macro clock gate wrapper that
+its banks instantiate; commit 8b2d414 lists it. The release run is R32, from commit
+8b2d414; until its record lands, the tables below give release 2.1's figures with the
+power rows from R29.
 
 ## Targets and results
 
