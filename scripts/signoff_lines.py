@@ -14,9 +14,10 @@ import json
 import re
 import sys
 
-# check name -> item names to quote (None: every item)
+# check name -> item names to quote (None: every item; a name ending in '?' is
+# quoted where the report has it, as a level without macros has no minimum period)
 SELECTED = [
-    ("slack", ["setup/func/SS", "hold/func/FF", "min_period/func/SS",
+    ("slack", ["setup/func/SS", "hold/func/FF", "min_period/func/SS?",
                "setup/shift/SS", "hold/shift/FF"]),
     ("ir", None),
     ("drc", ["deck"]),
@@ -56,6 +57,10 @@ def lines_of(folder):
         by_name = {item["name"]: item for item in items}
         names = wanted if wanted is not None else [item["name"] for item in items]
         for name in names:
+            optional = name.endswith("?")
+            name = name.rstrip("?")
+            if optional and name not in by_name:
+                continue
             if name not in by_name:
                 sys.exit(f"signoff_lines: {folder}: check {check} has no item {name}")
             out.append(f"{check:8} {name:18} {shorten(by_name[name]['text'])}")
