@@ -120,7 +120,8 @@ power-breakdown:
 # Layout pictures for the documents, scaled down from the routed layouts and
 # from the placed ones, which show macros, halos and cells, and the bank's
 # spare clusters over its routed layout
-pictures: build/asu_bank/final_gates.png
+pictures: build/asu_bank/final_gates.png build/asu_bank/final_spares.png \
+          $(foreach level,asu_bank asu_ingress asu_top,build/$(level)/7_detail.png)
 	mkdir -p doc/images
 	for level in asu_bank asu_ingress asu_top; do \
 	  convert build/$$level/final.png -resize 640x640 -strip -colors 128 doc/images/$$level.png; \
