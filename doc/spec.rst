@@ -1017,8 +1017,9 @@ activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a d
 macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
 so each SRAM is counted twice. At the top, each partition is counted as the power of
 its own sign-off run. The figures below are taken from the power check's table of
-instances in run R29, on the layouts of release 3.0's flow (``make power-breakdown``
-prints them, by group and by unit), with release 2.1's (run R26) beside them:
+instances in run R32, release 3.0's release run at commit 8b2d414, which gave the
+same figures as R29 (``make power-breakdown`` prints them, by group and by unit), with
+release 2.1's (run R26) beside them:
 
 =========================================  =========  ============  ===========
 Part                                       Power      Current at    Release 2.1
@@ -1102,17 +1103,17 @@ of its logic.
     A grid cluster on each tile with at least 50 cells and seven control clusters: four
     at the control registers of the issue stage and input queue, and one each at the
     replay queue, the miss unit and the eviction buffer, where a change of the issue
-    rules, the replay order or the eviction path lands. A control cluster holds 60
+    rules, the replay order or the eviction path lands. A control cluster holds 64
     cells: the grid's functions at higher counts (five ``XOR2x2``, five ``AO21x1``, five
     ``OA21x2``), the wider gates of the AND and OR families (``AND3`` to ``AND5``,
-    ``OR3`` to ``OR5``, ``AO32``, ``OA211``), three buffers, two delay cells and a scan
-    flop, and 22 SLVT gates of the functions on the issue stage's slowest paths. The
-    pool was sized with the deferred-eviction change known: synthesized again for delay
-    onto these masters, its 118 gates map onto the control clusters near the issue stage
-    with every function to spare, its two registers onto spare flops, and its repair
-    onto spare buffers. The bank holds 788 spares in 30 clusters and 95 tie cells, 3.6%
-    of its cells, and every cell lies within 22.6 um of a cluster's centre (mean 8.2 um,
-    95th percentile 15.0 um).
+    ``OR3`` to ``OR5``, ``AO32``, ``OA211``), ``OAI21`` and ``AOI21`` in LVT and SLVT,
+    three buffers, two delay cells and a scan flop, and 24 SLVT gates of the functions
+    on the issue stage's slowest paths. The pool was sized with the deferred-eviction
+    change known: synthesized again for delay onto these masters, its 122 gates map
+    onto the control clusters near the issue stage with every function to spare, its
+    two registers onto spare flops, and its repair onto spare buffers. The bank holds
+    816 spares in 30 clusters and 102 tie cells, 3.7% of its cells, and every cell lies
+    within 23.1 um of a cluster's centre (mean 8.1 um, 95th percentile 14.5 um).
 ``asu_ingress``
     A grid cluster on each tile with at least 50 cells and four control clusters at the
     allocators' registers, whose arbiters and credit counts are the likeliest place for
@@ -1125,12 +1126,12 @@ of its logic.
     A grid cluster on each tile with at least 10 of the top's own cells, which puts
     clusters in the channels between partitions too, and four control clusters, three
     at the AXI unit's registers and one at the ring node's and register file's, whose
-    spare flops take ``ring_clk``. The top holds 1,712 spares in 102 clusters and 212
-    tie cells, and every cell lies within 89.6 um of a cluster's centre (mean 6.5 um,
-    95th percentile 11.9 um); the farthest are load buffers in the long channels.
+    spare flops take ``ring_clk``. The top holds 1,680 spares in 100 clusters and 208
+    tie cells, and every cell lies within 87.0 um of a cluster's centre (mean 6.5 um,
+    95th percentile 12.3 um); the farthest are load buffers in the long channels.
 
-The counts and distances above are those of the spare-cell report in run R26 (release
-2.1, commit d60d0eb).
+The counts and distances above are those of the spare-cell report in run R32 (release
+3.0, commit 8b2d414).
 
 ``make checks`` runs the spare-cell report on every level (``make check-spares
 LEVEL=asu_bank``). It counts the spares by function and by cluster, measures the

@@ -77,11 +77,16 @@ R29    a8788f1   asu_bank     ECO, power      --      --     --     0         0 
 R30    77f0b06   asu_bank     release FAIL    +6.3    0      +8.2   0         0      3,928       ``30_release_3_0_first.rst``
 R31    ea59673   asu_bank     release PASS    --      --     --     --        0      --          ``31_release_3_0_second.rst``
 R31    ea59673   asu_ingress  release FAIL    --      --     --     --        --     --          ``31_release_3_0_second.rst``
+R32    8b2d414   asu_bank     release PASS    +6.3    0      +8.2   0         0      3,928       ``32_release_3_0.rst``
+R32    8b2d414   asu_ingress  release PASS    +5.6    0      +4.4   0         0      13,459      ``32_release_3_0.rst``
+R32    8b2d414   asu_top      release PASS    +113.7  0      +10.1  0         0      2,434       ``32_release_3_0.rst``
+R32    8b2d414   asu_bank     ECO, rel. PASS  +4.0    0      +7.4   0         0      3,928       ``32_release_3_0.rst``
+R32    8b2d414   asu_top      ECO, rel. PASS  +113.7  0      +10.1  0         0      2,434       ``32_release_3_0.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20, R22 to
-R26 and R28 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
+R26, R28 and R32 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
 router's own report, as are R28's areas. R28 ran the flow of 0076cf0 on release
 2.1's RTL. R29's areas and the top's slack are sign-off's, from runs of its placement,
 power and slack checks alone. R27 ran sign-off's power check alone on

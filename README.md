@@ -29,6 +29,7 @@ empty build folder (records in [runs/](runs/README.rst)):
 | 1.1 | fb38d99 | R22 | Both revisions at every level: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars, every own check of both revisions passing and every own check failing on its bad input |
 | 2.0 | 62ad6be | R24 | Spare cells and decap in every level's base layout, and the deferred-eviction ECO in metal alone on the base bank's spares: `asu_bank`, `asu_ingress`, `asu_top` and `asu_bank-eco` each SIGNOFF PASS with the release bars; `asu_top-eco` SIGNOFF OPEN on `slack` (the ECO bank's view gives `clk` a minimum period 4.7 ps over the period) and the ECO revision's flat timing (own check) failing by 4.6 ps, both in that commit's signoff/pending; every other own check and `make check-bad` pass |
 | 2.1 | d60d0eb | R26 | The same base layouts as 2.0 and the ECO mapped by the flow of commit 0352654: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars; nothing pending; every own check of both revisions, the spare-cell report and `make check-bad` pass, and the mask comparison is recorded |
+| 3.0 | 8b2d414 | R32 | Power recovery: the data SRAMs' clocks gated by column and the bank's idle registers gated, with the testbench locked as in 2.1. `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars and every power goal met (block 89.75 mW, 2.1: 156.19); nothing pending; every own check of both revisions, the spare-cell report and `make check-bad` pass; the power breakdown, macro reports and mask comparison are recorded |
 
 Release 1.1 is built from its own commit, fb38d99: the flow since then gives every
 level spare cells and decap and builds the ECO in metal alone, so it no longer
@@ -40,24 +41,21 @@ DEFs have the same SHA-256 sums. Release 2.1 is built from its own commit too: t
 flow since then gates the data SRAMs' clocks and holds the planned change's margin
 at 420 ps, so it no longer rebuilds 2.1's layouts.
 
-Release 3.0 cuts the block's power on the workload from 156.19 to 89.75 mW (R29): each
-data SRAM's read and write clock passes a clock gate of its own, opened only in a
-cycle in which that macro reads or writes, and registers that clocked without
-changing in the bank take clock gates. The first release run (R30, commit 77f0b06)
-failed the bank's record check, because the renewed record of the moved figures had
-not been committed, and was stopped; every other check of the bank passed. The
-second (R31, commit ea59673) signed off the bank, but the ingress's bench could not
-build, since the ingress's design files did not list the macro clock gate wrapper that
-its banks instantiate; commit 8b2d414 lists it. The release run is R32, from commit
-8b2d414; until its record lands, the tables below give release 2.1's figures with the
-power rows from R29.
+Release 3.0 (commit 8b2d414, run R32) cuts the block's power on the workload from
+156.19 to 89.75 mW: each data SRAM's read and write clock passes a clock gate of its
+own, opened only in a cycle in which that macro reads or writes, and registers that
+clocked without changing in the bank take clock gates. One clean `make signoff` signs
+off both revisions at every level with nothing pending. Its first two release runs
+failed: R30 (commit 77f0b06) on the bank's record check, whose renewed figures had not
+been committed, and R31 (commit ea59673) on the ingress's bench, whose design files
+did not list the macro clock gate wrapper that its banks instantiate.
 
 ## Targets and results
 
-Every figure in these tables comes from run R26, release 2.1's `make signoff` at
-commit d60d0eb, whose base figures equal those of R24 (release 2.0) and whose ECO
-figures equal those of R25 (records in [runs/](runs/README.rst)), unless its last
-column says otherwise. Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+Every figure in these tables comes from run R32, release 3.0's `make signoff` at
+commit 8b2d414 (records in [runs/](runs/README.rst)), with release 2.1's (run R26,
+commit d60d0eb) in brackets where it differs, unless its last column says otherwise.
+Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% OCV and the specification's uncertainty, from sign-off's own
 extraction. SRAM timing comes from the macros' typical views, derated. Power is
 sign-off's figure as the limits count it: standard cells, the SRAMs' own Liberty
@@ -67,60 +65,64 @@ it, since the library's timing views hold none.
 
 | Target | Specification | asu_bank | asu_ingress | asu_top | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict (R26, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R26 |
-| Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +7.5 ps (R22: +4.2) | +10.5 ps (R22: +8.3) | +82.8 ps (R22: +92.4) | sign-off `slack` |
-| Hold slack, FF | ≥ 0 | +9.4 ps | +5.2 ps | +8.1 ps | sign-off `slack` |
-| Shift mode at 100 MHz, setup / hold | ≥ 0 | +2.74 ns / +9.4 ps | +2.84 ns / +5.2 ps | +0.77 ns / +8.1 ps | sign-off `slack` |
-| Flat timing across the levels, func: setup SS / hold FF (own check) | ≥ 0 | | | +34.4 / +6.8 ps | `check-flat-timing` |
-| Flat timing, shift: setup SS / hold FF (own check) | ≥ 0 | | | +771.8 / +6.8 ps | `check-flat-timing` |
+| Sign-off verdict (R32, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R32 |
+| Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +6.3 ps (R26: +7.5) | +5.6 ps (R26: +10.5) | +113.7 ps (R26: +82.8) | sign-off `slack` |
+| Hold slack, FF | ≥ 0 | +8.2 ps (R26: +9.4) | +4.4 ps (R26: +5.2) | +10.1 ps (R26: +8.1) | sign-off `slack` |
+| Shift mode at 100 MHz, setup / hold | ≥ 0 | +3.36 ns / +8.2 ps | +2.79 ns / +4.4 ps | +0.78 ns / +10.1 ps | sign-off `slack` |
+| Flat timing across the levels, func: setup SS / hold FF (own check) | ≥ 0 | | | +45.6 / +8.0 ps (R26: +34.4 / +6.8) | `check-flat-timing` |
+| Flat timing, shift: setup SS / hold FF (own check) | ≥ 0 | | | +783.4 / +8.0 ps | `check-flat-timing` |
 | Port budgets: planes 540 ps, AXI4 390 ps, ring 1.6 ns | as specified | derived, met | derived, met | met | sign-off `sdc`, `slack` |
-| Clock skew at port registers | ≤ 55.6 ps | 19.7 ps | 23.4 ps | 26.8 ps | sign-off `clocks` |
-| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | | 28.6 ps slow, 17.3 ps fast | `check-clock-tree` |
+| Clock skew at port registers | ≤ 55.6 ps | 19.2 ps | 24.3 ps | 24.9 ps | sign-off `clocks` |
+| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | | 17.8 ps slow, 8.6 ps fast (R26: 28.6, 17.3) | `check-clock-tree` |
 | Die | | 154.1 x 59.4 um | 154.1 x 151.5 um | L of 342.1 x 345.6 um less a 171.1 x 172.8 um notch | sign-off `placement` |
 | Die area (bounding box at the top) | 9,000-9,300; 23,000-23,700; ≤ 125,000 um2 | 9,151 um2 | 23,336 um2 | 118,245 um2 | sign-off `goals` |
-| Utilization at the floorplan | 52%, 50% | 51.8% | 50.0% | 68.9% of the L | `check-utilization` |
-| Utilization, routed (cells, taps and macros over the core; decap and fill apart) | | 57.4% (R22: 56.6%) | 58.8% (R22: 58.3%) | 53.4% (R22: 53.1%) | sign-off `placement` |
+| Utilization at the floorplan | 52%, 50% | 52.0% | 50.0% | 68.9% of the L | `check-utilization` |
+| Utilization, routed (cells, taps and macros over the core; decap and fill apart) | | 58.0% (R26: 57.4%) | 58.9% (R26: 58.8%) | 53.3% (R26: 53.4%) | sign-off `placement` |
 | Channels between partitions | ≤ 12 um | | | 11.8 to 12.0 um | `check-utilization`, `check-top-floorplan` |
-| Cells, routed (taps, fill and decap apart; spares and their tie cells in) | estimate 22,000, 22,000, 9,000 | 21,819 | 80,518 | 22,127 own | sign-off `placement` |
-| Spare cells, clusters, farthest cell from a cluster | | 788, 30, 22.6 um | 1,152, 67, 24.8 um | 1,712, 102, 89.6 um | `check-spares` |
-| Decap cells, share of the free area | | 14,556, 92.3% | 48,836, 90.3% | 77,606, 98.7% | `check-spares` |
-| Cell area, routed (macros apart) | | 3,872 um2 | 13,458 um2 | 2,557 um2 own | sign-off `placement` |
-| SLVT share | ≤ 25% | 6.8% | 6.1% | 2.2% | `check-vt` |
+| Cells, routed (taps, fill and decap apart; spares and their tie cells in) | estimate 22,000, 22,000, 9,000 | 22,344 | 81,065 | 20,901 own | sign-off `placement` |
+| Spare cells, clusters, farthest cell from a cluster | | 816, 30, 23.1 um | 1,152, 67, 24.8 um | 1,680, 100, 87.0 um | `check-spares` |
+| Decap cells, share of the free area | | 14,323, 92.4% | 48,785, 90.3% | 78,265, 98.6% | `check-spares` |
+| Cell area, routed (macros apart) | | 3,928 um2 | 13,459 um2 | 2,434 um2 own | sign-off `placement` |
+| SLVT share | ≤ 25% | 8.3% | 6.1% | 3.1% | `check-vt` |
 | Signal layers | M1-M6, M1-M7 | met | met | met | sign-off `routing` |
 | DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop, share of 3% | 1%, 1%, 2% | 0.86% | 0.28% | 1.35% VDD, 1.90% VSS | sign-off `ir` |
-| IR drop of a partition under the top (own check) | ≤ 3% | 2.75% | 2.18% | | `check-ir` |
-| Power on the workload run, as signed off (decap not counted) | ≤ 22.0, ≤ 15.17, ≤ 110 mW | 17.90 mW: 4.60 cells, 6.90 SRAMs' Liberty power, 6.40 added estimates (R26: 34.49) | 15.15 mW, all cells (R26: 15.17) | 89.75 mW: 3.00 own cells, 4 x 17.90 banks, 15.15 ingress (R26: 156.19) | sign-off `power`, `make power-breakdown`, R29 |
-| SRAMs' Liberty power in a bank, top's own cells | ≤ 10.0 mW, ≤ 3.06 mW | 6.90 mW (R26: 22.66) | | 3.00 mW (R26: 3.06) | sign-off `power`, R29 |
+| Static IR drop, share of 3% | 1%, 1%, 2% | 0.85% (R26: 0.86%) | 0.28% | 0.70% VDD, 0.99% VSS (R26: 1.35%, 1.90%) | sign-off `ir` |
+| IR drop of a partition under the top (own check) | ≤ 3% | 1.84% (R26: 2.75%) | 1.27% (R26: 2.18%) | | `check-ir` |
+| Power on the workload run, as signed off (decap not counted) | ≤ 22.0, ≤ 15.17, ≤ 110 mW | 17.90 mW: 4.60 cells, 6.90 SRAMs' Liberty power, 6.40 added estimates (R26: 34.49) | 15.15 mW, all cells (R26: 15.17) | 89.75 mW: 3.00 own cells, 4 x 17.90 banks, 15.15 ingress (R26: 156.19) | sign-off `power`, `goals`, `make power-breakdown` |
+| SRAMs' Liberty power in a bank, top's own cells | ≤ 10.0 mW, ≤ 3.06 mW | 6.90 mW (R26: 22.66) | | 3.00 mW (R26: 3.06) | sign-off `goals` |
+| Data macro clock pins: lead over the registers slow / fast, slew slow | | 41.8-87.0 / 21.3-38.7 ps, 64-65 ps (2.1 in R27: 49-57 / 16-23 ps, 26-28 ps) | | | `make asu_bank-macro-report` |
+| Data macro clock gates' enable checks, setup slow / hold fast | ≥ 0 | +629.8 / +95.4 ps at worst | | | `make asu_bank-macro-report` |
+| Hold cells ahead of the macros' 612 inputs | | 187 (2.1 in R27: 90) | | | `make asu_bank-macro-report` |
 | Scan shift through every chain, four-state reset (own checks) | pass | pass | pass | pass (22 chains) | `check-scan`, `check-xreset` |
 | Hit latency, integer / floating point | ≤ 12 / ≤ 14 cycles | | | 12 / 12 | bench `latency` |
 | Hits, all planes and banks | 4 per cycle | | | 4000 per 1,000 cycles | bench `workload` |
 | One word, integer / FP | 1 per cycle / 1 per 3 | | | 1000 / 333 per 1,000 cycles | bench `same_address` |
-| Lines / branches covered | ≥ 90% | 99.4 / 97.2% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
+| Lines / branches covered | ≥ 90% | 99.4 / 97.3% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
 | Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 100 / 100% | 97 / 95% | sign-off `mutants` |
 
-The ECO revision, from run R26 (release 2.1, commit d60d0eb; the same figures as R25's runs of each configuration at commit 0352654); R24's figures, release 2.0's ECO, in brackets where they differ:
+The ECO revision, from run R32 (release 3.0, commit 8b2d414); release 2.1's (R26) in brackets where they differ:
 
 | Target | Limit | ECO bank | ECO top |
 |---|---|---|---|
-| Sign-off verdict (R26, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** (R24: OPEN on `slack`) |
+| Sign-off verdict (R32, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** |
 | What its sign-off covers | | the ECO bank's routed layout, with the base bank's limits and a `[frozen]` table against the base bank | the base top's layout, read from the base top's DEF, with the ECO bank's timing views and GDS in each bank's place: both modes at both corners, IR drop with the ECO bank's power, DRC and LVS of the merged GDS, `levels`; no `[frozen]` table, since its layout is the base top's DEF itself |
 | Cells added, moved, removed or resized in the bank master | 0 | 0, 0, 0, 0 | |
 | Frozen base layers, placement, pins, pin order, outline, clock tree | unchanged | unchanged, no exception | the base top's DEF |
-| Spares taken, of 788 | | 132: 28 XOR2, 28 AO21, 22 OA21, 8 buffers, 6 INV, 6 AND4, 6 OAI21, 5 AND3, 5 NOR2, 5 OR4, 3 AO32, 3 NAND2, 2 OR2, 2 scan flops, 1 AND2, 1 AND5, 1 AOI21 | |
-| Nets rewired | | 309 (R24: 312) | |
+| Spares taken, of 816 | | 141: 32 AO21, 27 XOR2, 26 OA21, 8 buffers, 7 AND2, 6 INV, 6 AND4, 5 NAND2, 5 NOR2, 4 OA211, 4 OR4, 3 OAI21, 2 AND3, 2 scan flops, 1 AOI21, 1 AND5, 1 OR2, 1 OR3 (R26: 132 of 788) | |
+| Nets rewired | | 334 (R26: 309) | |
 | Masks remade (GDS compared layer by layer) | as few as can be | M2 to M6 and V1 to V5; every front-end layer, V0 and M1 unchanged | |
 | Power grid (own check, `make asu_bank_eco-check-grid`) | unchanged | unchanged | |
 | Scan shift through every chain (own check) | pass | pass, the base's chains | |
 | Equivalence to the patched RTL | proved | proved | |
-| Setup / hold slack | ≥ 0 | +5.9 / +9.4 ps (R24: +6.4) | +82.8 / +8.1 ps; the ECO bank's view gives `clk` a minimum period 5.5 ps under the period (R24: 4.7 ps over) |
-| Flat timing, func: setup SS / hold FF (own check), with the flow's parasitics | ≥ 0 | | +5.7 / +6.8 ps, the ECO bank in all four banks (R24: -4.6, a miss) |
-| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | 27.4 ps slow, 16.7 ps fast, the ECO bank in all four banks |
-| IR drop | ≤ 1%, ≤ 2% | 0.86% | 1.35% VDD, 1.90% VSS |
-| IR drop of a partition under the top (own check) | ≤ 3% | 2.76% | |
+| Setup / hold slack | ≥ 0 | +4.0 / +7.4 ps (R26: +5.9 / +9.4) | +113.7 / +10.1 ps; the ECO bank's view gives `clk` a minimum period 45.5 ps under the period (R26: 5.5 ps) |
+| The change's registers in the flow's extraction (margin 420 ps in the base) | ≥ 0 | +55.4 ps (base: 453.3 ps) | |
+| Flat timing, func: setup SS / hold FF (own check), with the flow's parasitics | ≥ 0 | | +45.7 / +8.0 ps, the ECO bank in all four banks (R26: +5.7 / +6.8) |
+| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | 17.2 ps slow, 8.3 ps fast, the ECO bank in all four banks |
+| IR drop | ≤ 1%, ≤ 2% | 0.85% | 0.70% VDD, 0.99% VSS (R26: 1.35%, 1.90%) |
+| IR drop of a partition under the top (own check) | ≤ 3% | 1.84% (R26: 2.76%) | |
 | Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
 | DRC, LVS | clean | clean | clean |
-| Power on the workload run, as signed off | ≤ 22.0, ≤ 110 mW | 17.92 mW (R29; R26: 34.51) | 89.83 mW: 3.00 own cells, 4 x 17.92 banks, 15.15 ingress (R29; R26: 156.27) |
+| Power on the workload run, as signed off | ≤ 22.0, ≤ 110 mW | 17.92 mW (R26: 34.51) | 89.83 mW: 3.00 own cells, 4 x 17.92 banks, 15.15 ingress (R26: 156.27) |
 | Mutants, all / control | ≥ 85% / 70% | 97 / 95% | 97 / 95% |
 | Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 | 131 |
 
@@ -145,6 +147,11 @@ Closed:
   pin order, outline and clock tree with no exception, proved equal to the patched RTL,
   with its scan chains shifted by the own check. It remakes the masks of M2 to M6 and V1
   to V5.
+- Release 3.0 (R32, commit 8b2d414): one clean `make signoff` gave SIGNOFF PASS with
+  the release bars for all five configurations with nothing pending and every power
+  goal met, the testbench locked as in release 2.1 with the same figures; every own
+  check of both revisions, the spare-cell report and `make check-bad` passed, and the
+  power breakdown, both banks' macro reports and the mask comparison are recorded.
 - Release 2.1 (R26, commit d60d0eb): one clean `make signoff` gave SIGNOFF PASS with
   the release bars for all five configurations (`asu_bank`, `asu_ingress`, `asu_top`,
   `asu_bank-eco`, `asu_top-eco`) with nothing pending; every own check of both
@@ -158,7 +165,7 @@ Closed:
   spares, each level SIGNOFF PASS with the release bars from one clean `make signoff`.
 - `make handoff` and `make handoff-eco` build the views of every level of both
   revisions.
-- Power recovery (R29): each data SRAM's read and write clock has its own clock gate
+- Power recovery (R29, signed off in R32): each data SRAM's read and write clock has its own clock gate
   (an ICGx5 through the macro clock gate wrapper), enabled by registers loaded at issue
   and at EX3, so a data macro is clocked only when it reads or writes. The tag macro
   stays ungated, since every atomic reads it. The bank's tag-line state and replay age
@@ -179,8 +186,13 @@ Open:
 - The ECO bank built on R28's base layout (release 2.1's RTL with the flow of R28)
   missed setup by 2.0 ps at sign-off, with 350 ps of margin at the change's registers.
   The gated bank's flow holds 420 ps there and opens the issue register's payload gate
-  whenever an op waits, and on its layouts the ECO bank leaves the change's registers
-  +55.4 ps in the flow's extraction (R29).
+  whenever an op waits; on release 3.0's layouts the ECO bank leaves the change's
+  registers +55.4 ps in the flow's extraction and passes sign-off at +4.0 ps (R32).
+  The 420 ps is 70 ps more than release 2.1's margin, and it is not known whether a
+  different change of the same size would fit.
+- The hold cells ahead of the bank's macro inputs doubled with the gated clocks, from
+  90 to 187, most on the write data of data macros 1 and 2; why the repair put them
+  there and not on the other two macros was not traced (R29, R32).
 - The ingress keeps release 2.1's RTL. Gating its request buffers' age order, which
   clocks every cycle and changes in one of eleven, would save about 0.24 mW, but the
   layout built with it missed port timing at the pools' input registers by 11.3 ps of
@@ -203,15 +215,15 @@ Open:
   an FP hit answers in 13 cycles when another bank's response for the same plane is
   served first (reported, not judged, since the limits are for a plane with no other
   response ready); a bank's response credits are not visible at the ports, so the
-  testbench sees a lost credit only as lost throughput; the top's VSS drop leaves little
-  of its share; the ECO holds only for the head of the input queue and also for a third
+  testbench sees a lost credit only as lost throughput; the ECO holds only for the head of the input queue and also for a third
   line of the index, and lets a woken replay of the victim miss (E2 to E4, E8); the
   first form of the `axi` run's fill-fairness check fails on a few random seeds of both
   revisions (its fixed seed passes; the second form passes on all 40); and the top's
-  farthest cell lies 89.6 um from a spare cluster, in a long channel.
-- The spare and decap figures of the bank and the top in this README, the integration
-  notes and the specification had been taken from an earlier layout (R23's spare
-  report) and are now those of R26, whose layouts are R24's.
+  farthest cell lies 87.0 um from a spare cluster, in a long channel. The top's VSS
+  drop, which left little of its share, fell from 1.90% to 0.99% of its 2% with the
+  banks' power in release 3.0.
+- The spare, decap and power figures in this README, the integration notes and the
+  specification are those of release 3.0's run R32.
 
 ## Using the repository
 
