@@ -256,6 +256,10 @@ data and not on the others' was not traced. The flat clock-tree check finds the 
 macros' pins 37.5 to 77.5 ps ahead of their bank's mean at the slow corner and 20.6 to
 43.0 ps at the fast corner, inside the whole block.
 
+The bank's cells with the data macros' eight clock gates marked beside each macro's
+pins are in doc/images/asu_bank_gates.png (``make pictures``, drawn from this run's
+build the same byte for byte as the committed picture).
+
 The ECO revision
 ----------------
 
