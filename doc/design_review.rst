@@ -507,7 +507,9 @@ passed.
        behind each gate is taken out, and the gate's clock input moves up the tree
        until its macro pin leads the registers' mean by 40 ps at the slow corner.
      - The macro clock pins' slew and latency and the RD paths' slack in the release
-       run, and sign-off's ``electrical`` and ``clocks`` checks.
+       run, and sign-off's ``electrical`` and ``clocks`` checks. In R32 (release 3.0):
+       slew 64 to 65 ps at the slow corner, every data macro pin 41.8 to 87.0 ps ahead
+       of the registers' mean, paths out of the macros +280.1 ps, both checks passed.
    * - G2
      - The deferred-eviction ECO's hold, applied after the column enable registers,
        would shut the tag and column reads of an atomic already in the issue register,
@@ -519,7 +521,8 @@ passed.
        the change's registers, whose margin is 420 ps, since the change's mapping took
        389 to 416 ps of the base's slack on the first layouts of the gated bank.
      - The ECO bank's setup slack in its sign-off run, and the ``hotspot`` run on the
-       ECO revision.
+       ECO revision. In R32: +4.0 ps at sign-off, the change's registers +55.4 ps in
+       the flow, and 131 refills with atomics waiting per 1,000 atomics (base 147).
    * - G3
      - Timing functional mode in the flow with ``scan_en`` held at 0 would lose the
        hold repair of the ``scan_en`` paths, which sign-off's shift mode failed by 2 to
@@ -527,7 +530,8 @@ passed.
      - serious
      - The repairs time functional mode with ``scan_en`` free, and every report of the
        flow times each mode from its own constraints.
-     - Shift-mode hold at the fast corner in the release run.
+     - Shift-mode hold at the fast corner in the release run. In R32: +8.2 ps in the
+       bank, +7.4 ps in the ECO bank, +4.4 ps in the ingress, +10.1 ps at the top.
    * - G4
      - A clock gate on the tag macro saves nothing on the workload, since every atomic
        reads the tag macro and each bank takes one atomic a cycle, and it would put the
@@ -536,4 +540,4 @@ passed.
      - The tag macro stays on the tree ungated, with its leaf buffer moved up the tree
        like the data macros' gates.
      - The power breakdown of the release run: the tag macro's Liberty power stays
-       at 2.55 mW.
+       at 2.55 mW (R32).
