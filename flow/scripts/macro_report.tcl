@@ -70,6 +70,7 @@ foreach inst $macros {
 # single-input cells.
 set macro_inputs 0
 set hold_cells {}
+set groups [dict create]
 foreach inst $macros {
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -81,6 +82,9 @@ foreach inst $macros {
         }
         incr macro_inputs
         set net [$iterm getNet]
+        set group "[$inst getName]/[regsub {\[[0-9]+\]$} [$mterm getName] {}]"
+        set pin_holds 0
+        set source ""
         while 1 {
             set driver [net_driver $net]
             if {$driver eq ""} {
@@ -90,17 +94,44 @@ foreach inst $macros {
                 expr {[[$term getMTerm] getIoType] eq "INPUT" && [[$term getMTerm] getSigType] eq "SIGNAL" ? $term : [continue]}
             }]
             if {[llength $inputs] != 1} {
+                set source $driver
                 break
             }
             if {[string match hold* [$driver getName]]} {
                 lappend hold_cells [$driver getName]
+                incr pin_holds
             }
             set net [[lindex $inputs 0] getNet]
         }
+        # Per group of inputs: pins, hold cells, and how far the first cell
+        # that is not a buffer (the logic or register that the data comes
+        # from) lies from the macro pin, in um
+        if {![dict exists $groups $group]} {
+            dict set groups $group [list 0 0 1e9 0.0]
+        }
+        lassign [dict get $groups $group] pins holds near far
+        incr pins
+        incr holds $pin_holds
+        if {$source ne ""} {
+            set pin_box [$iterm getBBox]
+            set cell_box [$source getBBox]
+            set distance [expr {(abs([$cell_box xMin] - [$pin_box xMin]) + abs([$cell_box yMin] - [$pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
+            set near [expr {min($near, $distance)}]
+            set far [expr {max($far, $distance)}]
+        }
+        dict set groups $group [list $pins $holds $near $far]
     }
 }
 set hold_cells [lsort -unique $hold_cells]
 lappend lines [format "macro data inputs: %d, with %d hold cells ahead of them" $macro_inputs [llength $hold_cells]]
+dict for {group figures} $groups {
+    lassign $figures pins holds near far
+    if {$near > $far} {
+        lappend lines [format "macro inputs %s: %d pins, %d hold cells, driven from the ports" $group $pins $holds]
+    } else {
+        lappend lines [format "macro inputs %s: %d pins, %d hold cells, source cells %.1f to %.1f um from the pins" $group $pins $holds $near $far]
+    }
+}
 
 # Report the worst setup and hold slack of the paths out of the macros
 set outputs {}
