@@ -249,10 +249,15 @@ The enables come straight from registers: the read gates' from
 227 ps, and every data macro pin still leads the registers, as release 2.1's did;
 column 3's gates take their clock one level higher in the tree than the others and
 lead by 87 ps. The paths out of the macros, which start the RD stage, keep +280.1 ps
-of setup. The hold cells at the macros' inputs doubled, from 90 to 187 (126 on the
+of setup. The hold cells at the macros' inputs doubled, from 90 to 187: 126 on the
 write data of data macros 1 and 2, 53 on the tag macro's write data and 8 on enables
-and addresses, as counted in R29); why the repair put them on those two macros' write
-data and not on the others' was not traced. The flat clock-tree check finds the data
+and addresses. The macro report of commit 783f3fd, run after the release on this
+run's routed bank (its layout unchanged), gives each group of inputs with the distance
+from the cells that drive the data to the pins. The write-data cells of macros 1 and 2
+lie 3.6 to 14.0 and 2.8 to 14.5 um from their pins and carry 64 and 62 hold cells;
+those of macros 0 and 3 lie 44.2 to 60.9 and 33.6 to 55.1 um away and carry none, their
+wire giving the macros' hold. The data macros sit side by side and the write-data
+cells are placed by the pipeline next to the two middle macros. The flat clock-tree check finds the data
 macros' pins 37.5 to 77.5 ps ahead of their bank's mean at the slow corner and 20.6 to
 43.0 ps at the fast corner, inside the whole block.
 
@@ -315,5 +320,5 @@ What was not checked
 --------------------
 
 The power figures rest on the kit's typical SRAM views and the added full-load
-estimates, and leave out glitch power. Why the hold cells at the macros' inputs sit
-on two of the four data macros' write data was not traced.
+estimates, and leave out glitch power. The hold cells' placement was read from the
+report alone; no layout with the write-data cells moved was built to confirm it.

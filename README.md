@@ -191,8 +191,10 @@ Open:
   The 420 ps is 70 ps more than release 2.1's margin, and it is not known whether a
   different change of the same size would fit.
 - The hold cells ahead of the bank's macro inputs doubled with the gated clocks, from
-  90 to 187, most on the write data of data macros 1 and 2; why the repair put them
-  there and not on the other two macros was not traced (R29, R32).
+  90 to 187: 126 on the write data of data macros 1 and 2, whose write-data cells lie
+  within 15 um of their pins, while macros 0 and 3, fed from 34 to 61 um away, need
+  none (macro report on R32's bank). Placing the write-data cells farther from the
+  middle macros was not tried.
 - The ingress keeps release 2.1's RTL. Gating its request buffers' age order, which
   clocks every cycle and changes in one of eleven, would save about 0.24 mW, but the
   layout built with it missed port timing at the pools' input registers by 11.3 ps of
