@@ -256,8 +256,8 @@ run's routed bank (its layout unchanged), gives each group of inputs with the di
 from the cells that drive the data to the pins. The write-data cells of macros 1 and 2
 lie 3.6 to 14.0 and 2.8 to 14.5 um from their pins and carry 64 and 62 hold cells;
 those of macros 0 and 3 lie 44.2 to 60.9 and 33.6 to 55.1 um away and carry none, their
-wire giving the macros' hold. The data macros sit side by side and the write-data
-cells are placed by the pipeline next to the two middle macros. The flat clock-tree check finds the data
+wire giving the macros' hold. Why the placer put the write-data cells of those two
+macros so close to their pins was not looked into. The flat clock-tree check finds the data
 macros' pins 37.5 to 77.5 ps ahead of their bank's mean at the slow corner and 20.6 to
 43.0 ps at the fast corner, inside the whole block.
 
