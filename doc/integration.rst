@@ -114,8 +114,10 @@ drives ``ring_in_*`` of the next, and the last instance's ``ring_out_*`` returns
 the master. Tie ``ring_node_id`` of each instance to a different value from 0 to 7.
 The order on the ring need not follow the numbers. Each instance adds one
 ``ring_clk`` cycle, so a frame goes round the ring in 8 cycles plus the master's own.
-The wire from one instance's ``ring_out_*`` to the next instance's ``ring_in_*``,
-with the ``ring_clk`` skew between them, must fit the 1.6 ns budget.
+The hop from one instance's ``ring_out_*`` to the next instance's ``ring_in_*`` is
+timed with the block's timing views. The wire and the ``ring_clk`` skew between the
+two instances must fit the 4 ns period less the clock-to-output of ``ring_out_*`` and
+the setup time of ``ring_in_*`` that those views give.
 
 A ring reset of one instance never drops frames for the others, because the
 pass-through register has no reset. You can therefore reset one instance's ring
@@ -132,7 +134,8 @@ each link comes up as follows.
    the plane and clears its credit count for the link.
 2. ``plane_link_up[p]`` rises within 6 cycles after the reset ends.
 3. The ingress returns eight request credits, one pulse per cycle. The fabric may send
-   one request flit for each credit it holds.
+   one request flit for each credit it holds. One flit per cycle on a plane needs the
+   fabric to turn a credit into a flit within 2 cycles.
 4. The transmitter starts with no response credits. The fabric grants them with
    ``plane_rsp_credit[p]`` pulses, one response flit for each.
 

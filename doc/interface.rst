@@ -62,7 +62,9 @@ AXI4 master
 ~~~~~~~~~~~
 
 The port is an AXI4 master with 40-bit addresses, 256-bit data and 2-bit IDs. Only the
-signals below exist. The HBM controller side takes ``len``, ``size`` and ``burst`` as
+signals below exist. The ID is the number of the bank that holds the line, which is
+byte address bits [7:6] XOR [9:8] XOR ... XOR [39:38], the XOR of the 17 two-bit
+slices of the line address. The HBM controller side takes ``len``, ``size`` and ``burst`` as
 fixed: every burst is two beats of 32 bytes, INCR, and covers one 64-byte line.
 
 =====================  =====  =====  ======================================================
@@ -70,7 +72,7 @@ Port                   Dir    Width  Description
 =====================  =====  =====  ======================================================
 ``axi_awvalid``        out    1      Write address valid
 ``axi_awready``        in     1      Write address ready
-``axi_awid``           out    2      Bank number of the evicting bank
+``axi_awid``           out    2      Bank number of the evicting bank (see below)
 ``axi_awaddr``         out    40     Line address, bits [5:0] zero
 ``axi_awlen``          out    8      Always 1 (two beats)
 ``axi_awsize``         out    3      Always 5 (32 bytes)
@@ -201,18 +203,23 @@ the other planes go on at full rate.
 
 Latency is counted at the pins, from the cycle in which ``plane_req_valid[p]`` is high
 with the request (cycle 0) to the cycle in which ``plane_rsp_valid[p]`` is high with
-its response. With no other traffic, a hit answers in cycle 10. An integer atomic
-issued one or two cycles behind a floating-point atomic to the same word waits, and
-answers in 12 cycles at most while no response from another bank for the same plane is
-ready in the same cycle. Each such response that the plane's arbiter serves first
-delays it by one cycle, so with one competing hit it answers in 13. A floating-point
-atomic that hits answers in 14 cycles at
-most while no more than two other floating-point atomics to its word are ahead of it;
-each further one adds three cycles.
+its response. With no other traffic, a hit answers in cycle 10. Each floating-point
+atomic to a word holds the next atomic to that word until three cycles after its own
+issue. For atomics to one word sent one per cycle, an integer atomic one or two cycles
+behind a floating-point atomic answers in 12 cycles at most, and the third of three
+floating-point atomics in 14, while no response from another bank for the same plane
+is ready in the same cycle. Each such response that the plane's arbiter serves first
+delays it by one cycle, so with one competing hit the integer atomic answers in 13.
+Each further floating-point atomic ahead adds three cycles. Atomics to one word that
+several planes send in the same cycle reach the bank one per cycle and wait longer,
+so three FADDs sent together on planes 0, 1 and 2 answer in 10, 13 and 16 cycles.
 
-Throughput. With every request hitting and spread over the four banks, the block
-completes four atomics per cycle. One word sustains one integer atomic per cycle, or
-one floating-point atomic every three cycles.
+Throughput. With every request hitting and spread evenly over the four banks (each
+plane's requests in turn to banks 0 to 3), the block completes four atomics per cycle.
+With banks drawn at random it completes about 3,800 to 3,900 per 1,000 cycles,
+because a momentary excess at one bank fills the planes' shared request buffers. One
+word sustains one integer atomic per cycle, or one floating-point atomic every three
+cycles.
 
 AXI4 usage
 ----------
@@ -228,8 +235,8 @@ whether or not the value changes. A line that only atomics with an unknown opcod
 have touched since its fill stays clean, and a clean line is never written back.
 
 - A read whose beats carry SLVERR or DECERR installs nothing. Every atomic that waited
-  for that line returns status 1 with old value 0, and writes nothing. Register
-  ``READ_ERRORS`` counts such reads.
+  for that line, whatever its opcode, returns status 1 with old value 0, and writes
+  nothing. Register ``READ_ERRORS`` counts such reads.
 - A write response of SLVERR or DECERR is counted in ``WRITE_ERRORS``. The data of that
   write is lost.
 - The block keeps ``rready`` and ``bready`` low only while it cannot take the beat.
@@ -259,13 +266,17 @@ Bits       Field
 A request whose node number equals ``ring_node_id`` is taken off the ring (its slot
 leaves empty) and carried out in the core domain. Its response, with the same address,
 write bit and node number, the response bit set and the read data, is put on the ring
-in the first empty slot after the access completes, which is within 20 ring cycles
-while the core is running. Every other frame is passed on unchanged.
+in the first empty slot after the access completes. While the core is running, the
+response is on ``ring_out_*`` within 20 ring cycles of the request's arrival at
+``ring_in_*`` if an empty slot passes, and in 8 to 9 ring cycles on an empty ring.
+Every other frame is passed on unchanged.
 
 The ring master must wait for the response before it sends another request to the
-same node. A request for this node that arrives while the node is busy, or while the
-ring domain is in reset, is passed on unchanged, so the master sees its own request
-come back.
+same node. The node is busy from taking a request off the ring until its response is
+on the ring, and after a ring reset until the core has finished the access that the
+reset cut off. A request for this node that arrives while the node is busy, or while
+the ring domain is in reset, is passed on unchanged, so the master sees its own
+request come back.
 
 Registers
 ~~~~~~~~~
@@ -280,14 +291,15 @@ Addr     Name              Access  Description
 0x01     ``SCRATCH``       RW      Free for software; reset value 0
 0x02     ``READ_ERRORS``   RO/C    Fills that ended with an error response
 0x03     ``WRITE_ERRORS``  RO/C    Write-backs that ended with an error response
-0x04     ``MISSES0``       RO/C    Misses in bank 0 (one per atomic that enters replay)
+0x04     ``MISSES0``       RO/C    Misses in bank 0 (one per atomic that enters replay, once however often it misses again)
 0x05     ``MISSES1``       RO/C    Misses in bank 1
 0x06     ``MISSES2``       RO/C    Misses in bank 2
 0x07     ``MISSES3``       RO/C    Misses in bank 3
 =======  ================  ======  ==========================================================
 
 A write to a read-only register other than a counter, or any access to another
-address, returns the error bit and changes nothing.
+address, returns the error bit and changes nothing. The data of an error response is
+0 for an unknown address and the value of ``ID`` for a write to ``ID``.
 
 The response to a write carries the register's value from before the write, so a
 write to a counter reads and clears it. An event in the same cycle as the clearing
@@ -402,9 +414,11 @@ Reads of a line soon after its write-back      As the traffic demands.          
                                                                                      wait at the bank's input.
 =============================================  ====================================  ====================================
 
-At the planes a request let in answers as a hit, with the latency of a hit, where the
-base revision answers it after a fill. Every word still has one serial order, and
-requests from different planes still have no order between them.
+At the planes a request let in answers as a hit, later than a lone hit only by the
+cycles in which it waited at the index hold (13 cycles when the victim became dirty
+after its eviction was chosen), where the base revision answers it after a fill.
+Every word still has one serial order, and requests from different planes still have
+no order between them.
 
 Scan chains
 -----------

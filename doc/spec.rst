@@ -8,8 +8,9 @@ execute in the bank against a small direct-mapped cache of hot lines. A miss wai
 in the bank's replay queue while the line is filled over a 256-bit AXI4 port. Every
 atomic returns the old value of its word, and every word sees one serial order.
 
-With every request hitting and spread over the banks, the block completes four
-atomics per cycle at 900 MHz. One word sustains one integer atomic per cycle, or one
+With every request hitting and spread evenly over the banks, the block completes
+four atomics per cycle at 900 MHz, and about 3,800 to 3,900 per 1,000 cycles with
+banks drawn at random. One word sustains one integer atomic per cycle, or one
 floating-point atomic every three cycles. The ports, flit formats, registers and the
 outcome of every conflict seen from outside are given in the interface guide,
 "Banyoles-ASU interface". This guide tells you how the block is built and why its
@@ -72,7 +73,7 @@ Byte addresses are 40 bits, atomics are 32-bit aligned and a line is 64 bytes.
 ================  ============  =============================================================
 Field             Bits          Use
 ================  ============  =============================================================
-line address      [39:6]        XOR-folded to two bits gives the bank
+line address      [39:6]        the XOR of its 17 two-bit slices, [7:6] to [39:38], is the bank
 tag               [39:12]       28 bits, exactly the width of the tag macro
 index             [11:6]        one of 64 lines in the bank
 row               [11:5]        one of 128 rows, two per line
@@ -492,11 +493,15 @@ Derived sizes
 Request buffer, 8 per plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An entry freed by a grant at edge 2 returns its credit at the pins from edge 3. The
-fabric captures it at edge 4 and drives a flit ``t`` cycles later. That flit is
-captured at edge ``5 + t`` and written into the buffer at ``6 + t``. An entry is
-therefore out of use for ``4 + t`` cycles. Eight entries keep a plane at one flit per
-cycle while the fabric turns a credit into a flit in 4 cycles or less. Each bank
+An entry freed by a grant at edge 2 returns its credit at the pins from edge 4,
+because the plane receiver registers the grants before it counts them. The fabric
+captures the credit at edge 5 and drives a flit ``t`` cycles later. That flit is
+captured at edge ``6 + t`` and written into the buffer at ``7 + t``. With its own
+cycle in the buffer, an entry comes round every ``6 + t`` cycles. Eight entries keep
+a plane at one flit per cycle while the fabric turns a credit into a flit in 2 cycles
+or less, and give 8 flits in 9 cycles at ``t = 3`` and 8 in 10 at ``t = 4``. The
+block's four atomics per cycle, spread over eight planes, need half a flit per plane
+per cycle, which eight entries give at any turn-around up to 10 cycles. Each bank
 queue's head is granted on its own, so a flit waits only behind flits to its own
 bank. A bank that stops can still fill the whole buffer of a plane.
 
@@ -547,8 +552,10 @@ Fill request credits, 2 per bank
 A fill request sent at edge ``n`` is captured by the AXI unit at ``n + 1``. The read
 address is driven from ``n + 2`` and, with ``arready`` high, accepted at ``n + 3``,
 which returns the credit. The bank captures it at ``n + 4`` and can send again at
-``n + 5``. One credit would hold a bank to one fill request per 5 cycles. Two let it
-send two misses back to back. The bank's one-line fill buffer, busy for about 18
+``n + 5``. One credit would hold a bank to one fill request per 5 cycles. The miss unit takes
+one replay entry at a time and passes its two eviction operations and a check before
+it takes the next, so it sends at most one fill request every four cycles. Two
+credits keep the credits from slowing it. The bank's one-line fill buffer, busy for about 18
 cycles per line from the first transfer to ``fill_credit``, limits the fill rate long
 before the request credits do.
 

@@ -134,9 +134,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* D
 # The deferred-eviction change puts up to ten gates of its address
 # compare and deferral logic, and the detours of their wires to the spare
 # clusters, on the paths into the registers behind the issue stage's
-# victim and fill-issue logic. Repair keeps 350 ps of setup slack there,
-# which the change's first mapping onto spares showed it needs. These
-# registers were chosen with the change known.
+# victim and fill-issue logic. Repair keeps 420 ps of setup slack there,
+# which the change's mapping onto the gated bank's spares showed it needs.
+# These registers were chosen with the change known.
 set eco_margin 420
 set eco_margin_uncertainty 35
 set eco_margin_registers {
