@@ -64,6 +64,8 @@ module asu_axi_memory
   int ready_percent = 100;
   int read_ready_percent = -1;
   int write_ready_percent = -1;
+  int aw_ready_percent = -1;
+  int w_ready_percent = -1;
   int gap_percent = 0;
   bit interleave = 0;
   logic [63:0] seed = 64'h5DEE_CE66_D1CE_4E5B;
@@ -208,13 +210,22 @@ module asu_axi_memory
     end
   endfunction
 
-  // A channel setting below zero follows ready_percent
+  // A channel setting below zero follows ready_percent, and the AW and W
+  // settings follow write_ready_percent
   function automatic int read_ready();
     return read_ready_percent < 0 ? ready_percent : read_ready_percent;
   endfunction
 
   function automatic int write_ready();
     return write_ready_percent < 0 ? ready_percent : write_ready_percent;
+  endfunction
+
+  function automatic int aw_ready();
+    return aw_ready_percent < 0 ? write_ready() : aw_ready_percent;
+  endfunction
+
+  function automatic int w_ready();
+    return w_ready_percent < 0 ? write_ready() : w_ready_percent;
   endfunction
 
   function automatic int random_delay(int base);
@@ -297,6 +308,9 @@ module asu_axi_memory
       axi_rdata <= '0;
       axi_rresp <= '0;
       axi_rlast <= 1'b0;
+
+      // A valid may drop without a handshake while rst_n is low, because the
+      // master is reset too, so the stability checks start again after the reset.
       previous_awvalid <= 1'b0;
       previous_arvalid <= 1'b0;
       previous_wvalid <= 1'b0;
@@ -491,8 +505,8 @@ module asu_axi_memory
       end
 
       // ready outputs
-      axi_awready <= chance(write_ready());
-      axi_wready <= chance(write_ready());
+      axi_awready <= chance(aw_ready());
+      axi_wready <= chance(w_ready());
       axi_arready <= chance(read_ready());
     end
   end

@@ -344,6 +344,14 @@ module asu_tb;
   int reset_edges = 0;
   int release_edges = 0;
   bit release_watch = 0;
+  bit valid_reset_watch = 0;
+  int valid_high_edges [3] = '{default: 0};
+  int valid_last_edge [3] = '{default: 0};
+  string valid_names [3] = '{"axi_awvalid", "axi_wvalid", "axi_arvalid"};
+
+  // Bit 0 is awvalid, bit 1 wvalid and bit 2 arvalid
+  logic [2:0] axi_valids;
+  assign axi_valids = {axi_arvalid, axi_wvalid, axi_awvalid};
 
   always @(posedge clk) begin
     logic [7:0] valid_next;
@@ -373,6 +381,23 @@ module asu_tb;
       end
       if (axi_awvalid || axi_wvalid || axi_arvalid || axi_rready || axi_bready) begin
         fail("core in reset: an AXI4 valid or ready output is high");
+      end
+    end
+
+    // A timing exception on the rise of rst_n at the AXI4 valid outputs rests
+    // on these staying low at the first four edges after it
+    if (checks_on && rst_n && release_edges <= 4 && axi_valids != 0) begin
+      fail($sformatf("edge %0d after rst_n rose: awvalid %0d wvalid %0d arvalid %0d, all must stay low for four edges",
+                     release_edges, axi_awvalid, axi_wvalid, axi_arvalid));
+    end
+
+    // note the AXI4 valids at each edge while rst_n is low
+    if (valid_reset_watch && !rst_n) begin
+      for (int v = 0; v < 3; v++) begin
+        if (axi_valids[v]) begin
+          valid_high_edges[v]++;
+          valid_last_edge[v] = reset_edges;
+        end
       end
     end
     if (rst_n && release_watch && plane_link_up == 8'hFF) begin
@@ -771,6 +796,8 @@ module asu_tb;
     u_memory.ready_percent = 100;
     u_memory.read_ready_percent = -1;
     u_memory.write_ready_percent = -1;
+    u_memory.aw_ready_percent = -1;
+    u_memory.w_ready_percent = -1;
     u_memory.gap_percent = 0;
     u_memory.interleave = 0;
   endfunction
@@ -782,6 +809,8 @@ module asu_tb;
     u_memory.ready_percent = 50;
     u_memory.read_ready_percent = -1;
     u_memory.write_ready_percent = -1;
+    u_memory.aw_ready_percent = -1;
+    u_memory.w_ready_percent = -1;
     u_memory.gap_percent = 30;
     u_memory.interleave = 1;
   endfunction
@@ -1516,6 +1545,10 @@ module asu_tb;
     fills_of_every_bank_reads_throttled();
     ring_read_expect(8'h02, 32'(u_memory.read_errors_sent - 2), "READ_ERRORS");
 
+    // read every word back before the core resets forget them
+    read_back("axi before the core resets");
+    valids_in_reset();
+
     // more stress with the counters clear
     set_memory_stress();
     for (int k = 0; k < 600; k++) begin
@@ -1802,6 +1835,100 @@ module asu_tb;
     end
     drain("every bank missing continuously, reads only throttled");
     set_memory_defaults();
+  endtask
+
+  // A core reset while one AXI4 valid waits for its ready. The ready of one
+  // channel is held low while a miss evicts a dirty line: AW and W for the
+  // write-back, AR for the fill read that follows. The valid must be low 10 ps
+  // after rst_n falls and at every edge while it is low.
+  task automatic valids_in_reset();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    real fractions [3] = '{0.37, 0.55, 0.81};
+    int high;
+    int waited;
+    int ids [$];
+
+    for (int channel = 0; channel < 3; channel++) begin
+      $display("  core reset while %s waits for its ready", valid_names[channel]);
+      set_memory_defaults();
+      line_a = line_address(channel, 42, 620 + channel, 0);
+      line_b = line_address(channel, 42, 630 + channel, 0);
+
+      // make line A dirty
+      void'(send(channel, OP_XOR, line_a + 40'd12, random32()));
+      void'(send(channel + 1, OP_ADD, line_a + 40'd44, 32'd5));
+      drain("dirty line before the held ready");
+
+      // hold one ready low and evict A with a miss on B
+      case (channel)
+        0: u_memory.aw_ready_percent = 0;
+        1: u_memory.w_ready_percent = 0;
+        default: u_memory.read_ready_percent = 0;
+      endcase
+      void'(send(channel + 2, OP_ADD, line_b + 40'd8, 32'd1));
+
+      // wait for the valid to stay high for three edges
+      high = 0;
+      waited = 0;
+      while (high < 3 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+        high = axi_valids[channel] ? high + 1 : 0;
+      end
+      if (high < 3) begin
+        fail($sformatf("%s did not rise and wait for its ready", valid_names[channel]));
+      end
+
+      // drop rst_n between two edges and look 10 ps later
+      @(posedge clk);
+      #(period_ns * fractions[channel]);
+      valid_high_edges = '{default: 0};
+      valid_last_edge = '{default: 0};
+      valid_reset_watch = 1;
+      rst_n = 1'b0;
+      #0.010;
+      if (axi_valids != 0) begin
+        fail($sformatf("10 ps after rst_n fell with %s waiting: awvalid %0d wvalid %0d arvalid %0d, all must be low",
+                       valid_names[channel], axi_awvalid, axi_wvalid, axi_arvalid));
+      end
+
+      // hold the reset for six edges, then release it between two edges
+      repeat (6) @(posedge clk);
+      for (int p = 0; p < PLANES; p++) begin
+        send_queue[p].delete();
+      end
+      check.forget_all();
+      #(period_ns * 0.61);
+      rst_n = 1'b1;
+      valid_reset_watch = 0;
+      for (int v = 0; v < 3; v++) begin
+        if (valid_high_edges[v] > 0) begin
+          fail($sformatf("%s high at %0d clk edges while rst_n was low, the last %0d edges after the fall",
+                         valid_names[v], valid_high_edges[v], valid_last_edge[v]));
+        end
+      end
+      set_memory_defaults();
+      wait_link_up();
+
+      // send traffic to both lines and to other banks
+      ids.delete();
+      ids.push_back(send(0, OP_ADD, line_a + 40'd12, 32'd1));
+      ids.push_back(send(1, OP_XOR, line_b + 40'd8, 32'h0000_FFFF));
+      for (int k = 0; k < 24; k++) begin
+        ids.push_back(send(k % PLANES, random_int_op(),
+                           line_address(k % 4, 43, 640 + k / 4, k % 16), small_operand(),
+                           small_operand(), cycle + k));
+      end
+      drain("traffic after a reset with a valid waiting");
+      foreach (ids[i]) begin
+        if (!check.log[ids[i]].done || check.log[ids[i]].status != 2'd0) begin
+          fail($sformatf("%s at %010h after the reset with %s waiting was not served",
+                         op_name(check.log[ids[i]].opcode), check.log[ids[i]].addr,
+                         valid_names[channel]));
+        end
+      end
+    end
   endtask
 
   // Every atomic listed waited for a failed fill and answers status 1
