@@ -2005,6 +2005,7 @@ module asu_tb;
     drain("credits returned");
     pools_full();
     plane_cap(5, 2, 1);
+    capped_planes_on_own_banks();
     read_back("credits");
   endtask
 
@@ -2131,6 +2132,143 @@ module asu_tb;
       withhold[plane] = 0;
       drain("plane cap released");
     end
+  endtask
+
+  // A count over 1,000 cycles moves by a few answers with the responses that
+  // wait in the pools at its two ends, so it may fall short of the bar by up
+  // to one cycle of the four banks' answers
+  localparam int WINDOW_SLACK = 4;
+
+  // Planes at their cap, each in a bank of its own, must not slow the other
+  // planes. The first arrangement puts planes 5 and 1 at banks 0 and 2, the
+  // next 19 pair every plane with others and take every ordered pair of banks,
+  // and the last caps three planes. Each is judged at the workload run's
+  // 4,000 answers per 1,000 cycles, and so is each baseline with the capped
+  // planes idle.
+  task automatic capped_planes_on_own_banks();
+    int planes [$];
+    int banks [$];
+    int none [$];
+    int figure;
+    int failed;
+    string name;
+
+    $display("  planes at their cap, each in a bank of its own, beside free planes at full rate");
+    warm_lines(8, "eight lines in every bank");
+
+    // measure the baseline with planes 5 and 1 idle
+    planes = '{5, 1};
+    capped_arrangement(planes, none, figure);
+    $display("FIGURE six_free_planes_ops_per_kcycle %0d", figure);
+    void'(below_bar("six free planes with planes 5 and 1 idle", figure));
+
+    // cap two planes at a time
+    failed = 0;
+    for (int i = 0; i < 20; i++) begin
+      if (i == 0) begin
+        planes = '{5, 1};
+        banks = '{0, 2};
+      end else begin
+        planes = '{i % PLANES, (i + 1 + i % 7) % PLANES};
+        banks = '{i % 4, (i + 1 + i / 4 % 3) % 4};
+      end
+      capped_arrangement(planes, banks, figure);
+      name = $sformatf("planes %0d and %0d capped at banks %0d and %0d", planes[0], planes[1],
+                       banks[0], banks[1]);
+      $display("FIGURE capped_planes_%0d_%0d_banks_%0d_%0d_ops_per_kcycle %0d", planes[0],
+               planes[1], banks[0], banks[1], figure);
+      failed += below_bar(name, figure);
+    end
+    $display("  %0d of 20 arrangements of two capped planes fell below the bar", failed);
+
+    // cap three planes, after their own baseline
+    planes = '{5, 1, 6};
+    banks = '{0, 2, 3};
+    capped_arrangement(planes, none, figure);
+    $display("FIGURE five_free_planes_ops_per_kcycle %0d", figure);
+    void'(below_bar("five free planes with planes 5, 1 and 6 idle", figure));
+    capped_arrangement(planes, banks, figure);
+    $display("FIGURE capped_planes_5_1_6_banks_0_2_3_ops_per_kcycle %0d", figure);
+    void'(below_bar("planes 5, 1 and 6 capped at banks 0, 2 and 3", figure));
+  endtask
+
+  function automatic int below_bar(string label, int figure);
+    if (figure < 4000 - WINDOW_SLACK) begin
+      fail($sformatf("%s: the free planes answered %0d per 1000 cycles, specified 4000", label,
+                     figure));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Each capped plane uses up its response credits and sends 10 hits to its
+  // bank, whose responses then wait in that bank's pool. With no banks given
+  // the planes stay idle. The free planes then send hits at full rate for
+  // 1,500 cycles, each plane to banks 0 to 3 in turn, and the figure is the
+  // number of their answers in cycles 400 to 1,400.
+  task automatic capped_arrangement(int planes [$], int banks [$], output int figure);
+    bit free [PLANES];
+    int bank_turn [PLANES];
+    longint mark;
+
+    free = '{default: 1};
+    foreach (planes[i]) begin
+      free[planes[i]] = 0;
+    end
+
+    // cap each plane in its bank
+    foreach (banks[i]) begin
+      take_response_credits(planes[i]);
+    end
+    foreach (banks[i]) begin
+      for (int k = 0; k < 10; k++) begin
+        void'(send(planes[i], random_int_op(), work_address(banks[i], k % 8, 2 * k),
+                   small_operand(), small_operand()));
+      end
+      wait_cycles(30);
+    end
+    foreach (banks[i]) begin
+      if (outstanding_on(planes[i]) != 10 || send_queue[planes[i]].size() != 0) begin
+        fail($sformatf("plane %0d has %0d of 10 requests waiting in bank %0d", planes[i],
+                       outstanding_on(planes[i]), banks[i]));
+      end
+    end
+
+    // send from the free planes at full rate
+    mark = 0;
+    figure = 0;
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      if (step == 400 || step == 1400) begin
+        longint answers;
+        answers = 0;
+        for (int p = 0; p < PLANES; p++) begin
+          answers += free[p] ? answered_on_plane[p] : 0;
+        end
+        if (step == 400) begin
+          mark = answers;
+        end else begin
+          figure = int'(answers - mark);
+        end
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (free[p] && send_queue[p].size() < 4) begin
+          void'(send(p, random_int_op(),
+                     work_address(bank_turn[p] % 4, random_below(8), random_below(16)),
+                     small_operand(), small_operand()));
+          bank_turn[p]++;
+        end
+      end
+    end
+
+    // release the capped planes
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    foreach (planes[i]) begin
+      withhold[planes[i]] = 0;
+    end
+    drain("capped planes released");
   endtask
 
   // Use up the response credits that the plane has granted, then grant no more
