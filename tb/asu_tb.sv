@@ -511,6 +511,8 @@ module asu_tb;
   int ring_latency = 0;
   int ring_latency_max = 0;
   int ring_passed = 0;
+  int ring_bounces = 0;
+  int scratch_write_answers = 0;
   bit ring_core_reset_seen = 0;
 
   function automatic bit own_request(logic [47:0] frame);
@@ -526,6 +528,7 @@ module asu_tb;
         if (ring_out_valid) begin
           if (ring_out_flit == sent_flit[1]) begin
             ring_bounced = 1;
+            ring_bounces++;
           end else begin
             fail($sformatf("ring: request %012h for this node came out as %012h", sent_flit[1],
                            ring_out_flit));
@@ -541,6 +544,9 @@ module asu_tb;
           ring_passed++;
         end
       end else if (ring_out_valid) begin
+        if (ring_out_flit[44:40] == {NODE, 2'b11} && ring_out_flit[39:32] == 8'h01) begin
+          scratch_write_answers++;
+        end
         if (ring_waiting && ring_taken && ring_out_flit[41] && ring_out_flit[44:42] == NODE) begin
           ring_response = ring_out_flit;
           ring_answered = 1;
@@ -2365,6 +2371,7 @@ module asu_tb;
     reset_with_every_plane_busy();
     counters_after_reset();
     reset_during_ring_access();
+    reset_around_ring_write();
     read_back("core_reset");
   endtask
 
@@ -2505,6 +2512,99 @@ module asu_tb;
     end
     ring_core_reset_seen = 0;
     $display("  ID read with a core reset at 36 points of the access");
+  endtask
+
+  // A ring write of SCRATCH with the core reset falling from 3 ns before to
+  // 6 ns after R, the ring edge at which the node takes the frame, in steps of
+  // 100 ps. The write must be carried out exactly once: answered with the old
+  // value and then cleared by the reset, or answered with 0 and done after it.
+  task automatic reset_around_ring_write();
+    logic [47:0] frame;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] answer;
+    logic [31:0] value;
+    bit write_error;
+    bit read_error;
+    int offset_ps;
+    int tried;
+    int broken;
+    int answers_before;
+    int bounces_before;
+    real hold_cycles;
+    string outcome;
+
+    ring_core_reset_seen = 1;
+    tried = 0;
+    broken = 0;
+    for (int step = 0; step < 90; step++) begin
+      offset_ps = -3000 + 100 * step;
+      hold_cycles = 8.0 + 0.1 * (step % 10);
+      old_value = 32'h0D1D_0000 | 32'(step);
+      new_value = 32'h0E1E_0000 | 32'(step);
+      frame = ring_frame(1'b1, 8'h01, new_value, NODE, 1'b0);
+
+      // write the old value and wait for its answer
+      ring_write_expect(8'h01, old_value, 0, "SCRATCH before the reset");
+
+      // queue the write at a falling ring edge, for the master to drive at the next rising edge
+      @(negedge ring_clk);
+      answers_before = scratch_write_answers;
+      bounces_before = ring_bounces;
+      fork
+        ring_access(1'b1, 8'h01, new_value, answer, write_error);
+        begin
+          @(posedge ring_clk);
+          #0.5;
+          if (!ring_in_valid || ring_in_flit != frame) begin
+            fail($sformatf("ring: write %012h is not on ring_in one ring cycle before R", frame));
+          end
+
+          // drop rst_n at the offset from R, one ring period after this edge
+          #((3500 + offset_ps) / 1000.0);
+          rst_n = 1'b0;
+          #(period_ns * hold_cycles);
+          for (int p = 0; p < PLANES; p++) begin
+            send_queue[p].delete();
+          end
+          check.forget_all();
+          rst_n = 1'b1;
+        end
+      join
+      wait_link_up();
+      ring_access(1'b0, 8'h01, 32'd0, value, read_error);
+      repeat (30) @(negedge ring_clk);
+
+      // judge the outcome
+      tried++;
+      if (answer == old_value && value == 0) begin
+        outcome = "done before the reset";
+      end else if (answer == 0 && value == new_value) begin
+        outcome = "done after the reset";
+      end else begin
+        outcome = "broke the rule";
+        broken++;
+        fail($sformatf("ring: write of SCRATCH with the core reset %0.1f ns from R answered %08h, then SCRATCH read %08h (old %08h, new %08h)",
+                       offset_ps / 1000.0, answer, value, old_value, new_value));
+      end
+      if (write_error || read_error) begin
+        fail($sformatf("ring: error bit on SCRATCH with the core reset %0.1f ns from R",
+                       offset_ps / 1000.0));
+      end
+      if (ring_bounces != bounces_before) begin
+        fail($sformatf("ring: write with the core reset %0.1f ns from R was passed on, not taken at R",
+                       offset_ps / 1000.0));
+      end
+      if (scratch_write_answers - answers_before != 1) begin
+        fail($sformatf("ring: write with the core reset %0.1f ns from R answered %0d times",
+                       offset_ps / 1000.0, scratch_write_answers - answers_before));
+      end
+      $display("  core reset %4.1f ns from R, low %0.1f cycles: answered %08h, SCRATCH %08h, %s",
+               offset_ps / 1000.0, hold_cycles, answer, value, outcome);
+    end
+    ring_core_reset_seen = 0;
+    $display("FIGURE ring_write_reset_offsets %0d", tried);
+    $display("FIGURE ring_write_reset_offsets_broken %0d", broken);
   endtask
 
   // A core reset at every point of a dirty eviction, from its miss to the
