@@ -344,6 +344,14 @@ module asu_tb;
   int reset_edges = 0;
   int release_edges = 0;
   bit release_watch = 0;
+  bit valid_reset_watch = 0;
+  int valid_high_edges [3] = '{default: 0};
+  int valid_last_edge [3] = '{default: 0};
+  string valid_names [3] = '{"axi_awvalid", "axi_wvalid", "axi_arvalid"};
+
+  // Bit 0 is awvalid, bit 1 wvalid and bit 2 arvalid
+  logic [2:0] axi_valids;
+  assign axi_valids = {axi_arvalid, axi_wvalid, axi_awvalid};
 
   always @(posedge clk) begin
     logic [7:0] valid_next;
@@ -373,6 +381,23 @@ module asu_tb;
       end
       if (axi_awvalid || axi_wvalid || axi_arvalid || axi_rready || axi_bready) begin
         fail("core in reset: an AXI4 valid or ready output is high");
+      end
+    end
+
+    // A timing exception on the rise of rst_n at the AXI4 valid outputs rests
+    // on these staying low at the first four edges after it
+    if (checks_on && rst_n && release_edges <= 4 && axi_valids != 0) begin
+      fail($sformatf("edge %0d after rst_n rose: awvalid %0d wvalid %0d arvalid %0d, all must stay low for four edges",
+                     release_edges, axi_awvalid, axi_wvalid, axi_arvalid));
+    end
+
+    // note the AXI4 valids at each edge while rst_n is low
+    if (valid_reset_watch && !rst_n) begin
+      for (int v = 0; v < 3; v++) begin
+        if (axi_valids[v]) begin
+          valid_high_edges[v]++;
+          valid_last_edge[v] = reset_edges;
+        end
       end
     end
     if (rst_n && release_watch && plane_link_up == 8'hFF) begin
@@ -486,6 +511,8 @@ module asu_tb;
   int ring_latency = 0;
   int ring_latency_max = 0;
   int ring_passed = 0;
+  int ring_bounces = 0;
+  int scratch_write_answers = 0;
   bit ring_core_reset_seen = 0;
 
   function automatic bit own_request(logic [47:0] frame);
@@ -501,6 +528,7 @@ module asu_tb;
         if (ring_out_valid) begin
           if (ring_out_flit == sent_flit[1]) begin
             ring_bounced = 1;
+            ring_bounces++;
           end else begin
             fail($sformatf("ring: request %012h for this node came out as %012h", sent_flit[1],
                            ring_out_flit));
@@ -516,6 +544,9 @@ module asu_tb;
           ring_passed++;
         end
       end else if (ring_out_valid) begin
+        if (ring_out_flit[44:40] == {NODE, 2'b11} && ring_out_flit[39:32] == 8'h01) begin
+          scratch_write_answers++;
+        end
         if (ring_waiting && ring_taken && ring_out_flit[41] && ring_out_flit[44:42] == NODE) begin
           ring_response = ring_out_flit;
           ring_answered = 1;
@@ -771,6 +802,8 @@ module asu_tb;
     u_memory.ready_percent = 100;
     u_memory.read_ready_percent = -1;
     u_memory.write_ready_percent = -1;
+    u_memory.aw_ready_percent = -1;
+    u_memory.w_ready_percent = -1;
     u_memory.gap_percent = 0;
     u_memory.interleave = 0;
   endfunction
@@ -782,6 +815,8 @@ module asu_tb;
     u_memory.ready_percent = 50;
     u_memory.read_ready_percent = -1;
     u_memory.write_ready_percent = -1;
+    u_memory.aw_ready_percent = -1;
+    u_memory.w_ready_percent = -1;
     u_memory.gap_percent = 30;
     u_memory.interleave = 1;
   endfunction
@@ -1516,6 +1551,10 @@ module asu_tb;
     fills_of_every_bank_reads_throttled();
     ring_read_expect(8'h02, 32'(u_memory.read_errors_sent - 2), "READ_ERRORS");
 
+    // read every word back before the core resets forget them
+    read_back("axi before the core resets");
+    valids_in_reset();
+
     // more stress with the counters clear
     set_memory_stress();
     for (int k = 0; k < 600; k++) begin
@@ -1804,6 +1843,100 @@ module asu_tb;
     set_memory_defaults();
   endtask
 
+  // A core reset while one AXI4 valid waits for its ready. The ready of one
+  // channel is held low while a miss evicts a dirty line: AW and W for the
+  // write-back, AR for the fill read that follows. The valid must be low 10 ps
+  // after rst_n falls and at every edge while it is low.
+  task automatic valids_in_reset();
+    logic [39:0] line_a;
+    logic [39:0] line_b;
+    real fractions [3] = '{0.37, 0.55, 0.81};
+    int high;
+    int waited;
+    int ids [$];
+
+    for (int channel = 0; channel < 3; channel++) begin
+      $display("  core reset while %s waits for its ready", valid_names[channel]);
+      set_memory_defaults();
+      line_a = line_address(channel, 42, 620 + channel, 0);
+      line_b = line_address(channel, 42, 630 + channel, 0);
+
+      // make line A dirty
+      void'(send(channel, OP_XOR, line_a + 40'd12, random32()));
+      void'(send(channel + 1, OP_ADD, line_a + 40'd44, 32'd5));
+      drain("dirty line before the held ready");
+
+      // hold one ready low and evict A with a miss on B
+      case (channel)
+        0: u_memory.aw_ready_percent = 0;
+        1: u_memory.w_ready_percent = 0;
+        default: u_memory.read_ready_percent = 0;
+      endcase
+      void'(send(channel + 2, OP_ADD, line_b + 40'd8, 32'd1));
+
+      // wait for the valid to stay high for three edges
+      high = 0;
+      waited = 0;
+      while (high < 3 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+        high = axi_valids[channel] ? high + 1 : 0;
+      end
+      if (high < 3) begin
+        fail($sformatf("%s did not rise and wait for its ready", valid_names[channel]));
+      end
+
+      // drop rst_n between two edges and look 10 ps later
+      @(posedge clk);
+      #(period_ns * fractions[channel]);
+      valid_high_edges = '{default: 0};
+      valid_last_edge = '{default: 0};
+      valid_reset_watch = 1;
+      rst_n = 1'b0;
+      #0.010;
+      if (axi_valids != 0) begin
+        fail($sformatf("10 ps after rst_n fell with %s waiting: awvalid %0d wvalid %0d arvalid %0d, all must be low",
+                       valid_names[channel], axi_awvalid, axi_wvalid, axi_arvalid));
+      end
+
+      // hold the reset for six edges, then release it between two edges
+      repeat (6) @(posedge clk);
+      for (int p = 0; p < PLANES; p++) begin
+        send_queue[p].delete();
+      end
+      check.forget_all();
+      #(period_ns * 0.61);
+      rst_n = 1'b1;
+      valid_reset_watch = 0;
+      for (int v = 0; v < 3; v++) begin
+        if (valid_high_edges[v] > 0) begin
+          fail($sformatf("%s high at %0d clk edges while rst_n was low, the last %0d edges after the fall",
+                         valid_names[v], valid_high_edges[v], valid_last_edge[v]));
+        end
+      end
+      set_memory_defaults();
+      wait_link_up();
+
+      // send traffic to both lines and to other banks
+      ids.delete();
+      ids.push_back(send(0, OP_ADD, line_a + 40'd12, 32'd1));
+      ids.push_back(send(1, OP_XOR, line_b + 40'd8, 32'h0000_FFFF));
+      for (int k = 0; k < 24; k++) begin
+        ids.push_back(send(k % PLANES, random_int_op(),
+                           line_address(k % 4, 43, 640 + k / 4, k % 16), small_operand(),
+                           small_operand(), cycle + k));
+      end
+      drain("traffic after a reset with a valid waiting");
+      foreach (ids[i]) begin
+        if (!check.log[ids[i]].done || check.log[ids[i]].status != 2'd0) begin
+          fail($sformatf("%s at %010h after the reset with %s waiting was not served",
+                         op_name(check.log[ids[i]].opcode), check.log[ids[i]].addr,
+                         valid_names[channel]));
+        end
+      end
+    end
+  endtask
+
   // Every atomic listed waited for a failed fill and answers status 1
   function automatic void expect_fill_errors(int ids [$], string label);
     foreach (ids[i]) begin
@@ -1878,6 +2011,7 @@ module asu_tb;
     drain("credits returned");
     pools_full();
     plane_cap(5, 2, 1);
+    capped_planes_on_own_banks();
     read_back("credits");
   endtask
 
@@ -2006,6 +2140,143 @@ module asu_tb;
     end
   endtask
 
+  // A count over 1,000 cycles moves by a few answers with the responses that
+  // wait in the pools at its two ends, so it may fall short of the bar by up
+  // to one cycle of the four banks' answers
+  localparam int WINDOW_SLACK = 4;
+
+  // Planes at their cap, each in a bank of its own, must not slow the other
+  // planes. The first arrangement puts planes 5 and 1 at banks 0 and 2, the
+  // next 19 pair every plane with others and take every ordered pair of banks,
+  // and the last caps three planes. Each is judged at the workload run's
+  // 4,000 answers per 1,000 cycles, and so is each baseline with the capped
+  // planes idle.
+  task automatic capped_planes_on_own_banks();
+    int planes [$];
+    int banks [$];
+    int none [$];
+    int figure;
+    int failed;
+    string name;
+
+    $display("  planes at their cap, each in a bank of its own, beside free planes at full rate");
+    warm_lines(8, "eight lines in every bank");
+
+    // measure the baseline with planes 5 and 1 idle
+    planes = '{5, 1};
+    capped_arrangement(planes, none, figure);
+    $display("FIGURE six_free_planes_ops_per_kcycle %0d", figure);
+    void'(below_bar("six free planes with planes 5 and 1 idle", figure));
+
+    // cap two planes at a time
+    failed = 0;
+    for (int i = 0; i < 20; i++) begin
+      if (i == 0) begin
+        planes = '{5, 1};
+        banks = '{0, 2};
+      end else begin
+        planes = '{i % PLANES, (i + 1 + i % 7) % PLANES};
+        banks = '{i % 4, (i + 1 + i / 4 % 3) % 4};
+      end
+      capped_arrangement(planes, banks, figure);
+      name = $sformatf("planes %0d and %0d capped at banks %0d and %0d", planes[0], planes[1],
+                       banks[0], banks[1]);
+      $display("FIGURE capped_planes_%0d_%0d_banks_%0d_%0d_ops_per_kcycle %0d", planes[0],
+               planes[1], banks[0], banks[1], figure);
+      failed += below_bar(name, figure);
+    end
+    $display("  %0d of 20 arrangements of two capped planes fell below the bar", failed);
+
+    // cap three planes, after their own baseline
+    planes = '{5, 1, 6};
+    banks = '{0, 2, 3};
+    capped_arrangement(planes, none, figure);
+    $display("FIGURE five_free_planes_ops_per_kcycle %0d", figure);
+    void'(below_bar("five free planes with planes 5, 1 and 6 idle", figure));
+    capped_arrangement(planes, banks, figure);
+    $display("FIGURE capped_planes_5_1_6_banks_0_2_3_ops_per_kcycle %0d", figure);
+    void'(below_bar("planes 5, 1 and 6 capped at banks 0, 2 and 3", figure));
+  endtask
+
+  function automatic int below_bar(string label, int figure);
+    if (figure < 4000 - WINDOW_SLACK) begin
+      fail($sformatf("%s: the free planes answered %0d per 1000 cycles, specified 4000", label,
+                     figure));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Each capped plane uses up its response credits and sends 10 hits to its
+  // bank, whose responses then wait in that bank's pool. With no banks given
+  // the planes stay idle. The free planes then send hits at full rate for
+  // 1,500 cycles, each plane to banks 0 to 3 in turn, and the figure is the
+  // number of their answers in cycles 400 to 1,400.
+  task automatic capped_arrangement(int planes [$], int banks [$], output int figure);
+    bit free [PLANES];
+    int bank_turn [PLANES];
+    longint mark;
+
+    free = '{default: 1};
+    foreach (planes[i]) begin
+      free[planes[i]] = 0;
+    end
+
+    // cap each plane in its bank
+    foreach (banks[i]) begin
+      take_response_credits(planes[i]);
+    end
+    foreach (banks[i]) begin
+      for (int k = 0; k < 10; k++) begin
+        void'(send(planes[i], random_int_op(), work_address(banks[i], k % 8, 2 * k),
+                   small_operand(), small_operand()));
+      end
+      wait_cycles(30);
+    end
+    foreach (banks[i]) begin
+      if (outstanding_on(planes[i]) != 10 || send_queue[planes[i]].size() != 0) begin
+        fail($sformatf("plane %0d has %0d of 10 requests waiting in bank %0d", planes[i],
+                       outstanding_on(planes[i]), banks[i]));
+      end
+    end
+
+    // send from the free planes at full rate
+    mark = 0;
+    figure = 0;
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      if (step == 400 || step == 1400) begin
+        longint answers;
+        answers = 0;
+        for (int p = 0; p < PLANES; p++) begin
+          answers += free[p] ? answered_on_plane[p] : 0;
+        end
+        if (step == 400) begin
+          mark = answers;
+        end else begin
+          figure = int'(answers - mark);
+        end
+      end
+      for (int p = 0; p < PLANES; p++) begin
+        while (free[p] && send_queue[p].size() < 4) begin
+          void'(send(p, random_int_op(),
+                     work_address(bank_turn[p] % 4, random_below(8), random_below(16)),
+                     small_operand(), small_operand()));
+          bank_turn[p]++;
+        end
+      end
+    end
+
+    // release the capped planes
+    for (int p = 0; p < PLANES; p++) begin
+      send_queue[p].delete();
+    end
+    foreach (planes[i]) begin
+      withhold[planes[i]] = 0;
+    end
+    drain("capped planes released");
+  endtask
+
   // Use up the response credits that the plane has granted, then grant no more
   task automatic take_response_credits(int plane);
     int count;
@@ -2100,6 +2371,7 @@ module asu_tb;
     reset_with_every_plane_busy();
     counters_after_reset();
     reset_during_ring_access();
+    reset_around_ring_write();
     read_back("core_reset");
   endtask
 
@@ -2240,6 +2512,99 @@ module asu_tb;
     end
     ring_core_reset_seen = 0;
     $display("  ID read with a core reset at 36 points of the access");
+  endtask
+
+  // A ring write of SCRATCH with the core reset falling from 3 ns before to
+  // 6 ns after R, the ring edge at which the node takes the frame, in steps of
+  // 100 ps. The write must be carried out exactly once: answered with the old
+  // value and then cleared by the reset, or answered with 0 and done after it.
+  task automatic reset_around_ring_write();
+    logic [47:0] frame;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] answer;
+    logic [31:0] value;
+    bit write_error;
+    bit read_error;
+    int offset_ps;
+    int tried;
+    int broken;
+    int answers_before;
+    int bounces_before;
+    real hold_cycles;
+    string outcome;
+
+    ring_core_reset_seen = 1;
+    tried = 0;
+    broken = 0;
+    for (int step = 0; step < 90; step++) begin
+      offset_ps = -3000 + 100 * step;
+      hold_cycles = 8.0 + 0.1 * (step % 10);
+      old_value = 32'h0D1D_0000 | 32'(step);
+      new_value = 32'h0E1E_0000 | 32'(step);
+      frame = ring_frame(1'b1, 8'h01, new_value, NODE, 1'b0);
+
+      // write the old value and wait for its answer
+      ring_write_expect(8'h01, old_value, 0, "SCRATCH before the reset");
+
+      // queue the write at a falling ring edge, for the master to drive at the next rising edge
+      @(negedge ring_clk);
+      answers_before = scratch_write_answers;
+      bounces_before = ring_bounces;
+      fork
+        ring_access(1'b1, 8'h01, new_value, answer, write_error);
+        begin
+          @(posedge ring_clk);
+          #0.5;
+          if (!ring_in_valid || ring_in_flit != frame) begin
+            fail($sformatf("ring: write %012h is not on ring_in one ring cycle before R", frame));
+          end
+
+          // drop rst_n at the offset from R, one ring period after this edge
+          #((3500 + offset_ps) / 1000.0);
+          rst_n = 1'b0;
+          #(period_ns * hold_cycles);
+          for (int p = 0; p < PLANES; p++) begin
+            send_queue[p].delete();
+          end
+          check.forget_all();
+          rst_n = 1'b1;
+        end
+      join
+      wait_link_up();
+      ring_access(1'b0, 8'h01, 32'd0, value, read_error);
+      repeat (30) @(negedge ring_clk);
+
+      // judge the outcome
+      tried++;
+      if (answer == old_value && value == 0) begin
+        outcome = "done before the reset";
+      end else if (answer == 0 && value == new_value) begin
+        outcome = "done after the reset";
+      end else begin
+        outcome = "broke the rule";
+        broken++;
+        fail($sformatf("ring: write of SCRATCH with the core reset %0.1f ns from R answered %08h, then SCRATCH read %08h (old %08h, new %08h)",
+                       offset_ps / 1000.0, answer, value, old_value, new_value));
+      end
+      if (write_error || read_error) begin
+        fail($sformatf("ring: error bit on SCRATCH with the core reset %0.1f ns from R",
+                       offset_ps / 1000.0));
+      end
+      if (ring_bounces != bounces_before) begin
+        fail($sformatf("ring: write with the core reset %0.1f ns from R was passed on, not taken at R",
+                       offset_ps / 1000.0));
+      end
+      if (scratch_write_answers - answers_before != 1) begin
+        fail($sformatf("ring: write with the core reset %0.1f ns from R answered %0d times",
+                       offset_ps / 1000.0, scratch_write_answers - answers_before));
+      end
+      $display("  core reset %4.1f ns from R, low %0.1f cycles: answered %08h, SCRATCH %08h, %s",
+               offset_ps / 1000.0, hold_cycles, answer, value, outcome);
+    end
+    ring_core_reset_seen = 0;
+    $display("FIGURE ring_write_reset_offsets %0d", tried);
+    $display("FIGURE ring_write_reset_offsets_broken %0d", broken);
   endtask
 
   // A core reset at every point of a dirty eviction, from its miss to the
