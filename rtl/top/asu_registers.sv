@@ -64,14 +64,19 @@ module asu_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_q <= 1'b0;
-      acknowledge_q <= 1'b0;
     end else begin
       access_q <= start;
-      if (access_q) begin
-        acknowledge_q <= 1'b1;
-      end else if (!request_sync) begin
-        acknowledge_q <= 1'b0;
-      end
+    end
+  end
+
+  // Keep the acknowledge out of the core reset, so that it falls only once
+  // the ring side has dropped its request. A reset in mid-handshake can then
+  // neither cut the acknowledge short nor start the same access again.
+  always_ff @(posedge clk) begin
+    if (access_q) begin
+      acknowledge_q <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge_q <= 1'b0;
     end
   end
 
