@@ -105,6 +105,13 @@ load_ff = 10
 
 # Crossings between the core and ring clock domains
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_axi_unit.*"]
+modes = ["func"]
+reason = "the core reset pin masks the AXI4 handshakes at once while it is low, as AXI4 asks of an asynchronous reset; the registers behind the masks clear within four edges of its fall and are still held by the synchronized reset when it rises, which the testbench asserts at the valids"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

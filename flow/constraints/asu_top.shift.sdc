@@ -79,16 +79,25 @@ foreach ports [list $ring_outputs $ring_scan_outputs] {
     set_output_delay {*}$ring_outside -min 0 $ports
 }
 
-# Each reset pin is asynchronous and enters only its reset synchronizer.
-# Bound the wire to the first stage, and leave its hold to the synchronizer.
-# The ring reset comes with the ring's budget, which the bound includes.
+# Each reset pin is asynchronous. The ring reset enters only its reset
+# synchronizer and comes with the ring's budget, which its bound includes.
+# The core reset enters its synchronizer and also drops the AXI4 valids and
+# readys at once and masks the AXI4 handshakes. Bound every path from it, to
+# the synchronizer's first stage, the AXI4 pins (less their output delay)
+# and the AXI unit's registers, and check no hold: the masks change nothing
+# when the pin rises, since the synchronized reset still holds the registers
+# behind them for at least three more edges.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside -max 3000 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n] -to [get_cells u_core_reset_sync.u_sync.meta_q*]
-set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset_sync.u_sync.meta_q*]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.u_sync.meta_q*]
 set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset_sync.u_sync.meta_q*]
+
+# The AXI4 valids and readys keep the functional mode's 610 ps from the
+# pin, over the 3000 ps that this mode leaves outside.
+set_max_delay -ignore_clock_latency 3610 -from [get_ports rst_n] -to [get_ports {axi_awvalid axi_wvalid axi_bready axi_arvalid axi_rready}]
 
 # The ring request crosses into the core through a synchronizer, and the
 # payload that it holds steady is captured on the synchronized request.

@@ -5,6 +5,7 @@ module asu_axi_unit
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_n_pin,
   input  logic                         scan_en,
 
   input  logic [BANKS-1:0]             fill_req_valid,
@@ -85,6 +86,30 @@ module asu_axi_unit
   logic [LINE_ADDR_W-1:0]             arline_q;
   logic                               read_address_clk;
   logic [LINE_ADDR_W-1:0]             awline;
+  logic                               awvalid;
+  logic                               awready;
+  logic                               wvalid;
+  logic                               wready;
+  logic                               bvalid;
+  logic                               bready;
+  logic                               arvalid;
+  logic                               arready;
+  logic                               rvalid;
+  logic                               rready;
+
+  // Hold the port idle while the reset pin is low. The valids and readys drop
+  // with the pin, as AXI4 requires of an asynchronous reset, and no handshake
+  // counts until the synchronized reset clears the registers behind them.
+  assign axi_awvalid = awvalid & rst_n_pin;
+  assign axi_wvalid = wvalid & rst_n_pin;
+  assign axi_bready = bready & rst_n_pin;
+  assign axi_arvalid = arvalid & rst_n_pin;
+  assign axi_rready = rready & rst_n_pin;
+  assign awready = axi_awready & rst_n_pin;
+  assign wready = axi_wready & rst_n_pin;
+  assign bvalid = axi_bvalid & rst_n_pin;
+  assign arready = axi_arready & rst_n_pin;
+  assign rvalid = axi_rvalid & rst_n_pin;
 
   // Queue fill requests per bank
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -149,7 +174,7 @@ module asu_axi_unit
       fill_req_credit_q <= queue_pop;
       if (issue) begin
         arvalid_q <= 1'b1;
-      end else if (axi_arready) begin
+      end else if (arready) begin
         arvalid_q <= 1'b0;
       end
     end
@@ -168,7 +193,7 @@ module asu_axi_unit
   end
 
   assign fill_req_credit = fill_req_credit_q;
-  assign axi_arvalid = arvalid_q;
+  assign arvalid = arvalid_q;
   assign axi_arid = arid_q;
   assign axi_araddr = {arline_q, 6'd0};
   assign axi_arlen = BURST_LENGTH;
@@ -180,8 +205,8 @@ module asu_axi_unit
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
+    .axi_rvalid(rvalid),
+    .axi_rready(rready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rerror(axi_rresp[1]),
@@ -203,16 +228,16 @@ module asu_axi_unit
     .evict_grant(evict_grant),
     .evict_valid(evict_valid),
     .evict_data(evict_data),
-    .axi_awvalid(axi_awvalid),
-    .axi_awready(axi_awready),
+    .axi_awvalid(awvalid),
+    .axi_awready(awready),
     .axi_awid(axi_awid),
     .axi_awline(awline),
-    .axi_wvalid(axi_wvalid),
-    .axi_wready(axi_wready),
+    .axi_wvalid(wvalid),
+    .axi_wready(wready),
     .axi_wdata(axi_wdata),
     .axi_wlast(axi_wlast),
-    .axi_bvalid(axi_bvalid),
-    .axi_bready(axi_bready),
+    .axi_bvalid(bvalid),
+    .axi_bready(bready),
     .axi_bid(axi_bid),
     .axi_berror(axi_bresp[1]),
     .query_line(queue_head),

@@ -256,6 +256,7 @@ module asu_top
   asu_axi_unit u_axi_unit (
     .clk(clk),
     .rst_n(top_rst_n_q),
+    .rst_n_pin(rst_n),
     .scan_en(scan_en),
     .fill_req_valid(fill_req_valid),
     .fill_req_line(fill_req_line),
