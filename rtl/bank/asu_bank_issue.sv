@@ -70,7 +70,7 @@ module asu_bank_issue
   output logic [6:0]             read_row
 );
 
-  localparam int CREDITS = 20;
+  localparam int CREDITS = RESPONSE_ENTRIES;
 
   logic                  is_valid_q;
   logic                  is_atomic_q;
@@ -87,8 +87,8 @@ module asu_bank_issue
   logic                  is_fp;
 
   logic                  rsp_credit_q;
-  logic [4:0]            credit_q;
-  logic [4:0]            credit_kept;
+  logic [RESPONSE_COUNT_W-1:0] credit_q;
+  logic [RESPONSE_COUNT_W-1:0] credit_kept;
   logic                  credit_ok;
 
   logic [9:0]            new_key;
@@ -156,7 +156,7 @@ module asu_bank_issue
   assign new_in_flight = 2'(is_new) + 2'(m_new) + 2'(rd_new);
   assign room_ok = replay_free > FREE_W'(new_in_flight);
 
-  assign credit_ok = credit_q != 5'd0;
+  assign credit_ok = credit_q != '0;
 
   // Choose the op: eviction op 2, fill ops, woken replays, eviction op 1,
   // then new requests
@@ -256,15 +256,15 @@ module asu_bank_issue
 
   // Count response credits. The returns are summed first, so that the
   // late issue decision only picks one of two counts.
-  assign credit_kept = credit_q + 5'(rsp_credit_q) + 5'(credit_return);
+  assign credit_kept = credit_q + RESPONSE_COUNT_W'(rsp_credit_q) + RESPONSE_COUNT_W'(credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_credit_q <= 1'b0;
-      credit_q <= 5'(CREDITS);
+      credit_q <= RESPONSE_COUNT_W'(CREDITS);
     end else begin
       rsp_credit_q <= rsp_credit;
-      credit_q <= (replay_go | new_go) ? credit_kept - 5'd1 : credit_kept;
+      credit_q <= (replay_go | new_go) ? credit_kept - 1'b1 : credit_kept;
     end
   end
 

@@ -15,7 +15,7 @@ module asu_response_pool
 );
 
   localparam int RESPONSE_W = BANK_RSP_PLANE_LSB;
-  localparam int ENTRIES = 20;
+  localparam int ENTRIES = RESPONSE_ENTRIES;
   localparam int CAP = 10;
   localparam int PENDING_W = $clog2(ENTRIES + 1);
 
