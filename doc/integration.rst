@@ -87,8 +87,9 @@ Signal          Requirement
 
 ``rst_n`` is also the reset of the AXI4 interface. Drive the HBM controller's AXI4
 port reset from the same net, because a reset of either side alone abandons
-transfers in flight that the other side still expects. Each reset is synchronized
-inside the block. ``rst_n`` takes effect three to four edges after the pin changes,
+transfers in flight that the other side still expects. The block's AXI4 valid and
+ready outputs fall with the pin, at most 610 ps after it. Each reset is
+synchronized inside the block. ``rst_n`` takes effect three to four edges after the pin changes,
 because each partition registers it once more at its pin, and ``ring_rst_n`` two to
 three edges after. A reset of one domain alone is allowed at any time, and its effect
 is described in the interface guide.
@@ -140,9 +141,10 @@ each link comes up as follows.
    ``plane_rsp_credit[p]`` pulses, one response flit for each.
 
 A response always returns on the plane that carried its request. The fabric may hold
-back response credits on a plane, and the other planes then continue at full rate.
-If two or more planes hold back credits at once, a bank can stop until the fabric
-grants them again. The fabric must not make the return of response credits wait for
+back response credits on a plane, and the other planes then continue at full rate,
+also when several planes hold back credits on different banks. A bank stops only
+when two or more planes that hold back credits fill its pool, and then until the
+fabric grants them credits again. The fabric must not make the return of response credits wait for
 the block to accept further requests.
 
 Power

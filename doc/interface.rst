@@ -10,10 +10,11 @@ specification.
 
 All core-domain ports are sampled and driven on the rising edge of ``clk``. Ring
 ports use ``ring_clk``. Every output is driven from a register, and every input is
-captured in a register before any logic uses it, with two exceptions: the AXI4
+captured in a register before any logic uses it, with three exceptions: the AXI4
 ready inputs (``axi_awready``, ``axi_wready``, ``axi_arready``) act on the valid
-registers in the same cycle, as AXI4 requires, and the ring node decides whether
-to take a frame off the ring in front of its pass-through register.
+registers in the same cycle, as AXI4 requires, the ring node decides whether to take
+a frame off the ring in front of its pass-through register, and ``rst_n`` drives the
+AXI4 valid and ready outputs low as soon as it falls.
 
 Top-level ports
 ---------------
@@ -311,12 +312,20 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, and for the synchronizer's delay after it rises:
+The AXI4 valid and ready outputs (``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+``axi_bready`` and ``axi_rready``) fall with ``rst_n``, and no AXI4 transfer takes
+place while ``rst_n`` is low. They stay low for at least four ``clk`` edges after it
+rises. The plane link outputs ``plane_link_up``, ``plane_req_credit`` and
+``plane_rsp_valid`` keep their values until the synchronized reset reaches them, and
+fall at the fourth ``clk`` edge after ``rst_n`` falls, or at the fifth when the fall
+comes so close to an edge that the synchronizer takes it one edge later.
 
-- ``plane_link_up`` is low, ``plane_req_credit`` and ``plane_rsp_valid`` are low, and
+From then on, and for the synchronizer's delay after ``rst_n`` rises:
+
+- ``plane_link_up``, ``plane_req_credit`` and ``plane_rsp_valid`` are low, and
   request flits are ignored.
-- Every AXI4 valid and ready output is low. The HBM controller's port must be reset
-  with the same ``rst_n``, because transactions in flight are abandoned.
+- The HBM controller's port must be reset with the same ``rst_n``, because
+  transactions in flight are abandoned.
 - Every cache line becomes invalid, so updates held in dirty lines are lost. Atomics
   in flight are lost, and their responses are never sent.
 - Registers return to their reset values. A ring request that arrives for this node
@@ -489,7 +498,7 @@ Port                     Dir    Width  Description
 =======================  =====  =====  =====================================================
 
 After reset the ingress holds 8 request credits for each bank (the depth of the bank's
-input queue) and each bank holds 20 response credits (the size of its response pool).
+input queue) and each bank holds 24 response credits (the size of its response pool).
 
 ``asu_bank``
 ~~~~~~~~~~~~

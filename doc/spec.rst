@@ -31,7 +31,7 @@ ingress   plane receiver (x8)          input register at the pins, bank hash, 8-
                                        return
 ingress   request allocator (x4)       least-recently-served matrix arbiter per bank,
                                        bank credit and 8x4 crossbar in one stage
-ingress   response pool (x4)           20 entries per bank, one list per plane, cap of
+ingress   response pool (x4)           24 entries per bank, one list per plane, cap of
                                        10 per plane enforced at request allocation,
                                        bypass for a plane whose list is empty
 ingress   plane transmitter (x8)       response arbiter with the fabric credit, 4x8
@@ -435,7 +435,7 @@ traversal share one stage.
 Response pools and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a pool of 20 response entries holding one list per plane. The bank's
+Each bank has a pool of 24 response entries holding one list per plane. The bank's
 single credit count cannot tell planes apart, so the cap of 10 per plane and bank is
 enforced at request allocation. The ingress counts each plane's requests per bank
 from the grant until the response leaves the pool, and the allocator masks a plane
@@ -453,9 +453,10 @@ response in that cycle. A list is never passed while it holds entries, so the
 responses of one bank and plane leave in the order in which they arrived.
 
 The cap keeps the other planes at full rate while one plane per bank withholds its
-fabric credits. If two planes withhold credits and each has 10 responses waiting in
-one bank's pool, that bank stops issuing until the fabric grants credits again, and
-the shared request buffers then stop the other planes too.
+fabric credits, however many banks have such a plane. Only when two planes withhold
+credits and each has 10 responses waiting in one bank's pool does that bank stop
+issuing until the fabric grants credits again, and the shared request buffers then
+stop the other planes too.
 
 Top
 ---
@@ -479,13 +480,19 @@ takes off requests for its own ``ring_node_id``, and passes them to the register
 the core domain through a four-phase request and acknowledge handshake. Only the two
 handshake signals are synchronized, and the request fields stay stable while the
 request is high. A four-phase handshake leaves both sides consistent when either side
-alone is reset. The registers count misses from each bank's ``stat_miss`` and the AXI
+alone is reset. For that, the core's acknowledge register has no core reset and falls
+only once the synchronized request has dropped, so a core reset in mid-handshake
+neither cuts the acknowledge short nor lets the core start the same access again. The registers count misses from each bank's ``stat_miss`` and the AXI
 unit's error responses.
 
 One reset synchronizer per clock domain releases a synchronous reset. The core reset
 reaches each partition from a register at the top, and each partition registers it
 once at its pin, so all partitions leave reset on the same edge. Every flop has a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+The AXI4 port alone also takes the ``rst_n`` pin itself. The pin gates the port's
+valid and ready outputs and the ready and valid inputs, so the port falls idle with
+the pin, as AXI4 requires, and takes no handshake until the synchronized reset has
+cleared the AXI unit three to four edges later.
 
 Derived sizes
 -------------
@@ -516,7 +523,7 @@ credits keep a bank at one request per cycle. The other 3 let the ingress keep
 granting through a stall of up to three cycles at the issue stage, while it serves
 fill operations or an eviction or applies the FP same-word hold.
 
-Response pool, 20 per bank, and cap, 10 per plane
+Response pool, 24 per bank, and cap, 10 per plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank spends a response credit at IS (edge 4 of the latency table below). For a
@@ -536,15 +543,26 @@ Edge   Step
 =====  ================================================================
 
 A bank therefore needs 9 credits to issue every cycle while its responses pass the
-pool, and 10 when each response waits one cycle in the pool. A plane counts a request
-from its grant at edge 2 until its response leaves at edge 9. The count falls on the
-edge at which the response leaves, one edge after the allocator has decided the next
-grant, so 8 outstanding requests keep one plane at one request per cycle to one bank,
-and 9 when each response waits one cycle in the pool. The cap of 10 leaves 1 to 2 for
-the issue stage's short holds. A copy of the RTL with a cap of 7 took 73 cycles for 64
-hits on one plane and bank, against 64 cycles at the cap of 10. The pool is the cap plus the longer loop,
-10 + 10 = 20, so one plane held at its cap still leaves the bank a full loop of
-credits.
+pool. Two waits lengthen that loop. A plane's transmitter takes one response per cycle
+from the four banks, least recently served first, so a response whose plane also has
+responses of the other three banks ready waits up to three cycles in the pool. The
+entries that the planes free in one cycle return their bank credits one pulse per
+cycle, so a credit also waits behind the others freed with it. While the bank issues
+every cycle, the credits held up in this way come back only in cycles in which it
+does not issue, such as those of fill operations, evictions and FP holds. The loop is
+therefore given 14 credits: 9 for a response that passes, 3 for the arbiter's wait
+and 2 for credits that wait to return.
+
+A plane counts a request from its grant at edge 2 until its response leaves at edge 9.
+The count falls on the edge at which the response leaves, one edge after the allocator
+has decided the next grant, so 8 outstanding requests keep one plane at one request
+per cycle to one bank, and 9 when each response waits one cycle in the pool. The cap
+of 10 leaves 1 to 2 for the issue stage's short holds. A copy of the RTL with a cap of
+7 took 73 cycles for 64 hits on one plane and bank, against 64 cycles at the cap of
+10. The pool is the cap plus the loop, 10 + 14 = 24, so a plane held at its cap still
+leaves the bank its full loop, and each bank holds 24 response credits. The
+testbench's ``credits`` run holds two planes at their cap on two different banks and
+checks that the other six planes keep their full rate.
 
 Fill request credits, 2 per bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,8 +743,9 @@ top own logic    9,000     6,292 / 2,039    6,339   2,039   993.8        none   
 The bank is below its estimate, as the replay queue section explains. The ingress is
 2.8 times its estimate in cells and 2.4 times its estimate of 6,500 flops. The buffer
 sizes of the interface set its flops. The request buffers hold 8 planes x 8 entries x
-122 bits (7,808 flops) and the response pools 4 banks x 20 entries x 50 bits (4,000
-flops), which with the pin and boundary registers make up most of the 15,637. Its
+122 bits (7,808 flops) and the response pools, of 20 entries when the outlines were
+derived, 4 banks x 20 entries x 50 bits (4,000 flops), which with the pin and boundary
+registers make up most of the 15,637. The pools now hold 24 entries (4,800 flops). Its
 logic is mostly the read crossbars of those buffers, because every request buffer is
 read at four queue heads at once, one per bank, and every pool at eight list heads at
 once, one per plane. The bank's storage accounts for its flops in the same way: the
