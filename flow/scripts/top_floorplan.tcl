@@ -212,21 +212,44 @@ puts "Placed $placed plane pins on the south edge under the ingress pins."
 # Put the plane bits that the ingress does not use (reserved request bits,
 # and response bits that the top ties) on the free tracks between their
 # plane's first and last pins, so that every plane keeps its own stretch
-# of the edge
+# of the edge. Where the ingress packed a plane's pins too tightly for
+# that, take the free tracks beyond them that still lie in the plane's
+# eighth of the ingress edge, east first, then west.
+set ingress_box [$ingress getBBox]
+set ingress_left [um [$ingress_box xMin]]
+set ingress_width [expr {[um [$ingress_box xMax]] - $ingress_left}]
 dict for {plane unused} $leftover {
-    set track [dict get $plane_starts $plane]
+    set start [dict get $plane_starts $plane]
+    set end [dict get $plane_ends $plane]
+    set eighth_first [track_of [expr {$ingress_left + 1.0 + $plane * $ingress_width / 8.0}]]
+    set eighth_last [track_of [expr {$ingress_left - 1.0 + ($plane + 1) * $ingress_width / 8.0}]]
+    set tracks {}
+    for {set track $start} {$track <= $end} {incr track} {
+        lappend tracks $track
+    }
+    for {set track [expr {$end + 1}]} {$track <= $eighth_last} {incr track} {
+        lappend tracks $track
+    }
+    for {set track [expr {$start - 1}]} {$track >= $eighth_first} {incr track -1} {
+        lappend tracks $track
+    }
+    set beyond 0
     foreach port $unused {
-        while {[dict exists $used_tracks $track]} {
-            incr track
+        while {[llength $tracks] && [dict exists $used_tracks [lindex $tracks 0]]} {
+            set tracks [lrange $tracks 1 end]
         }
-        if {$track > [dict get $plane_ends $plane]} {
-            error "plane $plane has no free track left between its pins for $port"
+        if {![llength $tracks]} {
+            error "plane $plane has no free track left in its eighth of the edge for $port"
+        }
+        set track [lindex $tracks 0]
+        if {$track < $start || $track > $end} {
+            incr beyond
         }
         place_pin -pin_name $port -layer $vertical_layer -location [list [expr {0.012 + $track * 0.048}] [expr {$pin_depth / 2}]] \
             -pin_size [list $pin_width $pin_depth]
         dict set used_tracks $track 1
     }
-    puts "Placed [llength $unused] unused pins of plane $plane between its pins."
+    puts "Placed [llength $unused] unused pins of plane $plane in its stretch, $beyond of them beyond its first and last pins."
 }
 
 # Spread the AXI4 pins along the notch's south-facing edge on M5 tracks,
