@@ -2157,6 +2157,7 @@ module asu_tb;
     int none [$];
     int figure;
     int failed;
+    int lowest;
     string name;
 
     $display("  planes at their cap, each in a bank of its own, beside free planes at full rate");
@@ -2165,11 +2166,12 @@ module asu_tb;
     // measure the baseline with planes 5 and 1 idle
     planes = '{5, 1};
     capped_arrangement(planes, none, figure);
-    $display("FIGURE six_free_planes_ops_per_kcycle %0d", figure);
+    $display("  six free planes with planes 5 and 1 idle: %0d per 1000 cycles", figure);
     void'(below_bar("six free planes with planes 5 and 1 idle", figure));
 
     // cap two planes at a time
     failed = 0;
+    lowest = 0;
     for (int i = 0; i < 20; i++) begin
       if (i == 0) begin
         planes = '{5, 1};
@@ -2181,20 +2183,23 @@ module asu_tb;
       capped_arrangement(planes, banks, figure);
       name = $sformatf("planes %0d and %0d capped at banks %0d and %0d", planes[0], planes[1],
                        banks[0], banks[1]);
-      $display("FIGURE capped_planes_%0d_%0d_banks_%0d_%0d_ops_per_kcycle %0d", planes[0],
-               planes[1], banks[0], banks[1], figure);
+      $display("  %s: %0d per 1000 cycles", name, figure);
+      if (i == 0 || figure < lowest) begin
+        lowest = figure;
+      end
       failed += below_bar(name, figure);
     end
+    $display("FIGURE capped_planes_lowest_ops_per_kcycle %0d", lowest);
     $display("  %0d of 20 arrangements of two capped planes fell below the bar", failed);
 
     // cap three planes, after their own baseline
     planes = '{5, 1, 6};
     banks = '{0, 2, 3};
     capped_arrangement(planes, none, figure);
-    $display("FIGURE five_free_planes_ops_per_kcycle %0d", figure);
+    $display("  five free planes with planes 5, 1 and 6 idle: %0d per 1000 cycles", figure);
     void'(below_bar("five free planes with planes 5, 1 and 6 idle", figure));
     capped_arrangement(planes, banks, figure);
-    $display("FIGURE capped_planes_5_1_6_banks_0_2_3_ops_per_kcycle %0d", figure);
+    $display("FIGURE three_capped_planes_ops_per_kcycle %0d", figure);
     void'(below_bar("planes 5, 1 and 6 capped at banks 0, 2 and 3", figure));
   endtask
 
@@ -2603,7 +2608,7 @@ module asu_tb;
                offset_ps / 1000.0, hold_cycles, answer, value, outcome);
     end
     ring_core_reset_seen = 0;
-    $display("FIGURE ring_write_reset_offsets %0d", tried);
+    $display("  %0d offsets of the core reset tried", tried);
     $display("FIGURE ring_write_reset_offsets_broken %0d", broken);
   endtask
 
