@@ -705,9 +705,9 @@ relies on them, and the functional reset does not clear them.
 ==========  ======  ===============  =====================
 Level       Chains  Flops per chain  Load time at 100 MHz
 ==========  ======  ===============  =====================
-bank        4       1,563 to 1,564   15.6 us
-ingress     4       3,927            39.3 us
-top, clk    1       2,009            20.1 us
+bank        4       1,565 to 1,566   15.7 us
+ingress     4       4,160 to 4,161   41.6 us
+top, clk    1       2,000            20.0 us
 top, ring   1       135              1.4 us
 ==========  ======  ===============  =====================
 
