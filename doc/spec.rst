@@ -413,7 +413,8 @@ bank, and the head of every queue is visible to its bank's allocator, so one pla
 can be granted by several banks in one cycle. Each freed entry returns one credit
 pulse to the fabric. Entries freed together are counted and returned one pulse per
 cycle. While ``plane_link_up`` is low, flits are ignored and the eight credits are
-held back.
+held back. The queues' order of arrival is kept in 28 bits per plane, which are
+clocked only when an entry is written.
 
 The ingress's plane ports carry only the flit bits that are used, 122 of each request
 flit and 50 of each response flit. The top leaves request bits [127:122] unread and
@@ -442,7 +443,9 @@ from the grant until the response leaves the pool, and the allocator masks a pla
 whose count has reached 10. A plane's list therefore never holds more than 10
 entries. Each plane transmitter has a least-recently-served arbiter over the four
 banks' lists for that plane. It sends a response only with a fabric credit. Entries
-freed in one cycle return their bank credits one pulse per cycle.
+freed in one cycle return their bank credits one pulse per cycle. An entry's valid bit
+and place in its list are clocked only while the entry is written or holds a
+response, and its response only when it is written.
 
 A response that arrives while its plane's list in that pool is empty is offered to
 the plane's arbiter straight from the response input register. If the arbiter takes

@@ -33,6 +33,7 @@ module asu_request_buffer #(
   logic [PAIRS-1:0]                older_q;
 
   logic [ENTRIES-1:0]              write;
+  logic                            order_clk;
   logic [ENTRIES-1:0]              waiting;
   logic [QUEUES-1:0][ENTRIES-1:0]  head;
 
@@ -121,8 +122,16 @@ module asu_request_buffer #(
     end
   end
 
-  // Order the arrival behind every other entry
-  always_ff @(posedge clk) begin
+  // Order the arrival behind every other entry. The order changes only
+  // when an entry is written.
+  asu_clock_gate u_order_gate (
+    .clk(clk),
+    .enable(push),
+    .test_enable(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = i + 1; j < ENTRIES; j++) begin
         if (write[i]) begin

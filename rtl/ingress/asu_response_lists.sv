@@ -35,6 +35,7 @@ module asu_response_lists #(
   logic [ENTRIES-1:0]                 at_head;
   logic [ENTRIES-1:0]                 advance;
   logic [LISTS-1:0][ENTRIES-1:0]      head;
+  logic [ENTRIES-1:0]                 state_clk;
 
   // Pick the lowest free entry for the arrival
   always_comb begin
@@ -109,9 +110,18 @@ module asu_response_lists #(
     assign list_q[e] = entry_list_q;
   end
 
-  // Track which entries hold a response
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+  // Track which entries hold a response, and move every entry of a popped
+  // list one place forward. An entry's state changes only while it is
+  // written or holds a response, so its clock runs only then.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_state
+    asu_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(write[e] | valid_q[e] | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(state_clk[e])
+    );
+
+    always_ff @(posedge state_clk[e]) begin
       if (!rst_n) begin
         valid_q[e] <= 1'b0;
       end else if (write[e]) begin
@@ -120,11 +130,8 @@ module asu_response_lists #(
         valid_q[e] <= 1'b0;
       end
     end
-  end
 
-  // Move every entry of a popped list one place forward
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+    always_ff @(posedge state_clk[e]) begin
       if (write[e]) begin
         position_q[e] <= arrival_position;
       end else if (advance[e]) begin
