@@ -498,7 +498,7 @@ Port                     Dir    Width  Description
 =======================  =====  =====  =====================================================
 
 After reset the ingress holds 8 request credits for each bank (the depth of the bank's
-input queue) and each bank holds 24 response credits (the size of its response pool).
+input queue) and each bank holds 23 response credits (the size of its response pool).
 
 ``asu_bank``
 ~~~~~~~~~~~~

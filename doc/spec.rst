@@ -31,7 +31,7 @@ ingress   plane receiver (x8)          input register at the pins, bank hash, 8-
                                        return
 ingress   request allocator (x4)       least-recently-served matrix arbiter per bank,
                                        bank credit and 8x4 crossbar in one stage
-ingress   response pool (x4)           24 entries per bank, one list per plane, cap of
+ingress   response pool (x4)           23 entries per bank, one list per plane, cap of
                                        10 per plane enforced at request allocation,
                                        bypass for a plane whose list is empty
 ingress   plane transmitter (x8)       response arbiter with the fabric credit, 4x8
@@ -436,7 +436,7 @@ traversal share one stage.
 Response pools and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a pool of 24 response entries holding one list per plane. The bank's
+Each bank has a pool of 23 response entries holding one list per plane. The bank's
 single credit count cannot tell planes apart, so the cap of 10 per plane and bank is
 enforced at request allocation. The ingress counts each plane's requests per bank
 from the grant until the response leaves the pool, and the allocator masks a plane
@@ -526,7 +526,7 @@ credits keep a bank at one request per cycle. The other 3 let the ingress keep
 granting through a stall of up to three cycles at the issue stage, while it serves
 fill operations or an eviction or applies the FP same-word hold.
 
-Response pool, 24 per bank, and cap, 10 per plane
+Response pool, 23 per bank, and cap, 10 per plane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank spends a response credit at IS (edge 4 of the latency table below). For a
@@ -553,8 +553,13 @@ entries that the planes free in one cycle return their bank credits one pulse pe
 cycle, so a credit also waits behind the others freed with it. While the bank issues
 every cycle, the credits held up in this way come back only in cycles in which it
 does not issue, such as those of fill operations, evictions and FP holds. The loop is
-therefore given 14 credits: 9 for a response that passes, 3 for the arbiter's wait
-and 2 for credits that wait to return.
+therefore given 13 credits: 9 for a response that passes, 3 for the arbiter's wait
+and 1 for a credit that waits behind another freed with it. In the arrangements of
+the testbench's capped-plane scenario, a probe on the pools of a copy of the RTL found
+at most 12 of a capped bank's loop credits out at once (run R33). A pool of 24 would
+also cover a second credit's wait, but with the pools' state clocked only when it can
+change, which the ingress's power goal needs, it takes the ingress past its ceiling
+of 66,000 cells (R33).
 
 A plane counts a request from its grant at edge 2 until its response leaves at edge 9.
 The count falls on the edge at which the response leaves, one edge after the allocator
@@ -562,8 +567,8 @@ has decided the next grant, so 8 outstanding requests keep one plane at one requ
 per cycle to one bank, and 9 when each response waits one cycle in the pool. The cap
 of 10 leaves 1 to 2 for the issue stage's short holds. A copy of the RTL with a cap of
 7 took 73 cycles for 64 hits on one plane and bank, against 64 cycles at the cap of
-10. The pool is the cap plus the loop, 10 + 14 = 24, so a plane held at its cap still
-leaves the bank its full loop, and each bank holds 24 response credits. The
+10. The pool is the cap plus the loop, 10 + 13 = 23, so a plane held at its cap still
+leaves the bank its full loop, and each bank holds 23 response credits. The
 testbench's ``credits`` run holds two planes at their cap on two different banks and
 checks that the other six planes keep their full rate.
 
@@ -748,7 +753,7 @@ The bank is below its estimate, as the replay queue section explains. The ingres
 sizes of the interface set its flops. The request buffers hold 8 planes x 8 entries x
 122 bits (7,808 flops) and the response pools, of 20 entries when the outlines were
 derived, 4 banks x 20 entries x 50 bits (4,000 flops), which with the pin and boundary
-registers make up most of the 15,637. The pools now hold 24 entries (4,800 flops). Its
+registers make up most of the 15,637. The pools now hold 23 entries (4,600 flops). Its
 logic is mostly the read crossbars of those buffers, because every request buffer is
 read at four queue heads at once, one per bank, and every pool at eight list heads at
 once, one per plane. The bank's storage accounts for its flops in the same way: the

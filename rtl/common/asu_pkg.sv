@@ -55,7 +55,7 @@ package asu_pkg;
   localparam logic [1:0] STATUS_BAD_OPCODE = 2'd2;
 
   // response pool entries of one bank, each a response credit of the bank
-  localparam int RESPONSE_ENTRIES = 24;
+  localparam int RESPONSE_ENTRIES = 23;
   localparam int RESPONSE_COUNT_W = $clog2(RESPONSE_ENTRIES + 3);
 
   // bank number of a line address: XOR fold of addr[39:6] to two bits
