@@ -232,12 +232,12 @@ chain's output is its input inverted once for every flop that it passes. Every
 Chains             Count  Flops per chain  Load time at 100 MHz
 =================  =====  ===============  ====================
 banks              16     1,565 to 1,566   15.7 us
-ingress            4      4,160 to 4,161   41.6 us
+ingress            4      4,101 to 4,102   41.0 us
 top, ``clk``       1      2,000            20.0 us
 top, ``ring_clk``  1      135              1.4 us
 =================  =====  ===============  ====================
 
 The chains count the spare flops. The ECO revision's two new registers take spare
 flops that are already in the bank's chains, so its chains are the base's. The chains
-are not balanced, so a full load takes 41.6 us. The top-level chains of
+are not balanced, so a full load takes 41.0 us. The top-level chains of
 the two clock domains are separate, so a pattern needs both clocks.
