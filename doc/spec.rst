@@ -715,7 +715,7 @@ Level       Chains  Flops per chain  Load time at 100 MHz
 ==========  ======  ===============  =====================
 bank        4       1,565 to 1,566   15.7 us
 ingress     4       4,101 to 4,102   41.0 us
-top, clk    1       2,000            20.0 us
+top, clk    1       2,003            20.0 us
 top, ring   1       135              1.4 us
 ==========  ======  ===============  =====================
 
