@@ -82,6 +82,7 @@ R32    8b2d414   asu_ingress  release PASS    +5.6    0      +4.4   0         0 
 R32    8b2d414   asu_top      release PASS    +113.7  0      +10.1  0         0      2,434       ``32_release_3_0.rst``
 R32    8b2d414   asu_bank     ECO, rel. PASS  +4.0    0      +7.4   0         0      3,928       ``32_release_3_0.rst``
 R32    8b2d414   asu_top      ECO, rel. PASS  +113.7  0      +10.1  0         0      2,434       ``32_release_3_0.rst``
+R33    7d3eb70   asu_ingress  sign-off FAIL   +27.7   0      +6.5   0         0      14,265      ``33_port_faults.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's

@@ -56,20 +56,10 @@ set_output_delay {*}$outside -min 0 $plane_outputs
 
 # Every partition port is registered on both sides, and the top adds one
 # cycle of wire, so 850 ps of each cycle is spent outside the partition.
-# The inputs take 50 ps of it back: their registers need hold cells ahead
-# of them at the fast corner, which also delay them at the slow one, and
-# the top's wires to them leave more than that spare. The bank and reset
-# inputs arrive no earlier than a register's clock-to-output in the sending
-# level, which the top clocks within about 10 ps of this one, so they are
-# held from 10 ps. The scan inputs carry nothing in this mode. The top's
-# timing checks both bounds with the levels' views.
-foreach ports [list $bank_inputs $reset_inputs] {
-    set_input_delay {*}$outside -max 800 $ports
-    set_input_delay {*}$outside -min 10 $ports
+foreach ports [list $bank_inputs $reset_inputs $scan_inputs] {
+    set_input_delay {*}$outside -max 850 $ports
+    set_input_delay {*}$outside -min 0 $ports
 }
-set_input_delay {*}$outside -max 800 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-
 foreach ports [list $bank_outputs $scan_outputs] {
     set_output_delay {*}$outside -max 850 $ports
     set_output_delay {*}$outside -min 0 $ports

@@ -50,6 +50,15 @@ failed: R30 (commit 77f0b06) on the bank's record check, whose renewed figures h
 been committed, and R31 (commit ea59673) on the ingress's bench, whose design files
 did not list the macro clock gate wrapper that its banks instantiate.
 
+Release 3.1, which mends three faults that release 3.0 shows at its ports, is under
+way and not signed off (record R33). The RTL mends and their testbench checks are in:
+a ring write cut off by a core reset is carried out once, planes held at their cap on
+banks of their own no longer slow the others (response pools of 23), and the AXI4
+valids and readys fall with `rst_n`. Every bench run passes on both revisions. The
+re-laid-out ingress fails sign-off on its die area (24,708 um2 against 23,700) and, on
+the layout that closed its pools' input timing, on the specification's 850 ps input
+budgets; both are listed in signoff/pending. The tables below remain release 3.0's.
+
 ## Targets and results
 
 Every figure in these tables comes from run R32, release 3.0's `make signoff` at
@@ -182,6 +191,11 @@ Closed:
   registers that the gate clocks (R28, commits c37471e and 0076cf0, after release 2.1).
 
 Open:
+
+- Release 3.1 (R33): the ingress with 23-entry response pools outgrows its die-area
+  goal, and with the specification's 850 ps input budgets misses setup at the pools'
+  input registers by 12.2 ps in the flow. The bank, ECO bank, top and ECO top of this
+  commit are laid out but not signed off, and no release run has been made.
 
 - The ECO bank built on R28's base layout (release 2.1's RTL with the flow of R28)
   missed setup by 2.0 ps at sign-off, with 350 ps of margin at the change's registers.
