@@ -6,3 +6,12 @@
 proc clock_tree_bounds {max_skew max_slew} {
     return [list -max_skew $max_skew -max_slew $max_slew]
 }
+
+# Repair timing on a routed layout, on extracted wires. The router's own
+# repair rounds reroute what they change, take their extra rounds where a
+# miss is closing, and undo a round that costs more than it gains.
+# OpenROAD has no such command: there the layout stays as routed.
+proc repair_on_routes {setup_margin hold_margin rounds extract_args route_args} {
+    repair_routed_timing -rounds $rounds -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args -route_args $route_args
+}
