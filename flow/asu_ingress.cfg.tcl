@@ -7,11 +7,17 @@ set macro_libs {}
 
 # Floorplan
 # The ingress is as wide as a bank, so that bank 2 stands on it and the
-# two form the west column of the top; its height follows from its area.
+# two form the west column of the top. Its height came from its area at
+# the starting utilization of 50%. The outline is held at the one that
+# this gave the 20-entry response pools, 154.062 x 151.47 um, inside the
+# die-area goal of 23,700 um2, so that the top and the partitions' pins
+# stay as they are; the core is in um, inside the margin below. The
+# 23-entry pools fill it to about 53% at the floorplan.
 set utilization 0.50
 set utilization_tolerance 0.02
+set core_size {152.982 150.39}
 set aspect_ratio 0.38
-set width_like asu_bank
+set width_like ""
 set core_margin 0.54
 set outline_script ""
 set macro_script ""
@@ -137,6 +143,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFF* ICG* DHL* D
 # The delay cells fall under the small cells barred above, but serve hold
 # repair with fewer cells than buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Repair on the routed layout, in ps. The bank, reset and scan inputs have
+# 850 ps of each cycle outside, counted from the registers' mean clock
+# arrival, which the gated registers set; the pools' input registers take
+# their clock earlier and need hold cells from the fast corner, so those
+# paths close only on extracted wires.
+set routed_repair {setup_margin 12 hold_margin 10 rounds 5}
 
 # Global and detailed routing
 # The macro pin strip, in um, is kept free of the layers above the pins.

@@ -8,6 +8,31 @@ read_flow_constraints
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Repair timing on the routed layout where the level asks for it: on
+# extracted wires, with the router rerouting what changes, in rounds that
+# are undone where they cost (the router's hook). Decap and fill are taken
+# out first to give the repair room, and laid again in the gaps it leaves.
+if {[info exists routed_repair] && [dict size $routed_repair]} {
+    source tools/hooks.tcl
+    set_dont_use $dont_use_cells
+    unset_dont_use $hold_cells
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[string match DECAP_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "Took out $removed decap and fill cells for the repair."
+    lassign [split $signal_layers -] bottom_layer top_layer
+    repair_on_routes [dict get $routed_repair setup_margin] [dict get $routed_repair hold_margin] \
+        [dict get $routed_repair rounds] [list -ext_model_file $platform/rcx_patterns.rules] \
+        [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+    filler_placement -prefix DECAP_ [concat $decap_cells $fill_cells]
+    global_connect
+    check_placement
+}
+
 # Check antennas, and repair and route again where any are found. The
 # platform's technology LEF states no antenna rules, so none are expected.
 set antennas [check_antennas -report_file $build/10_antenna.rpt]
