@@ -783,16 +783,19 @@ to 300 um of the L to the ingress and the AXI unit and take repeaters.
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
-A partition's core area is the area of its cells and macros divided by its starting
-utilization ``U``. Each flop is counted at the area of the scan flop that replaces it
-(0.3645 um2 against 0.2916 um2 for the x1 flop), and each macro at its footprint.
+A partition's core area was set as the area of its cells and macros divided by its
+starting utilization ``U``, with each flop counted at the area of the scan flop that
+replaces it (0.3645 um2 against 0.2916 um2 for the x1 flop) and each macro at its
+footprint. Both outlines are now held at the ones that this gave earlier netlists, so
+that the top and the partitions' pins stay as they are. The table gives the netlists of
+release 3.1 in those held cores, as the floorplan counts them.
 
 ===============  ==========  ===========  =======  ====  ========  ================  ========
 Level            Scan flops  Other cells  Macros   U     Core um2  Core              Actual U
                  um2         um2          um2
 ===============  ==========  ===========  =======  ====  ========  ================  ========
-``asu_bank``     2,269.2     1,141.6      1,211.4  0.52  8,889     153.0 x 58.3 um   0.518
-``asu_ingress``  5,699.7     5,803.0      none     0.50  23,005    153.0 x 150.4 um  0.500
+``asu_bank``     2,271.9     1,162.2      1,211.4  0.52  8,922     153.0 x 58.3 um   0.521
+``asu_ingress``  5,953.4     6,212.5      none     0.50  23,007    153.0 x 150.4 um  0.529
 ===============  ==========  ===========  =======  ====  ========  ================  ========
 
 Synthesis counts a macro at its Liberty area (1,175.9 um2 for a bank's five), the
@@ -804,14 +807,21 @@ The bank has its request and response ports on one long edge, facing the ingress
 its fill and eviction ports on the other, facing the AXI unit. Its core is therefore
 about 2.6 times as wide as it is high (height over width 0.38). The ingress takes the
 bank's width, so that the two form the west column of the top, and its height
-follows from its area. Widths are rounded to whole sites (0.054 um) and heights to whole rows
+came from its area. Widths are rounded to whole sites (0.054 um) and heights to whole rows
 (0.27 um). Each outline adds a 0.54 um margin on every side, so the bank is
 154.062 x 59.40 um and the ingress 154.062 x 151.47 um.
 
 The bank's core is held at 152.982 x 58.32 um since release 3.0. The data macros'
 clock gates and column enable registers, with the other power changes, added enough
 cells that the same utilization would have widened it by one site, and the ingress
-and the top with it. Held, it is filled to 52.0% at the floorplan.
+and the top with it. Held, it is filled to 52.1% at the floorplan.
+
+The ingress's core is held at 152.982 x 150.39 um since release 3.1, the outline that
+50% gave its 20-entry response pools. The 23-entry pools raise its synthesized area from
+10,363 to 10,975 um2, and at 50% its die would be 24,708 um2, over its die-area goal
+of 23,700 um2. Held, it is filled to 52.9% at the floorplan, 2.9 points over
+the starting utilization. The utilization checks therefore hold a held outline to at
+least its starting utilization less two points, and report the figure.
 
 The bank's four data macros stand in two pairs, each pair facing the row logic
 between them. The outer two are at the west and east core edges and the inner two
@@ -1016,6 +1026,17 @@ the partitions' means and both port registers 30 ps off in the wrong directions,
 path is 67 ps short. The top's hold repair mends such paths with delay cells in the
 channels, and flat timing across the hierarchy at the fast corner checks every
 boundary path with the real arrivals.
+
+In the ingress most flops sit behind the request buffers' and response lists' clock
+gates, whose branches arrive later than the ungated registers, so the mean follows
+them, and the pools' input registers, which are ungated, are clocked before it. Their
+inputs come from the banks with 850 ps of each cycle outside and a minimum delay of 0.
+They need delay cells for hold at the fast corner, which also slow them at the slow
+corner, and OCV counts on the whole latency, since an input's reference shares no
+clock path with the register. The window is a few ps wide on each side, and the
+ingress closes it by a repair on its routed layout: on extracted wires, in rounds
+that the router reroutes and undoes where they cost, with decap and fill taken out
+first and laid again after it.
 
 The data macros need about 58 ps of hold at their inputs at the fast corner, and a
 flop gives about 40 ps. With 8 ps of hold uncertainty, each input path is about 26 ps

@@ -86,6 +86,15 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set measured [expr {$used / $core_area}]
 if {$utilization eq ""} {
     puts [format "note: no utilization target at this level; %.3f of the core's bounding box at the floorplan" $measured]
+} elseif {[info exists core_size] && [llength $core_size]} {
+    # A held outline was sized by the starting utilization when it was
+    # fixed. Cells added since fill it further, so the outline must be no
+    # looser than the starting utilization, and the figure is reported.
+    if {$measured < $utilization - $utilization_tolerance} {
+        fault [format "utilization at the floorplan is %.3f in the held outline, under the starting %.2f by more than %.2f" $measured $utilization $utilization_tolerance]
+    } else {
+        pass [format "utilization at the floorplan is %.3f in the held outline, from the starting %.2f (%+.3f)" $measured $utilization [expr {$measured - $utilization}]]
+    }
 } elseif {abs($measured - $utilization) > $utilization_tolerance} {
     fault [format "utilization at the floorplan is %.3f, target %.2f within %.2f" $measured $utilization $utilization_tolerance]
 } else {

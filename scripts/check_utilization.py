@@ -16,6 +16,12 @@ TOP = "asu_top"
 # partitions (Banyoles-ASU specification, Targets)
 TARGETS = {"asu_bank": 0.52, "asu_ingress": 0.50}
 TOLERANCE = 0.02
+
+# Partitions whose outline is held at the one that the starting utilization
+# gave an earlier netlist (Banyoles-ASU specification, Partition outlines):
+# cells added since fill it further, so such an outline must be no looser
+# than the starting utilization, and its figure is reported.
+HELD = {"asu_bank", "asu_ingress"}
 CHANNEL_LIMIT_UM = 12.0
 
 CELL_LEFS = [support.PLATFORM / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
@@ -168,11 +174,16 @@ def main():
         used = areas(layout, sizes, blocks)
         share = (used["cells"] + used["taps"] + used["blocks"]) / core
         target = TARGETS[level]
-        verdict = "pass" if abs(share - target) <= TOLERANCE + 1e-9 else "FAIL"
         print(f"utilization {level}: {support.shown(floorplan)}: cells {used['cells']:.1f} um2, taps {used['taps']:.1f} um2, "
               f"macros {used['blocks']:.1f} um2 over a core of {x2 - x1:.3f} x {y2 - y1:.3f} um")
-        print(f"utilization {level}: {100 * share:.1f} % at the floorplan, target {100 * target:.0f} % "
-              f"within {100 * TOLERANCE:.0f} points, {verdict}")
+        if level in HELD:
+            verdict = "pass" if share >= target - TOLERANCE - 1e-9 else "FAIL"
+            print(f"utilization {level}: {100 * share:.1f} % at the floorplan in the held outline, starting "
+                  f"{100 * target:.0f} %, at least {100 * (target - TOLERANCE):.0f} % asked, {verdict}")
+        else:
+            verdict = "pass" if abs(share - target) <= TOLERANCE + 1e-9 else "FAIL"
+            print(f"utilization {level}: {100 * share:.1f} % at the floorplan, target {100 * target:.0f} % "
+                  f"within {100 * TOLERANCE:.0f} points, {verdict}")
         if verdict != "pass":
             misses.append(f"{level} at {100 * share:.1f} %")
 
@@ -218,7 +229,7 @@ def main():
     if misses:
         print(f"utilization: FAIL, {'; '.join(misses)}")
         sys.exit(support.MISS)
-    print("utilization: pass, both partitions at their starting utilization and every channel within "
+    print("utilization: pass, both partitions' outlines sized by their starting utilization and every channel within "
           f"{CHANNEL_LIMIT_UM:.0f} um")
 
 

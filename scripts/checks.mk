@@ -98,10 +98,15 @@ check-bad-clock-tree:
 	python3 tests/checks/delay_partition_clock.py build/asu_top/final.v $(CHECK_BAD)/asu_top_late_bank2.v u_bank2 6
 	$(call expect_miss,ROUTER="$(ROUTER)" python3 scripts/check_clock_tree.py --top-netlist $(CHECK_BAD)/asu_top_late_bank2.v --out $(CHECK_BAD)/flat_late_bank2)
 
-# Bank 1 moved 2.16 um east, which widens its channel to the ingress
+# Bank 1 moved 2.16 um east, which widens its channel to the ingress; and a
+# tenth of the ingress's cells left out of its floorplan, which leaves its
+# held outline looser than its starting utilization
 check-bad-utilization:
 	python3 tests/checks/move_partition.py build/asu_top/3_scan.def $(CHECK_BAD)/asu_top_wide_channel.def u_bank1 2.16
 	$(call expect_miss,python3 scripts/check_utilization.py --floorplan asu_top=$(CHECK_BAD)/asu_top_wide_channel.def)
+	python3 tests/checks/drop_cells.py build/asu_ingress/3_scan.def $(CHECK_BAD)/asu_ingress_sparse.def 0.1
+	$(call expect_miss,python3 scripts/check_utilization.py --floorplan asu_ingress=$(CHECK_BAD)/asu_ingress_sparse.def > $(CHECK_BAD)/utilization_sparse.log)
+	grep '^utilization asu_ingress: .* in the held outline, .* FAIL' $(CHECK_BAD)/utilization_sparse.log
 
 # Reports of every level whose top and bank drops add to over 3%
 check-bad-ir:
