@@ -15,3 +15,12 @@ proc repair_on_routes {setup_margin hold_margin rounds extract_args route_args} 
     repair_routed_timing -rounds $rounds -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args $extract_args -route_args $route_args
 }
+
+# Keep the buffer that stands alone behind each port through the repairs
+# that follow. The router's setup repair otherwise takes out buffers that
+# do not pay for themselves, port buffers too, and sign-off asks for a
+# buffer at every port. The setting is stored in the design. OpenROAD's
+# repairs keep port buffers unasked: there this does nothing.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
