@@ -447,8 +447,10 @@ freed in one cycle return their bank credits one pulse per cycle. An entry's val
 and place in its list are clocked only while the entry is written or holds a
 response, and its response only when it is written.
 
-A response that arrives while its plane's list in that pool is empty is offered to
-the plane's arbiter straight from the response input register. If the arbiter takes
+A response from a bank is registered at the pool's input as it arrives, and its plane
+is decoded behind that register, so that the bank's inputs meet no logic in the
+ingress. A response that arrives while its plane's list in that pool is empty is
+offered to the plane's arbiter straight from the response input register. If the arbiter takes
 it, the response reaches the plane output register on the next edge and its pool
 entry stays free. The entry is written in any case, because the grant comes too late
 for the entry's clock gate, and it is kept only when the arbiter does not take the

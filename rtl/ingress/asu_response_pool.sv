@@ -20,7 +20,7 @@ module asu_response_pool
   localparam int PENDING_W = $clog2(ENTRIES + 1);
 
   logic                  valid_q;
-  logic [PLANES-1:0]     arrival_q;
+  logic [PLANES-1:0]     arrival;
   logic [BANK_RSP_W-1:0] data_q;
   logic [PLANES-1:0]     occupied;
   logic [PLANES-1:0]     bypass;
@@ -31,21 +31,24 @@ module asu_response_pool
   logic                  send;
   logic                  credit_q;
 
-  // Capture the response at the bank edge, with its plane decoded
+  // Capture the response at the bank edge, and decode its plane behind
+  // the registers, so that the bank inputs meet no logic on their way in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      arrival_q <= '0;
     end else begin
       valid_q <= rsp_valid;
-      for (int p = 0; p < PLANES; p++) begin
-        arrival_q[p] <= rsp_valid & (rsp_data[BANK_RSP_PLANE_LSB +: PLANE_W] == PLANE_W'(p));
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     data_q <= rsp_data;
+  end
+
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      arrival[p] = valid_q & (data_q[BANK_RSP_PLANE_LSB +: PLANE_W] == PLANE_W'(p));
+    end
   end
 
   // Keep one list per plane in the shared pool.
@@ -72,8 +75,8 @@ module asu_response_pool
   // Offer an arrival straight to its plane when that plane's list is
   // empty. It is stored as well, and kept only if the plane does not
   // take it in this cycle.
-  assign bypass = arrival_q & ~occupied;
-  assign list_ready = occupied | arrival_q;
+  assign bypass = arrival & ~occupied;
+  assign list_ready = occupied | arrival;
 
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
