@@ -128,8 +128,11 @@ set clock_cluster_diameter 20
 set macro_clock_pins {}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
-# Port buffers and the buffer tree of scan_en
+# Port buffers and the buffer tree of scan_en. The repairs keep each
+# port's buffer: in the ingress they took out the one of bank_rsp_valid[0]
+# on the way to timing its bank inputs.
 set port_buffer BUFx4_ASAP7_75t_L
+set hold_port_buffers 1
 set scan_enable_port scan_en
 set scan_enable_fanout 24
 

@@ -24,6 +24,9 @@ read_flow_constraints
 # Build the tree. The macros stay on it, so that each macro clock pin
 # gets a leaf buffer of its own, balanced with the registers.
 source tools/hooks.tcl
+if {[info exists hold_port_buffers] && $hold_port_buffers} {
+    keep_port_buffers
+}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
