@@ -232,8 +232,8 @@ chain's output is its input inverted once for every flop that it passes. Every
 Chains             Count  Flops per chain  Load time at 100 MHz
 =================  =====  ===============  ====================
 banks              16     1,565 to 1,566   15.7 us
-ingress            4      4,101 to 4,102   41.0 us
-top, ``clk``       1      2,003            20.0 us
+ingress            4      4,093 to 4,094   40.9 us
+top, ``clk``       1      2,008            20.1 us
 top, ``ring_clk``  1      135              1.4 us
 =================  =====  ===============  ====================
 

@@ -716,8 +716,8 @@ relies on them, and the functional reset does not clear them.
 Level       Chains  Flops per chain  Load time at 100 MHz
 ==========  ======  ===============  =====================
 bank        4       1,565 to 1,566   15.7 us
-ingress     4       4,101 to 4,102   41.0 us
-top, clk    1       2,003            20.0 us
+ingress     4       4,093 to 4,094   40.9 us
+top, clk    1       2,008            20.1 us
 top, ring   1       135              1.4 us
 ==========  ======  ===============  =====================
 
@@ -797,7 +797,7 @@ Level            Scan flops  Other cells  Macros   U     Core um2  Core         
                  um2         um2          um2
 ===============  ==========  ===========  =======  ====  ========  ================  ========
 ``asu_bank``     2,271.9     1,162.2      1,211.4  0.52  8,922     153.0 x 58.3 um   0.521
-``asu_ingress``  5,953.4     6,212.5      none     0.50  23,007    153.0 x 150.4 um  0.529
+``asu_ingress``  5,941.7     6,206.4      none     0.50  23,007    153.0 x 150.4 um  0.528
 ===============  ==========  ===========  =======  ====  ========  ================  ========
 
 Synthesis counts a macro at its Liberty area (1,175.9 um2 for a bank's five), the
@@ -820,8 +820,8 @@ and the top with it. Held, it is filled to 52.1% at the floorplan.
 
 The ingress's core is held at 152.982 x 150.39 um since release 3.1, the outline that
 50% gave its 20-entry response pools. The 23-entry pools raise its synthesized area from
-10,363 to 10,975 um2, and at 50% its die would be 24,708 um2, over its die-area goal
-of 23,700 um2. Held, it is filled to 52.9% at the floorplan, 2.9 points over
+10,363 to 10,960 um2, and at 50% its die would be 24,667 um2, over its die-area goal
+of 23,700 um2. Held, it is filled to 52.8% at the floorplan, 2.8 points over
 the starting utilization. The utilization checks therefore hold a held outline to at
 least its starting utilization less two points, and report the figure.
 
