@@ -206,7 +206,7 @@ asu_bank_eco-check-bad-scan: $(ECO_DIR)/final.v
 ECO_TOP_DIR := build/asu_top_eco
 
 # Power of the ECO bank on the workload, from its own whole sign-off run
-ECO_BANK_MW ?= 17.92
+ECO_BANK_MW ?= 17.96
 
 $(ECO_TOP_DIR)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/abstracts/asu_ingress.lef $(ECO_DIR)/final.gds \
     $(ECO_DIR)/12_views/$(ECO_LEVEL).lef build/asu_ingress/final.gds flow/scripts/top_gds.py

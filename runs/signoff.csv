@@ -1,4 +1,5 @@
 name,figure,value
+asu_bank-base,bench_capped_planes_lowest_ops_per_kcycle,3998
 asu_bank-base,bench_hit_latency_fp_cycles,12
 asu_bank-base,bench_hit_latency_int_contended_cycles,13
 asu_bank-base,bench_hit_latency_int_cycles,12
@@ -9,21 +10,24 @@ asu_bank-base,bench_hotspot_refills_waiting,64
 asu_bank-base,bench_hotspot_refills_waiting_per_katomic,147
 asu_bank-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_bank-base,bench_hotspot_writebacks_per_katomic,154
+asu_bank-base,bench_ring_write_reset_offsets_broken,0
 asu_bank-base,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-base,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-base,cell_area_um2,3927.56
+asu_bank-base,bench_three_capped_planes_ops_per_kcycle,4000
+asu_bank-base,cell_area_um2,3914.69
 asu_bank-base,core_area_um2,8921.91
 asu_bank-base,die_area_um2,9151.28
 asu_bank-base,excepted_endpoints,0
 asu_bank-base,exceptions,1
-asu_bank-base,hold_slack_ns,0.009432
+asu_bank-base,hold_slack_ns,0.009119
 asu_bank-base,period_ns,1.111
-asu_bank-base,power_mw,17.902
-asu_bank-base,setup_slack_ns,0.007453
-asu_bank-base,sram_liberty_power_mw,6.89955
-asu_bank-base,synth_cells,16998
+asu_bank-base,power_mw,17.9375
+asu_bank-base,setup_slack_ns,0.018416
+asu_bank-base,sram_liberty_power_mw,6.8994
+asu_bank-base,synth_cells,17211
 asu_bank-base,timed_endpoints,33062
-asu_bank-base,wire_length_um,159956
+asu_bank-base,wire_length_um,163141
+asu_bank-eco,bench_capped_planes_lowest_ops_per_kcycle,3998
 asu_bank-eco,bench_hit_latency_fp_cycles,12
 asu_bank-eco,bench_hit_latency_int_contended_cycles,13
 asu_bank-eco,bench_hit_latency_int_cycles,12
@@ -34,9 +38,11 @@ asu_bank-eco,bench_hotspot_refills_waiting,63
 asu_bank-eco,bench_hotspot_refills_waiting_per_katomic,131
 asu_bank-eco,bench_hotspot_spread_ops_per_kcycle,994
 asu_bank-eco,bench_hotspot_writebacks_per_katomic,138
+asu_bank-eco,bench_ring_write_reset_offsets_broken,0
 asu_bank-eco,bench_same_address_fp_ops_per_kcycle,333
 asu_bank-eco,bench_same_address_int_ops_per_kcycle,1000
-asu_bank-eco,cell_area_um2,3927.56
+asu_bank-eco,bench_three_capped_planes_ops_per_kcycle,4000
+asu_bank-eco,cell_area_um2,3914.69
 asu_bank-eco,core_area_um2,8921.91
 asu_bank-eco,die_area_um2,9151.28
 asu_bank-eco,eco_cells_added,0
@@ -45,14 +51,15 @@ asu_bank-eco,eco_cells_removed,0
 asu_bank-eco,eco_cells_resized,0
 asu_bank-eco,excepted_endpoints,0
 asu_bank-eco,exceptions,1
-asu_bank-eco,hold_slack_ns,0.009432
+asu_bank-eco,hold_slack_ns,0.009229
 asu_bank-eco,period_ns,1.111
-asu_bank-eco,power_mw,17.9248
-asu_bank-eco,setup_slack_ns,0.005902
-asu_bank-eco,sram_liberty_power_mw,6.90008
-asu_bank-eco,synth_cells,17258
+asu_bank-eco,power_mw,17.9553
+asu_bank-eco,setup_slack_ns,0.016364
+asu_bank-eco,sram_liberty_power_mw,6.89965
+asu_bank-eco,synth_cells,17218
 asu_bank-eco,timed_endpoints,33066
-asu_bank-eco,wire_length_um,164824
+asu_bank-eco,wire_length_um,167476
+asu_ingress-base,bench_capped_planes_lowest_ops_per_kcycle,3998
 asu_ingress-base,bench_hit_latency_fp_cycles,12
 asu_ingress-base,bench_hit_latency_int_contended_cycles,13
 asu_ingress-base,bench_hit_latency_int_cycles,12
@@ -63,20 +70,23 @@ asu_ingress-base,bench_hotspot_refills_waiting,64
 asu_ingress-base,bench_hotspot_refills_waiting_per_katomic,147
 asu_ingress-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_ingress-base,bench_hotspot_writebacks_per_katomic,154
+asu_ingress-base,bench_ring_write_reset_offsets_broken,0
 asu_ingress-base,bench_same_address_fp_ops_per_kcycle,333
 asu_ingress-base,bench_same_address_int_ops_per_kcycle,1000
-asu_ingress-base,cell_area_um2,13459.3
+asu_ingress-base,bench_three_capped_planes_ops_per_kcycle,4000
+asu_ingress-base,cell_area_um2,14198
 asu_ingress-base,core_area_um2,23007
 asu_ingress-base,die_area_um2,23335.8
 asu_ingress-base,excepted_endpoints,0
 asu_ingress-base,exceptions,1
-asu_ingress-base,hold_slack_ns,0.005176
+asu_ingress-base,hold_slack_ns,0.005941
 asu_ingress-base,period_ns,1.111
-asu_ingress-base,power_mw,15.1703
-asu_ingress-base,setup_slack_ns,0.010489
-asu_ingress-base,synth_cells,60787
-asu_ingress-base,timed_endpoints,80758
-asu_ingress-base,wire_length_um,939182
+asu_ingress-base,power_mw,14.962
+asu_ingress-base,setup_slack_ns,0.003734
+asu_ingress-base,synth_cells,64567
+asu_ingress-base,timed_endpoints,84417
+asu_ingress-base,wire_length_um,951652
+asu_top-base,bench_capped_planes_lowest_ops_per_kcycle,3998
 asu_top-base,bench_hit_latency_fp_cycles,12
 asu_top-base,bench_hit_latency_int_contended_cycles,13
 asu_top-base,bench_hit_latency_int_cycles,12
@@ -87,22 +97,24 @@ asu_top-base,bench_hotspot_refills_waiting,64
 asu_top-base,bench_hotspot_refills_waiting_per_katomic,147
 asu_top-base,bench_hotspot_spread_ops_per_kcycle,993
 asu_top-base,bench_hotspot_writebacks_per_katomic,154
+asu_top-base,bench_ring_write_reset_offsets_broken,0
 asu_top-base,bench_same_address_fp_ops_per_kcycle,333
 asu_top-base,bench_same_address_int_ops_per_kcycle,1000
-asu_top-base,cell_area_um2,2433.56
+asu_top-base,bench_three_capped_planes_ops_per_kcycle,4000
+asu_top-base,cell_area_um2,2447.63
 asu_top-base,core_area_um2,117503
 asu_top-base,die_area_um2,118245
-asu_top-base,excepted_endpoints,324
-asu_top-base,exceptions,21
-asu_top-base,hold_slack_ns,0.010133
-asu_top-base,max_delays_ns,7.7
+asu_top-base,excepted_endpoints,397
+asu_top-base,exceptions,22
+asu_top-base,hold_slack_ns,0.009073
+asu_top-base,max_delays_ns,11.31
 asu_top-base,period_ns,1.111
-asu_top-base,power_mw,89.7469
-asu_top-base,setup_slack_ns,0.113707
-asu_top-base,synth_cells,6339
+asu_top-base,power_mw,89.8669
+asu_top-base,setup_slack_ns,0.105338
+asu_top-base,synth_cells,6347
 asu_top-base,timed_endpoints,16313
-asu_top-base,top_cells_power_mw,2.99693
-asu_top-base,wire_length_um,265404
+asu_top-base,top_cells_power_mw,3.14689
+asu_top-base,wire_length_um,265352
 asu_top-eco,bench_hit_latency_fp_cycles,12
 asu_top-eco,bench_hit_latency_int_contended_cycles,13
 asu_top-eco,bench_hit_latency_int_cycles,12

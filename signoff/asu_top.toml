@@ -257,8 +257,8 @@ max = 3.06
 [power]
 # Each partition draws the power of its own sign-off run on the workload,
 # named here so that the figure holds whichever of its GDS files was judged.
-macro_mw.asu_bank = 17.90
-macro_mw.asu_ingress = 15.15
+macro_mw.asu_bank = 17.94
+macro_mw.asu_ingress = 14.96
 sources.VDD = [
     ["M9", 38.180, 3.052], ["M9", 38.180, 5.052], ["M9", 38.180, 7.052],
     ["M9", 38.180, 9.052], ["M9", 38.180, 11.052], ["M9", 38.180, 13.052],
