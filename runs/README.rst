@@ -83,11 +83,15 @@ R32    8b2d414   asu_top      release PASS    +113.7  0      +10.1  0         0 
 R32    8b2d414   asu_bank     ECO, rel. PASS  +4.0    0      +7.4   0         0      3,928       ``32_release_3_0.rst``
 R32    8b2d414   asu_top      ECO, rel. PASS  +113.7  0      +10.1  0         0      2,434       ``32_release_3_0.rst``
 R33    7d3eb70   asu_ingress  sign-off FAIL   +27.7   0      +6.5   0         0      14,265      ``33_port_faults.rst``
+R34    ceb9aae   asu_bank     sign-off PASS   +18.4   0      +9.1   0         0      3,915       ``34_ingress_closure.rst``
+R34    ceb9aae   asu_bank     ECO, PASS       +16.4   0      +9.2   0         0      3,915       ``34_ingress_closure.rst``
+R34    ceb9aae   asu_ingress  sign-off FAIL   +3.7    0      +5.9   0         0      14,198      ``34_ingress_closure.rst``
+R34    ceb9aae   asu_top      sign-off FAIL   +105.3  0      +9.1   0         0      2,448       ``34_ingress_closure.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20, R22 to
-R26, R28 and R32 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
+R26, R28, R32 and R34 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
 router's own report, as are R28's areas. R28 ran the flow of 0076cf0 on release
 2.1's RTL. R29's areas and the top's slack are sign-off's, from runs of its placement,
 power and slack checks alone. R27 ran sign-off's power check alone on

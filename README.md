@@ -51,13 +51,17 @@ been committed, and R31 (commit ea59673) on the ingress's bench, whose design fi
 did not list the macro clock gate wrapper that its banks instantiate.
 
 Release 3.1, which mends three faults that release 3.0 shows at its ports, is under
-way and not signed off (record R33). The RTL mends and their testbench checks are in:
-a ring write cut off by a core reset is carried out once, planes held at their cap on
-banks of their own no longer slow the others (response pools of 23), and the AXI4
-valids and readys fall with `rst_n`. Every bench run passes on both revisions. The
-re-laid-out ingress fails sign-off on its die area (24,708 um2 against 23,700) and, on
-the layout that closed its pools' input timing, on the specification's 850 ps input
-budgets; both are listed in signoff/pending. The tables below remain release 3.0's.
+way and not yet signed off. The RTL mends and their testbench checks are in: a ring
+write cut off by a core reset is carried out once, planes held at their cap on banks
+of their own no longer slow the others (response pools of 23), and the AXI4 valids and
+readys fall with `rst_n`. Every bench run passes on both revisions. The ingress is
+held in release 3.0's outline and closes its bank inputs at the specification's 850 ps
+budgets (record R34): each configuration has been signed off whole with `--record` on
+this flow's layouts. The bank and the ECO bank PASS; the ingress passes every check
+but the two stale pending rows of R33, since removed. The top misses its goal on its
+own cells' power (3.15 mW against 3.06, listed in signoff/pending) and fails
+`levels` only on the order of the runs. No release run has been made. The tables
+below remain release 3.0's.
 
 ## Targets and results
 
@@ -192,10 +196,18 @@ Closed:
 
 Open:
 
-- Release 3.1 (R33): the ingress with 23-entry response pools outgrows its die-area
-  goal, and with the specification's 850 ps input budgets misses setup at the pools'
-  input registers by 12.2 ps in the flow. The bank, ECO bank, top and ECO top of this
-  commit are laid out but not signed off, and no release run has been made.
+- The top's own cells draw 3.15 mW on the workload (R34), over the goal of 3.06 mW
+  (release 2.1's) and release 3.0's 3.00: the buses' repeaters draw 1.90 mW against
+  1.78 in R27, with about the same cells. The cause has not been found; the row is in
+  signoff/pending, so `make signoff` would refuse the top as it stands.
+- Release 3.1: no release run has been made yet. The records of R34 are in
+  [runs/34_ingress_closure.rst](runs/34_ingress_closure.rst). The ingress's setup slack
+  at sign-off is +3.7 ps, at the pools' input registers, whose window between the 850 ps
+  budget and hold at the fast corner is a few ps wide on each side.
+- The ingress's cells fill its held outline to 52.8% at the floorplan, 2.8 points over
+  the starting utilization of 50%: at 50% the 23-entry pools would need a 24,667 um2
+  die, over the die-area goal of 23,700 um2. The utilization checks hold a held outline
+  to at least its starting utilization less two points.
 
 - The ECO bank built on R28's base layout (release 2.1's RTL with the flow of R28)
   missed setup by 2.0 ps at sign-off, with 350 ps of margin at the change's registers.
@@ -209,10 +221,9 @@ Open:
   within 15 um of their pins, while macros 0 and 3, fed from 34 to 61 um away, need
   none (macro report on R32's bank). Placing the write-data cells farther from the
   middle macros was not tried.
-- The ingress keeps release 2.1's RTL. Gating its request buffers' age order, which
-  clocks every cycle and changes in one of eleven, would save about 0.24 mW, but the
-  layout built with it missed port timing at the pools' input registers by 11.3 ps of
-  setup and 8.6 ps of hold in the flow, and the change was taken back (R29). The top's
+- The ingress's request buffers' age order and its response lists' state clock only
+  when they can change (release 3.1, R33), which the 23-entry pools needed to stay
+  inside the ingress's power goal (14.96 mW against 15.17, R34). The top's
   own cells are not changed: their power is in the repeaters of the buses between the
   partitions and in the clock tree that matches the partitions' insertion delay and
   reaches the spare flops of the spare-cell plan (R29).
@@ -220,9 +231,10 @@ Open:
   times the reference clock of an output delay at its early arrival (R28).
 - No metal layer is held whole by the ECO, since every rewired pin takes a V1 via and
   the router routes many of the rewired nets, which run on M4 to M6, again whole.
-- Four mutants survive that cannot change the ports under the interface's rules (two
+- Five mutants survive that cannot change the ports under the interface's rules (two
   in each of the bank's and the top's draws, the bank's two in the ECO bank's draw as
-  well), listed with reasons in [tb/README.rst](tb/README.rst).
+  well, and in the ingress's control draw a response list entry's state clock gate
+  with its enable stuck at 1, R34), listed with reasons in [tb/README.rst](tb/README.rst).
 - Power and IR drop count each SRAM twice: sign-off counts the SRAMs' own Liberty power
   and the limits add a full-load estimate on top, so every IR drop is an upper bound.
   Sign-off's power holds no decap, whose leakage is estimated apart (0.19 uW a bank,
