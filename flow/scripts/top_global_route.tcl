@@ -40,6 +40,14 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# Give the slack that the top keeps beyond its margin to power: the
+# repeaters of the buses between the partitions draw most of the top's own
+# power, and most of them have slack to spare. Repair hold again after it.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/9_congestion.rpt
 puts "Global route after repair: [count_overflow $build/9_congestion.rpt] gcell edges over the adjusted capacity."
