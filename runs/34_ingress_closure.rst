@@ -124,8 +124,27 @@ of combinational logic, 1.89 of it buffers and inverters, nearly all the repeate
 the buses between the partitions, 0.89 mW of clock tree and 0.31 mW of registers,
 against R27's 1.78, 0.85 and 0.30 mW. The top's layout has about the same cells as
 release 3.0's (21,136, of them 2,434 delay cells; cell area 2,437 um2 against 2,434).
-Why the repeaters draw more was not found in this run; it is listed in
-signoff/pending.
+Why the repeaters draw more than in release 3.0 was not found.
+
+The top keeps far more setup slack than its margin (+105 ps against 10 ps), and most of
+its repeaters lie on paths that have it. The top's global-route stage now gives that
+slack to power after its setup and hold repairs (``repair_timing -recover_power 100``
+with the setup margin held), and repairs hold again, since smaller cells move some
+ends under the hold margin. The repair took out 748 buffers, sized 1,799 cells down,
+and hold repair then added 469 delay cells. The rebuilt top has 20,786 cells (2,355 um2,
+SLVT share 0.2%; it had 21,136, 2,437 um2 and 2.4%), its bumps equal the committed
+lists, and sign-off's ``power``, ``goals`` and ``slack`` checks alone on it
+(``--only``) gave:
+
+::
+
+    PASS  slack   36 of 36 items passed
+    PASS  power   4 of 4 items passed
+    figures: power_mw=89.746 setup_slack_ns=0.099846 hold_slack_ns=0.00936
+             top_cells_power_mw=3.0256
+
+The goal check itself was left open in that partial run, since it needs figures of the
+checks that did not run. The pending row is removed.
 
 The top and the ECO top were laid out on the new ingress (the top's flow: +102.7 ps
 setup, +8.9 ps hold; flat timing own check: func +63.6 / +8.0 ps, shift +157.9 /
@@ -133,8 +152,8 @@ setup, +8.9 ps hold; flat timing own check: func +63.6 / +8.0 ps, shift +157.9 /
 partitions draw the recorded figures: ``macro_mw.asu_bank`` 17.94, the ECO bank 17.96
 (``ECO_BANK_MW``), ``macro_mw.asu_ingress`` 14.96.
 
-The ECO top's record run was started and stopped before its end, since the top must
-change for its power; runs/signoff.csv keeps release 3.0's ECO top figures, and the
+The ECO top's record run was started and stopped before its end, since the top had
+to change for its power; runs/signoff.csv keeps release 3.0's ECO top figures, and the
 ECO revision's IR check across levels (``asu_top_eco-check-ir``) cannot run without
 that report. Every other own check passed on these layouts (``make checks``: 24 runs,
 the ECO top's IR check the one failure), among them flat timing of both revisions,
@@ -145,5 +164,6 @@ SLVT shares and the spare reports.
 What was not done
 -----------------
 
-No release run of 3.1 was made. Before one can be, the top's own cells must come back
-under their goal or the goal's miss be settled, and the ECO top must be recorded.
+No release run of 3.1 was made. The ECO top is not recorded on the rebuilt top, and
+``levels`` of the top can pass only once the bank and the ingress have been signed off
+on this commit's RTL, as a release run does.

@@ -58,9 +58,10 @@ readys fall with `rst_n`. Every bench run passes on both revisions. The ingress 
 held in release 3.0's outline and closes its bank inputs at the specification's 850 ps
 budgets (record R34): each configuration has been signed off whole with `--record` on
 this flow's layouts. The bank and the ECO bank PASS; the ingress passes every check
-but the two stale pending rows of R33, since removed. The top misses its goal on its
-own cells' power (3.15 mW against 3.06, listed in signoff/pending) and fails
-`levels` only on the order of the runs. No release run has been made. The tables
+but the two stale pending rows of R33, since removed. The top missed its goal on its
+own cells' power (3.15 mW against 3.06) and failed `levels` only on the order of the
+runs; the top's flow now gives its spare setup slack to power, and the rebuilt top's
+own cells draw 3.03 mW in sign-off's power check alone. No release run has been made. The tables
 below remain release 3.0's.
 
 ## Targets and results
@@ -196,10 +197,11 @@ Closed:
 
 Open:
 
-- The top's own cells draw 3.15 mW on the workload (R34), over the goal of 3.06 mW
-  (release 2.1's) and release 3.0's 3.00: the buses' repeaters draw 1.90 mW against
-  1.78 in R27, with about the same cells. The cause has not been found; the row is in
-  signoff/pending, so `make signoff` would refuse the top as it stands.
+- The top's own cells drew 3.15 mW on the workload on the first top of R34, over the
+  goal of 3.06 mW (release 2.1's) and release 3.0's 3.00, with about the same cells:
+  why the buses' repeaters drew more was not found. The top's flow now gives its spare
+  setup slack to power (3.03 mW, +99.8 ps setup, in sign-off's power and slack checks
+  alone), which covers the rise without explaining it.
 - Release 3.1: no release run has been made yet. The records of R34 are in
   [runs/34_ingress_closure.rst](runs/34_ingress_closure.rst). The ingress's setup slack
   at sign-off is +3.7 ps, at the pools' input registers, whose window between the 850 ps
