@@ -144,7 +144,10 @@ lists, and sign-off's ``power``, ``goals`` and ``slack`` checks alone on it
              top_cells_power_mw=3.0256
 
 The goal check itself was left open in that partial run, since it needs figures of the
-checks that did not run. The pending row is removed.
+checks that did not run. The pending row is removed. The rebuilt top (commit 497e0f7)
+was then signed off whole with ``--record``: every check passed but ``levels``, which
+failed as before on the order of the runs, with setup +99.8 ps, hold +9.4 ps, 89.75 mW
+in all and 3.03 mW in the top's own cells (goal met), cell area 2,365 um2.
 
 The top and the ECO top were laid out on the new ingress (the top's flow: +102.7 ps
 setup, +8.9 ps hold; flat timing own check: func +63.6 / +8.0 ps, shift +157.9 /

@@ -87,6 +87,7 @@ R34    ceb9aae   asu_bank     sign-off PASS   +18.4   0      +9.1   0         0 
 R34    ceb9aae   asu_bank     ECO, PASS       +16.4   0      +9.2   0         0      3,915       ``34_ingress_closure.rst``
 R34    ceb9aae   asu_ingress  sign-off FAIL   +3.7    0      +5.9   0         0      14,198      ``34_ingress_closure.rst``
 R34    ceb9aae   asu_top      sign-off FAIL   +105.3  0      +9.1   0         0      2,448       ``34_ingress_closure.rst``
+R34    497e0f7   asu_top      sign-off FAIL   +99.8   0      +9.4   0         0      2,365       ``34_ingress_closure.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's

@@ -101,20 +101,20 @@ asu_top-base,bench_ring_write_reset_offsets_broken,0
 asu_top-base,bench_same_address_fp_ops_per_kcycle,333
 asu_top-base,bench_same_address_int_ops_per_kcycle,1000
 asu_top-base,bench_three_capped_planes_ops_per_kcycle,4000
-asu_top-base,cell_area_um2,2447.63
+asu_top-base,cell_area_um2,2365.2
 asu_top-base,core_area_um2,117503
 asu_top-base,die_area_um2,118245
 asu_top-base,excepted_endpoints,397
 asu_top-base,exceptions,22
-asu_top-base,hold_slack_ns,0.009073
+asu_top-base,hold_slack_ns,0.00936
 asu_top-base,max_delays_ns,11.31
 asu_top-base,period_ns,1.111
-asu_top-base,power_mw,89.8669
-asu_top-base,setup_slack_ns,0.105338
+asu_top-base,power_mw,89.7456
+asu_top-base,setup_slack_ns,0.099846
 asu_top-base,synth_cells,6347
 asu_top-base,timed_endpoints,16313
-asu_top-base,top_cells_power_mw,3.14689
-asu_top-base,wire_length_um,265352
+asu_top-base,top_cells_power_mw,3.02557
+asu_top-base,wire_length_um,265424
 asu_top-eco,bench_hit_latency_fp_cycles,12
 asu_top-eco,bench_hit_latency_int_contended_cycles,13
 asu_top-eco,bench_hit_latency_int_cycles,12

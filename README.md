@@ -61,7 +61,9 @@ this flow's layouts. The bank and the ECO bank PASS; the ingress passes every ch
 but the two stale pending rows of R33, since removed. The top missed its goal on its
 own cells' power (3.15 mW against 3.06) and failed `levels` only on the order of the
 runs; the top's flow now gives its spare setup slack to power, and the rebuilt top's
-own cells draw 3.03 mW in sign-off's power check alone. No release run has been made. The tables
+own cells draw 3.03 mW, and its whole sign-off run passes every check but `levels`,
+which fails on the order of the runs (+99.8 / +9.4 ps, 89.75 mW). The ECO top is not yet
+recorded on it. No release run has been made. The tables
 below remain release 3.0's.
 
 ## Targets and results
@@ -200,8 +202,11 @@ Open:
 - The top's own cells drew 3.15 mW on the workload on the first top of R34, over the
   goal of 3.06 mW (release 2.1's) and release 3.0's 3.00, with about the same cells:
   why the buses' repeaters drew more was not found. The top's flow now gives its spare
-  setup slack to power (3.03 mW, +99.8 ps setup, in sign-off's power and slack checks
-  alone), which covers the rise without explaining it.
+  setup slack to power (3.03 mW, +99.8 ps setup, R34), which covers the rise without
+  explaining it.
+- The ECO top's figures in runs/signoff.csv are still release 3.0's: its record run on
+  the rebuilt top has not been made, so a release run now would fail its `record`
+  check until it is.
 - Release 3.1: no release run has been made yet. The records of R34 are in
   [runs/34_ingress_closure.rst](runs/34_ingress_closure.rst). The ingress's setup slack
   at sign-off is +3.7 ps, at the pools' input registers, whose window between the 850 ps
