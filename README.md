@@ -205,7 +205,7 @@ Open:
   setup slack to power (3.03 mW, +99.8 ps setup, R34), which covers the rise without
   explaining it.
 - The ECO top's figures in runs/signoff.csv are still release 3.0's: its record run on
-  the rebuilt top has not been made, so a release run now would fail its `record`
+  the rebuilt top has not been made, so a release run now could fail its `record`
   check until it is.
 - Release 3.1: no release run has been made yet. The records of R34 are in
   [runs/34_ingress_closure.rst](runs/34_ingress_closure.rst). The ingress's setup slack
