@@ -239,5 +239,5 @@ top, ``ring_clk``  1      135              1.4 us
 
 The chains count the spare flops. The ECO revision's two new registers take spare
 flops that are already in the bank's chains, so its chains are the base's. The chains
-are not balanced, so a full load takes 41.0 us. The top-level chains of
+are not balanced, so a full load takes the ingress chains' 40.9 us. The top-level chains of
 the two clock domains are separate, so a pattern needs both clocks.

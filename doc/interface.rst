@@ -316,9 +316,10 @@ The AXI4 valid and ready outputs (``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid
 ``axi_bready`` and ``axi_rready``) fall with ``rst_n``, and no AXI4 transfer takes
 place while ``rst_n`` is low. They stay low for at least four ``clk`` edges after it
 rises. The plane link outputs ``plane_link_up``, ``plane_req_credit`` and
-``plane_rsp_valid`` keep their values until the synchronized reset reaches them, and
-fall at the fourth ``clk`` edge after ``rst_n`` falls, or at the fifth when the fall
-comes so close to an edge that the synchronizer takes it one edge later.
+``plane_rsp_valid`` go on as before until the synchronized reset reaches them, each
+``plane_rsp_valid`` and ``plane_req_credit`` pulse in those edges a real response or
+credit, and fall at the fourth ``clk`` edge after ``rst_n`` falls, or at the fifth
+when the fall comes so close to an edge that the synchronizer takes it one edge later.
 
 From then on, and for the synchronizer's delay after ``rst_n`` rises:
 
