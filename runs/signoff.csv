@@ -115,6 +115,7 @@ asu_top-base,synth_cells,6347
 asu_top-base,timed_endpoints,16313
 asu_top-base,top_cells_power_mw,3.02557
 asu_top-base,wire_length_um,265424
+asu_top-eco,bench_capped_planes_lowest_ops_per_kcycle,3998
 asu_top-eco,bench_hit_latency_fp_cycles,12
 asu_top-eco,bench_hit_latency_int_contended_cycles,13
 asu_top-eco,bench_hit_latency_int_cycles,12
@@ -125,19 +126,21 @@ asu_top-eco,bench_hotspot_refills_waiting,63
 asu_top-eco,bench_hotspot_refills_waiting_per_katomic,131
 asu_top-eco,bench_hotspot_spread_ops_per_kcycle,994
 asu_top-eco,bench_hotspot_writebacks_per_katomic,138
+asu_top-eco,bench_ring_write_reset_offsets_broken,0
 asu_top-eco,bench_same_address_fp_ops_per_kcycle,333
 asu_top-eco,bench_same_address_int_ops_per_kcycle,1000
-asu_top-eco,cell_area_um2,2433.56
+asu_top-eco,bench_three_capped_planes_ops_per_kcycle,4000
+asu_top-eco,cell_area_um2,2365.2
 asu_top-eco,core_area_um2,117503
 asu_top-eco,die_area_um2,118245
-asu_top-eco,excepted_endpoints,324
-asu_top-eco,exceptions,21
-asu_top-eco,hold_slack_ns,0.010133
-asu_top-eco,max_delays_ns,7.7
+asu_top-eco,excepted_endpoints,397
+asu_top-eco,exceptions,22
+asu_top-eco,hold_slack_ns,0.00936
+asu_top-eco,max_delays_ns,11.31
 asu_top-eco,period_ns,1.111
-asu_top-eco,power_mw,89.8269
-asu_top-eco,setup_slack_ns,0.113707
-asu_top-eco,synth_cells,6339
+asu_top-eco,power_mw,89.8256
+asu_top-eco,setup_slack_ns,0.099846
+asu_top-eco,synth_cells,6347
 asu_top-eco,timed_endpoints,16313
-asu_top-eco,top_cells_power_mw,2.99693
-asu_top-eco,wire_length_um,265404
+asu_top-eco,top_cells_power_mw,3.02557
+asu_top-eco,wire_length_um,265424

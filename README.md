@@ -62,9 +62,10 @@ but the two stale pending rows of R33, since removed. The top missed its goal on
 own cells' power (3.15 mW against 3.06) and failed `levels` only on the order of the
 runs; the top's flow now gives its spare setup slack to power, and the rebuilt top's
 own cells draw 3.03 mW, and its whole sign-off run passes every check but `levels`,
-which fails on the order of the runs (+99.8 / +9.4 ps, 89.75 mW). The ECO top is not yet
-recorded on it. No release run has been made. The tables
-below remain release 3.0's.
+which fails on the order of the runs (+99.8 / +9.4 ps, 89.75 mW). The ECO top's whole
+run on it (record R35) passes every check but `levels`, since its partitions had no
+runs of their own in that build (+99.8 / +9.4 ps, 89.83 mW). The tables below remain
+release 3.0's.
 
 ## Targets and results
 
