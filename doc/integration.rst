@@ -156,16 +156,15 @@ the top's grid, measured from the block's M9 pins. The chip grid's own drop to t
 pins comes on top and must be budgeted by chip integration.
 
 Sign-off gives the block 89.75 mW on the testbench's workload run at 900 MHz,
-142.5 mA at 0.63 V (run R32, release 3.0 at commit 8b2d414, typical corner; release
-2.1 drew 156.19 mW). That figure is counted as the limits count it, and can be taken
+142.5 mA at 0.63 V (run R35, release 3.1 at commit 5257314, typical corner). That figure is counted as the limits count it, and can be taken
 apart from the power check's table of instances (``make power-breakdown``):
 
 ==============================  ==============  ====================  ==================  =========
 Level                           Standard cells  SRAMs, Liberty power  Added estimates     Total
 ==============================  ==============  ====================  ==================  =========
-``asu_bank`` (each of four)     4.60 mW         6.90 mW               6.40 mW             17.90 mW
-``asu_ingress``                 15.15 mW        none                  none                15.15 mW
-``asu_top``'s own cells         3.00 mW         none                  none                3.00 mW
+``asu_bank`` (each of four)     4.64 mW         6.90 mW               6.40 mW             17.94 mW
+``asu_ingress``                 14.96 mW        none                  none                14.96 mW
+``asu_top``'s own cells         3.03 mW         none                  none                3.03 mW
 whole block                     36.55 mW        27.60 mW              25.60 mW            89.75 mW
 ==============================  ==============  ====================  ==================  =========
 
@@ -175,19 +174,19 @@ whose read and write clocks are gated and open in about a fifth of the cycles, a
 2.55 mW for its 64 x 28 tag macro, whose clock runs free. The limits then add a
 full-load estimate for each SRAM on top of that, 1.5 mW for a data macro and 0.4 mW
 for the tag macro, so each SRAM is counted twice. The top counts each partition as
-the power of the partition's own sign-off run, 17.90 mW for each bank. Without the
-added estimates, the block's figure is 64.15 mW. The ECO revision's bank draws 17.92
-mW (4.62 mW of standard cells and the same SRAM figures) and the ECO block 89.83 mW,
-counted the same way (R32). Sign-off's figures hold no decap; the decap's leakage is
+the power of the partition's own sign-off run, 17.94 mW for each bank. Without the
+added estimates, the block's figure is 64.15 mW. The ECO revision's bank draws 17.96
+mW (4.66 mW of standard cells and the same SRAM figures) and the ECO block 89.83 mW,
+counted the same way (R35). Sign-off's figures hold no decap; the decap's leakage is
 estimated in the section "Spare cells and decap".
 
 Feed the M9 pins from bumps placed as the specification's power section gives: each
 rail's array has a 41.472 x 35.688 um pitch, the VDD array with a bump over the middle
 of bank1 and bank0, the VSS array offset by half a pitch both ways, 55 VDD and 43 VSS
 bumps of 16 um. With those bumps and the partitions' power the top's grid drops 0.70%
-on VDD and 0.99% on VSS (run R32; 1.35% and 1.90% in release 2.1), within its 2%
-share. A bank's own grid drops 0.82% on VDD and 0.85% on VSS, the ingress's 0.24% and
-0.28%, each within its 1% share.
+on VDD and 0.99% on VSS (run R35), within its 2% share. A bank's own grid drops
+0.82% on VDD and 0.85% on VSS, the ingress's 0.27% and 0.31%, each within its 1%
+share.
 These drops, and the partitions' own, are computed from the power as signed off, which
 counts each SRAM twice, so they are an upper bound for the workload's activity.
 
@@ -197,15 +196,15 @@ Spare cells and decap
 Every level holds spare cells for a late change in metal alone, and decap in the
 free sites of its rows. The specification's section "Spare cells and decap" gives the
 plan and its reasons; the figures are those of the spare-cell report (``make
-check-spares LEVEL=...``) on the layouts of release 3.0 (run R32, commit 8b2d414).
+check-spares LEVEL=...``) on the layouts of release 3.1 (run R35, commit 5257314).
 
 ===============  ======  ========  =========  ==============  ============  ===========
 Level            Spares  Clusters  Tie cells  Farthest cell   Decap cells   Decap share
                                               from a cluster                of free area
 ===============  ======  ========  =========  ==============  ============  ===========
-``asu_bank``     816     30        102        23.1 um         14,323        92.4%
-``asu_ingress``  1,152   67        142        24.8 um         48,785        90.3%
-``asu_top``      1,680   100       208        87.0 um         78,265        98.6%
+``asu_bank``     816     30        102        22.9 um         14,571        92.2%
+``asu_ingress``  1,168   68        144        32.2 um         46,923        88.6%
+``asu_top``      1,680   100       208        71.6 um         78,697        98.6%
 ===============  ======  ========  =========  ==============  ============  ===========
 
 Spare inputs are tied low through tie cells of their cluster and spare outputs are
@@ -215,7 +214,7 @@ below count them.
 
 Sign-off's power figures hold no decap, because the library's timing views have
 none. Their leakage, estimated from the kit's transistor netlists and models at the
-typical corner, is 0.19 uW a bank and 0.56 uW for the ingress (``make
+typical corner, is 0.19 uW a bank and 0.50 uW for the ingress (``make
 decap-leakage``), a low estimate since the models give only gate tunnelling for a decap,
 and negligible beside the block's power.
 

@@ -1074,21 +1074,21 @@ activity. The limits then add a full-load estimate for each SRAM, 1.5 mW for a d
 macro and 0.4 mW for the tag macro (``power.macro_mw``), on top of its Liberty power,
 so each SRAM is counted twice. At the top, each partition is counted as the power of
 its own sign-off run. The figures below are taken from the power check's table of
-instances in run R32, release 3.0's release run at commit 8b2d414, which gave the
-same figures as R29 (``make power-breakdown`` prints them, by group and by unit), with
-release 2.1's (run R26) beside them:
+instances in run R35, release 3.1's release run at commit 5257314 (``make
+power-breakdown`` prints them, by group and by unit), with release 2.1's (run R26),
+before the data macros' clocks were gated, beside them:
 
 =========================================  =========  ============  ===========
 Part                                       Power      Current at    Release 2.1
                                                       0.63 V
 =========================================  =========  ============  ===========
-one bank: standard cells                   4.60 mW    7.3 mA        5.42 mW
+one bank: standard cells                   4.64 mW    7.4 mA        5.42 mW
 one bank: four data macros, Liberty power  4.35 mW    6.9 mA        20.11 mW
 one bank: tag macro, Liberty power         2.55 mW    4.0 mA        2.55 mW
 one bank: added estimates (4 x 1.5 + 0.4)  6.40 mW    10.2 mA       6.40 mW
-one bank, as signed off                    17.90 mW   28.4 mA       34.49 mW
-ingress: standard cells                    15.15 mW   24.0 mA       15.17 mW
-top's own standard cells                   3.00 mW    4.8 mA        3.06 mW
+one bank, as signed off                    17.94 mW   28.5 mA       34.49 mW
+ingress: standard cells                    14.96 mW   23.7 mA       15.17 mW
+top's own standard cells                   3.03 mW    4.8 mA        3.06 mW
 whole block, as signed off                 89.75 mW   142.5 mA      156.19 mW
 =========================================  =========  ============  ===========
 
@@ -1169,26 +1169,26 @@ of its logic.
     change known: synthesized again for delay onto these masters, its 122 gates map
     onto the control clusters near the issue stage with every function to spare, its
     two registers onto spare flops, and its repair onto spare buffers. The bank holds
-    816 spares in 30 clusters and 102 tie cells, 3.7% of its cells, and every cell lies
-    within 23.1 um of a cluster's centre (mean 8.1 um, 95th percentile 14.5 um).
+    816 spares in 30 clusters and 102 tie cells, 3.6% of its cells, and every cell lies
+    within 22.9 um of a cluster's centre (mean 8.2 um, 95th percentile 14.8 um).
 ``asu_ingress``
     A grid cluster on each tile with at least 50 cells and four control clusters at the
     allocators' registers, whose arbiters and credit counts are the likeliest place for
     a change. A control cluster holds 36 cells: the grid's functions, ``AOI22``,
     ``OAI22``, ``XNOR2`` and three-input AND and OR beside them, and six SLVT gates. The
-    ingress holds 1,152 spares in 67 clusters and 142 tie cells, 1.4% of its cells, less
+    ingress holds 1,168 spares in 68 clusters and 144 tie cells, 1.3% of its cells, less
     than the bank's share because its logic is wide and regular, and every cell lies
-    within 24.8 um of a cluster's centre (mean 9.4 um, 95th percentile 16.4 um).
+    within 32.2 um of a cluster's centre (mean 11.8 um, 95th percentile 21.9 um).
 ``asu_top``
     A grid cluster on each tile with at least 10 of the top's own cells, which puts
     clusters in the channels between partitions too, and four control clusters, three
     at the AXI unit's registers and one at the ring node's and register file's, whose
     spare flops take ``ring_clk``. The top holds 1,680 spares in 100 clusters and 208
-    tie cells, and every cell lies within 87.0 um of a cluster's centre (mean 6.5 um,
+    tie cells, and every cell lies within 71.6 um of a cluster's centre (mean 6.6 um,
     95th percentile 12.3 um); the farthest are load buffers in the long channels.
 
-The counts and distances above are those of the spare-cell report in run R32 (release
-3.0, commit 8b2d414).
+The counts and distances above are those of the spare-cell report in run R35 (release
+3.1, commit 5257314).
 
 ``make checks`` runs the spare-cell report on every level (``make check-spares
 LEVEL=asu_bank``). It counts the spares by function and by cluster, measures the
@@ -1198,11 +1198,11 @@ drives nothing but, for a flop, the next scan input of its chain.
 
 Decap fills every gap of the rows ahead of detailed routing, with the widest ``DECAP``
 cells that fit first and of the flavour of the cells beside them, and fill cells take
-the gaps of fewer than four sites. Decap takes 92% of the free area in the bank, 90% in
-the ingress and 99% at the top. The library's timing views hold no decap cell, so
+the gaps of fewer than four sites. Decap takes 92% of the free area in the bank, 89% in
+the ingress and 99% at the top (R35). The library's timing views hold no decap cell, so
 sign-off's power cannot include them. An estimate of their leakage, from a simulation
 of each decap's transistor netlist in the kit with the kit's models at the typical
-corner, is 0.19 uW a bank and 0.56 uW for the ingress (``make decap-leakage``). It
+corner, is 0.19 uW a bank and 0.50 uW for the ingress (``make decap-leakage``, R35). It
 counts gate tunnelling alone, which is all that the models give for a transistor with
 no drain-source voltage, and the same method reads 0.6 to 0.8 times the Liberty
 leakage of reference cells, so it is a low estimate, and negligible beside the levels'

@@ -88,11 +88,17 @@ R34    ceb9aae   asu_bank     ECO, PASS       +16.4   0      +9.2   0         0 
 R34    ceb9aae   asu_ingress  sign-off FAIL   +3.7    0      +5.9   0         0      14,198      ``34_ingress_closure.rst``
 R34    ceb9aae   asu_top      sign-off FAIL   +105.3  0      +9.1   0         0      2,448       ``34_ingress_closure.rst``
 R34    497e0f7   asu_top      sign-off FAIL   +99.8   0      +9.4   0         0      2,365       ``34_ingress_closure.rst``
+R35    f94db99   asu_top      ECO, FAIL       +99.8   0      +9.4   0         0      2,365       ``35_release_3_1.rst``
+R35    5257314   asu_bank     release PASS    +18.4   0      +9.1   0         0      3,915       ``35_release_3_1.rst``
+R35    5257314   asu_ingress  release PASS    +3.7    0      +5.9   0         0      14,198      ``35_release_3_1.rst``
+R35    5257314   asu_top      release PASS    +99.8   0      +9.4   0         0      2,365       ``35_release_3_1.rst``
+R35    5257314   asu_bank     ECO, rel. PASS  +16.4   0      +9.2   0         0      3,915       ``35_release_3_1.rst``
+R35    5257314   asu_top      ECO, rel. PASS  +99.8   0      +9.4   0         0      2,365       ``35_release_3_1.rst``
 =====  ========  ===========  ==============  ======  =====  =====  ========  =====  ==========  ===============================
 
 Area is the standard-cell area (macros apart) of the netlist at that stage. The top's
 area is that of its own cells. WNS and hold of R07 to R11, R16, R18 to R20, R22 to
-R26, R28, R32 and R34 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
+R26, R28, R32, R34 and R35 are sign-off's, with parasitics it extracted itself; R12's to R15's are the
 router's own report, as are R28's areas. R28 ran the flow of 0076cf0 on release
 2.1's RTL. R29's areas and the top's slack are sign-off's, from runs of its placement,
 power and slack checks alone. R27 ran sign-off's power check alone on

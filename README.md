@@ -30,6 +30,7 @@ empty build folder (records in [runs/](runs/README.rst)):
 | 2.0 | 62ad6be | R24 | Spare cells and decap in every level's base layout, and the deferred-eviction ECO in metal alone on the base bank's spares: `asu_bank`, `asu_ingress`, `asu_top` and `asu_bank-eco` each SIGNOFF PASS with the release bars; `asu_top-eco` SIGNOFF OPEN on `slack` (the ECO bank's view gives `clk` a minimum period 4.7 ps over the period) and the ECO revision's flat timing (own check) failing by 4.6 ps, both in that commit's signoff/pending; every other own check and `make check-bad` pass |
 | 2.1 | d60d0eb | R26 | The same base layouts as 2.0 and the ECO mapped by the flow of commit 0352654: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars; nothing pending; every own check of both revisions, the spare-cell report and `make check-bad` pass, and the mask comparison is recorded |
 | 3.0 | 8b2d414 | R32 | Power recovery: the data SRAMs' clocks gated by column and the bank's idle registers gated, with the testbench locked as in 2.1. `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars and every power goal met (block 89.75 mW, 2.1: 156.19); nothing pending; every own check of both revisions, the spare-cell report and `make check-bad` pass; the power breakdown, macro reports and mask comparison are recorded |
+| 3.1 | 5257314 | R35 | Three faults at the ports mended at their cause (a ring write across a core reset, planes at their cap, the AXI4 valids in reset), with response pools of 23 and the ingress held in release 3.0's outline: `asu_bank`, `asu_ingress`, `asu_top`, `asu_bank-eco` and `asu_top-eco`, each SIGNOFF PASS with the release bars and every power goal met; nothing pending; every own check of both revisions, the spare-cell report and `make check-bad` pass; the power breakdown, macro reports and mask comparison are recorded |
 
 Release 1.1 is built from its own commit, fb38d99: the flow since then gives every
 level spare cells and decap and builds the ECO in metal alone, so it no longer
@@ -48,30 +49,23 @@ clocked without changing in the bank take clock gates. One clean `make signoff` 
 off both revisions at every level with nothing pending. Its first two release runs
 failed: R30 (commit 77f0b06) on the bank's record check, whose renewed figures had not
 been committed, and R31 (commit ea59673) on the ingress's bench, whose design files
-did not list the macro clock gate wrapper that its banks instantiate.
+did not list the macro clock gate wrapper that its banks instantiate. Release 3.0 is
+built from its own commit too: release 3.1 changes the RTL of every level.
 
-Release 3.1, which mends three faults that release 3.0 shows at its ports, is under
-way and not yet signed off. The RTL mends and their testbench checks are in: a ring
-write cut off by a core reset is carried out once, planes held at their cap on banks
-of their own no longer slow the others (response pools of 23), and the AXI4 valids and
-readys fall with `rst_n`. Every bench run passes on both revisions. The ingress is
-held in release 3.0's outline and closes its bank inputs at the specification's 850 ps
-budgets (record R34): each configuration has been signed off whole with `--record` on
-this flow's layouts. The bank and the ECO bank PASS; the ingress passes every check
-but the two stale pending rows of R33, since removed. The top missed its goal on its
-own cells' power (3.15 mW against 3.06) and failed `levels` only on the order of the
-runs; the top's flow now gives its spare setup slack to power, and the rebuilt top's
-own cells draw 3.03 mW, and its whole sign-off run passes every check but `levels`,
-which fails on the order of the runs (+99.8 / +9.4 ps, 89.75 mW). The ECO top's whole
-run on it (record R35) passes every check but `levels`, since its partitions had no
-runs of their own in that build (+99.8 / +9.4 ps, 89.83 mW). The tables below remain
-release 3.0's.
+Release 3.1 (commit 5257314, run R35) mends three faults that release 3.0 shows at its
+ports: a ring write cut off by a core reset is carried out once, planes held at their
+cap on banks of their own no longer slow the others (response pools of 23 entries),
+and the AXI4 valids and readys fall with `rst_n`. Each mend has a bench run that fails
+on release 3.0's RTL and passes on both revisions (R33). The ingress stays in release
+3.0's outline and meets the specification's 850 ps budgets at its bank inputs, with a
+repair on the routed layout; the top gives its spare setup slack to power (R34). One
+clean `make signoff` signs off both revisions at every level with nothing pending.
 
 ## Targets and results
 
-Every figure in these tables comes from run R32, release 3.0's `make signoff` at
-commit 8b2d414 (records in [runs/](runs/README.rst)), with release 2.1's (run R26,
-commit d60d0eb) in brackets where it differs, unless its last column says otherwise.
+Every figure in these tables comes from run R35, release 3.1's `make signoff` at
+commit 5257314 (records in [runs/](runs/README.rst)), with release 3.0's (run R32,
+commit 8b2d414) in brackets where it differs, unless its last column says otherwise.
 Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
 corner for hold, with 5% OCV and the specification's uncertainty, from sign-off's own
 extraction. SRAM timing comes from the macros' typical views, derated. Power is
@@ -82,68 +76,71 @@ it, since the library's timing views hold none.
 
 | Target | Specification | asu_bank | asu_ingress | asu_top | Source |
 |---|---|---|---|---|---|
-| Sign-off verdict (R32, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R32 |
-| Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +6.3 ps (R26: +7.5) | +5.6 ps (R26: +10.5) | +113.7 ps (R26: +82.8) | sign-off `slack` |
-| Hold slack, FF | ≥ 0 | +8.2 ps (R26: +9.4) | +4.4 ps (R26: +5.2) | +10.1 ps (R26: +8.1) | sign-off `slack` |
-| Shift mode at 100 MHz, setup / hold | ≥ 0 | +3.36 ns / +8.2 ps | +2.79 ns / +4.4 ps | +0.78 ns / +10.1 ps | sign-off `slack` |
-| Flat timing across the levels, func: setup SS / hold FF (own check) | ≥ 0 | | | +45.6 / +8.0 ps (R26: +34.4 / +6.8) | `check-flat-timing` |
-| Flat timing, shift: setup SS / hold FF (own check) | ≥ 0 | | | +783.4 / +8.0 ps | `check-flat-timing` |
+| Sign-off verdict (R35, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** | **PASS** | sign-off, R35 |
+| Setup slack, `clk` at 900 MHz, SS, 5% OCV | ≥ 0 | +18.4 ps (R32: +6.3) | +3.7 ps (R32: +5.6) | +99.8 ps (R32: +113.7) | sign-off `slack` |
+| Hold slack, FF | ≥ 0 | +9.1 ps (R32: +8.2) | +5.9 ps (R32: +4.4) | +9.4 ps (R32: +10.1) | sign-off `slack` |
+| Shift mode at 100 MHz, setup / hold | ≥ 0 | +3.08 ns / +9.1 ps (R32: +3.36 ns / +8.2 ps) | +2.67 ns / +5.9 ps (R32: +2.79 ns / +4.4 ps) | +0.13 ns / +9.4 ps (R32: +0.78 ns / +10.1 ps); the worst setup is the maximum delay from `rst_n` to `axi_wvalid` | sign-off `slack` |
+| Flat timing across the levels, func: setup SS / hold FF (own check) | ≥ 0 | | | +63.6 / +9.0 ps (R32: +45.6 / +8.0) | `check-flat-timing` |
+| Flat timing, shift: setup SS / hold FF (own check) | ≥ 0 | | | +124.9 / +9.0 ps (R32: +783.4 / +8.0) | `check-flat-timing` |
 | Port budgets: planes 540 ps, AXI4 390 ps, ring 1.6 ns | as specified | derived, met | derived, met | met | sign-off `sdc`, `slack` |
-| Clock skew at port registers | ≤ 55.6 ps | 19.2 ps | 24.3 ps | 24.9 ps | sign-off `clocks` |
-| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | | 17.8 ps slow, 8.6 ps fast (R26: 28.6, 17.3) | `check-clock-tree` |
+| Clock skew at port registers, worst corner | ≤ 55.6 ps | 26.5 ps | 23.0 ps | 26.9 ps | sign-off `clocks` |
+| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | | 12.4 ps slow, 8.1 ps fast (R32: 17.8, 8.6) | `check-clock-tree` |
 | Die | | 154.1 x 59.4 um | 154.1 x 151.5 um | L of 342.1 x 345.6 um less a 171.1 x 172.8 um notch | sign-off `placement` |
 | Die area (bounding box at the top) | 9,000-9,300; 23,000-23,700; ≤ 125,000 um2 | 9,151 um2 | 23,336 um2 | 118,245 um2 | sign-off `goals` |
-| Utilization at the floorplan | 52%, 50% | 52.0% | 50.0% | 68.9% of the L | `check-utilization` |
-| Utilization, routed (cells, taps and macros over the core; decap and fill apart) | | 58.0% (R26: 57.4%) | 58.9% (R26: 58.8%) | 53.3% (R26: 53.4%) | sign-off `placement` |
+| Utilization at the floorplan | 52%, 50% | 52.1% (R32: 52.0%) | 52.8% in release 3.0's outline (R32: 50.0%) | 68.9% of the L | `check-utilization` |
+| Utilization, routed (cells, taps and macros over the core; decap and fill apart) | | 57.9% (R32: 58.0%) | 62.1% (R32: 58.9%) | 53.2% (R32: 53.3%) | sign-off `placement` |
 | Channels between partitions | ≤ 12 um | | | 11.8 to 12.0 um | `check-utilization`, `check-top-floorplan` |
-| Cells, routed (taps, fill and decap apart; spares and their tie cells in) | estimate 22,000, 22,000, 9,000 | 22,344 | 81,065 | 20,901 own | sign-off `placement` |
-| Spare cells, clusters, farthest cell from a cluster | | 816, 30, 23.1 um | 1,152, 67, 24.8 um | 1,680, 100, 87.0 um | `check-spares` |
-| Decap cells, share of the free area | | 14,323, 92.4% | 48,785, 90.3% | 78,265, 98.6% | `check-spares` |
-| Cell area, routed (macros apart) | | 3,928 um2 | 13,459 um2 | 2,434 um2 own | sign-off `placement` |
-| SLVT share | ≤ 25% | 8.3% | 6.1% | 3.1% | `check-vt` |
+| Cells, routed (taps, fill and decap apart; spares and their tie cells in) | estimate 22,000, 22,000, 9,000 | 22,459 (R32: 22,344) | 86,642 (R32: 81,065) | 21,022 own (R32: 20,901) | sign-off `placement` |
+| Spare cells, clusters, farthest cell from a cluster | | 816, 30, 22.9 um | 1,168, 68, 32.2 um (R32: 1,152, 67, 24.8 um) | 1,680, 100, 71.6 um (R32: 87.0 um) | `check-spares` |
+| Decap cells, share of the free area | | 14,571, 92.2% | 46,923, 88.6% (R32: 48,785, 90.3%) | 78,697, 98.6% | `check-spares` |
+| Cell area, routed (macros apart) | | 3,915 um2 (R32: 3,928) | 14,198 um2 (R32: 13,459) | 2,365 um2 own (R32: 2,434) | sign-off `placement` |
+| SLVT share | ≤ 25% | 11.2% (R32: 8.3%) | 6.1% | 0.2% (R32: 3.1%) | `check-vt` |
 | Signal layers | M1-M6, M1-M7 | met | met | met | sign-off `routing` |
 | DRC, LVS, router violations | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop, share of 3% | 1%, 1%, 2% | 0.85% (R26: 0.86%) | 0.28% | 0.70% VDD, 0.99% VSS (R26: 1.35%, 1.90%) | sign-off `ir` |
-| IR drop of a partition under the top (own check) | ≤ 3% | 1.84% (R26: 2.75%) | 1.27% (R26: 2.18%) | | `check-ir` |
-| Power on the workload run, as signed off (decap not counted) | ≤ 22.0, ≤ 15.17, ≤ 110 mW | 17.90 mW: 4.60 cells, 6.90 SRAMs' Liberty power, 6.40 added estimates (R26: 34.49) | 15.15 mW, all cells (R26: 15.17) | 89.75 mW: 3.00 own cells, 4 x 17.90 banks, 15.15 ingress (R26: 156.19) | sign-off `power`, `goals`, `make power-breakdown` |
-| SRAMs' Liberty power in a bank, top's own cells | ≤ 10.0 mW, ≤ 3.06 mW | 6.90 mW (R26: 22.66) | | 3.00 mW (R26: 3.06) | sign-off `goals` |
-| Data macro clock pins: lead over the registers slow / fast, slew slow | | 41.8-87.0 / 21.3-38.7 ps, 64-65 ps (2.1 in R27: 49-57 / 16-23 ps, 26-28 ps) | | | `make asu_bank-macro-report` |
-| Data macro clock gates' enable checks, setup slow / hold fast | ≥ 0 | +629.8 / +95.4 ps at worst | | | `make asu_bank-macro-report` |
-| Hold cells ahead of the macros' 612 inputs | | 187 (2.1 in R27: 90) | | | `make asu_bank-macro-report` |
+| Static IR drop, share of 3% | 1%, 1%, 2% | 0.85% | 0.31% (R32: 0.28%) | 0.70% VDD, 0.99% VSS | sign-off `ir` |
+| IR drop of a partition under the top (own check) | ≤ 3% | 1.84% | 1.30% (R32: 1.27%) | | `check-ir` |
+| Power on the workload run, as signed off (decap not counted) | ≤ 22.0, ≤ 15.17, ≤ 110 mW | 17.94 mW: 4.64 cells, 6.90 SRAMs' Liberty power, 6.40 added estimates (R32: 17.90) | 14.96 mW, all cells (R32: 15.15) | 89.75 mW: 3.03 own cells, 4 x 17.94 banks, 14.96 ingress | sign-off `power`, `goals`, `make power-breakdown` |
+| SRAMs' Liberty power in a bank, top's own cells | ≤ 10.0 mW, ≤ 3.06 mW | 6.90 mW | | 3.03 mW (R32: 3.00) | sign-off `goals` |
+| Data macro clock pins: lead over the registers slow / fast, slew slow | | 57.4-93.9 / 22.7-45.8 ps, 64-66 ps (R32: 41.8-87.0 / 21.3-38.7 ps, 64-65 ps) | | | `make asu_bank-macro-report` |
+| Data macro clock gates' enable checks, setup slow / hold fast | ≥ 0 | +643.7 / +98.5 ps at worst (R32: +629.8 / +95.4) | | | `make asu_bank-macro-report` |
+| Hold cells ahead of the macros' 612 inputs | | 115 (R32: 187) | | | `make asu_bank-macro-report` |
 | Scan shift through every chain, four-state reset (own checks) | pass | pass | pass | pass (22 chains) | `check-scan`, `check-xreset` |
 | Hit latency, integer / floating point | ≤ 12 / ≤ 14 cycles | | | 12 / 12 | bench `latency` |
 | Hits, all planes and banks | 4 per cycle | | | 4000 per 1,000 cycles | bench `workload` |
+| Hits of six planes with two planes at their cap, each on a bank of its own, worst arrangement; three capped planes | 4 per cycle | | | 3,998 and 4,000 per 1,000 cycles | bench `credits` |
+| Ring writes answered from before a core reset and carried out again after it, of 90 reset offsets | 0 | | | 0 | bench `core_reset` |
+| AXI4 valids low while `rst_n` is low | from its fall | | | pass | bench `axi` |
 | One word, integer / FP | 1 per cycle / 1 per 3 | | | 1000 / 333 per 1,000 cycles | bench `same_address` |
 | Lines / branches covered | ≥ 90% | 99.4 / 97.3% | 100 / 100% | 99.7 / 98.3% | sign-off `coverage` |
-| Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 100 / 100% | 97 / 95% | sign-off `mutants` |
+| Mutants caught, all / control draw | ≥ 85% / 70% | 97 / 95% | 100 / 95% (R32: 100 / 100%) | 97 / 95% | sign-off `mutants` |
 
-The ECO revision, from run R32 (release 3.0, commit 8b2d414); release 2.1's (R26) in brackets where they differ:
+The ECO revision, from run R35 (release 3.1, commit 5257314); release 3.0's (R32) in brackets where they differ:
 
 | Target | Limit | ECO bank | ECO top |
 |---|---|---|---|
-| Sign-off verdict (R32, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** |
+| Sign-off verdict (R35, with the release bars) | SIGNOFF PASS | **PASS** | **PASS** |
 | What its sign-off covers | | the ECO bank's routed layout, with the base bank's limits and a `[frozen]` table against the base bank | the base top's layout, read from the base top's DEF, with the ECO bank's timing views and GDS in each bank's place: both modes at both corners, IR drop with the ECO bank's power, DRC and LVS of the merged GDS, `levels`; no `[frozen]` table, since its layout is the base top's DEF itself |
 | Cells added, moved, removed or resized in the bank master | 0 | 0, 0, 0, 0 | |
 | Frozen base layers, placement, pins, pin order, outline, clock tree | unchanged | unchanged, no exception | the base top's DEF |
-| Spares taken, of 816 | | 141: 32 AO21, 27 XOR2, 26 OA21, 8 buffers, 7 AND2, 6 INV, 6 AND4, 5 NAND2, 5 NOR2, 4 OA211, 4 OR4, 3 OAI21, 2 AND3, 2 scan flops, 1 AOI21, 1 AND5, 1 OR2, 1 OR3 (R26: 132 of 788) | |
-| Nets rewired | | 334 (R26: 309) | |
+| Spares taken, of 816 | | 152: 26 XOR2, 22 AO21, 18 OA21, 15 NOR2, 14 NAND2, 9 INV, 8 AOI21, 8 buffers, 7 OR2, 6 AND4, 4 OAI21, 3 AND3, 3 AND5, 3 OA211, 2 OR4, 2 scan flops, 1 AND2, 1 OR3 (R32: 141) | |
+| Nets rewired | | 336 (R32: 334) | |
 | Masks remade (GDS compared layer by layer) | as few as can be | M2 to M6 and V1 to V5; every front-end layer, V0 and M1 unchanged | |
 | Power grid (own check, `make asu_bank_eco-check-grid`) | unchanged | unchanged | |
 | Scan shift through every chain (own check) | pass | pass, the base's chains | |
 | Equivalence to the patched RTL | proved | proved | |
-| Setup / hold slack | ≥ 0 | +4.0 / +7.4 ps (R26: +5.9 / +9.4) | +113.7 / +10.1 ps; the ECO bank's view gives `clk` a minimum period 45.5 ps under the period (R26: 5.5 ps) |
-| The change's registers in the flow's extraction (margin 420 ps in the base) | ≥ 0 | +55.4 ps (base: 453.3 ps) | |
-| Flat timing, func: setup SS / hold FF (own check), with the flow's parasitics | ≥ 0 | | +45.7 / +8.0 ps, the ECO bank in all four banks (R26: +5.7 / +6.8) |
-| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | 17.2 ps slow, 8.3 ps fast, the ECO bank in all four banks |
-| IR drop | ≤ 1%, ≤ 2% | 0.85% | 0.70% VDD, 0.99% VSS (R26: 1.35%, 1.90%) |
-| IR drop of a partition under the top (own check) | ≤ 3% | 1.84% (R26: 2.76%) | |
+| Setup / hold slack | ≥ 0 | +16.4 / +9.2 ps (R32: +4.0 / +7.4) | +99.8 / +9.4 ps (R32: +113.7 / +10.1); the ECO bank's view gives `clk` a minimum period 57.7 ps under the period (R32: 45.5 ps) |
+| The change's registers in the flow's extraction (margin 420 ps in the base) | ≥ 0 | +58.7 ps (base: 442.3 ps; R32: +55.4, base 453.3) | |
+| Flat timing, func: setup SS / hold FF (own check), with the flow's parasitics | ≥ 0 | | +58.6 / +9.0 ps, the ECO bank in all four banks (R32: +45.7 / +8.0) |
+| Mean leaf clocks of the levels (own check) | ≤ 40 ps | | 11.7 ps slow, 8.1 ps fast, the ECO bank in all four banks (R32: 17.2, 8.3) |
+| IR drop | ≤ 1%, ≤ 2% | 0.85% | 0.70% VDD, 0.99% VSS |
+| IR drop of a partition under the top (own check) | ≤ 3% | 1.84% | |
 | Partitions' sign-off (`levels`) | PASS | | ECO bank and ingress PASS |
 | DRC, LVS | clean | clean | clean |
-| Power on the workload run, as signed off | ≤ 22.0, ≤ 110 mW | 17.92 mW (R26: 34.51) | 89.83 mW: 3.00 own cells, 4 x 17.92 banks, 15.15 ingress (R26: 156.27) |
+| Power on the workload run, as signed off | ≤ 22.0, ≤ 110 mW | 17.96 mW (R32: 17.92) | 89.83 mW: 3.03 own cells, 4 x 17.96 banks, 14.96 ingress |
 | Mutants, all / control | ≥ 85% / 70% | 97 / 95% | 97 / 95% |
 | Hot-spot run: refills of a line with atomics waiting, per 1,000 atomics | fewer than the base's 147 | 131 | 131 |
 
-Its other testbench figures are the base's five.
+Its other testbench figures are the base's.
 
 ## What is closed and what is open
 
@@ -164,6 +161,11 @@ Closed:
   pin order, outline and clock tree with no exception, proved equal to the patched RTL,
   with its scan chains shifted by the own check. It remakes the masks of M2 to M6 and V1
   to V5.
+- Release 3.1 (R35, commit 5257314): one clean `make signoff` gave SIGNOFF PASS with
+  the release bars for all five configurations with nothing pending and every power
+  goal met, with the three faults at the ports mended and a bench run for each; every
+  own check of both revisions, the spare-cell report and `make check-bad` passed, and
+  the power breakdown, both banks' macro reports and the mask comparison are recorded.
 - Release 3.0 (R32, commit 8b2d414): one clean `make signoff` gave SIGNOFF PASS with
   the release bars for all five configurations with nothing pending and every power
   goal met, the testbench locked as in release 2.1 with the same figures; every own
@@ -187,9 +189,9 @@ Closed:
   and at EX3, so a data macro is clocked only when it reads or writes. The tag macro
   stays ungated, since every atomic reads it. The bank's tag-line state and replay age
   order clock only when they can change. The bank's outline is held at release 2.1's.
-  On this flow's layouts the block draws 89.75 mW on the workload (goal 110 mW), a bank
-  17.90 mW (22.0) with 6.90 mW of SRAM Liberty power (10.0), the ingress 15.15 mW and
-  the top's own cells 3.00 mW. `make power-breakdown` takes each level's power apart by
+  On release 3.1's layouts the block draws 89.75 mW on the workload (goal 110 mW), a
+  bank 17.94 mW (22.0) with 6.90 mW of SRAM Liberty power (10.0), the ingress 14.96 mW
+  (15.17) and the top's own cells 3.03 mW (3.06), R35. `make power-breakdown` takes each level's power apart by
   group and by unit (R27), and `make asu_bank-macro-report` gives the macro clocks,
   the gates' enable checks and the hold cells at the macros.
 - The flow's reports time functional mode from the functional constraints as they
@@ -203,15 +205,11 @@ Open:
 - The top's own cells drew 3.15 mW on the workload on the first top of R34, over the
   goal of 3.06 mW (release 2.1's) and release 3.0's 3.00, with about the same cells:
   why the buses' repeaters drew more was not found. The top's flow now gives its spare
-  setup slack to power (3.03 mW, +99.8 ps setup, R34), which covers the rise without
+  setup slack to power (3.03 mW, +99.8 ps setup, R35), which covers the rise without
   explaining it.
-- The ECO top's figures in runs/signoff.csv are still release 3.0's: its record run on
-  the rebuilt top has not been made, so a release run now could fail its `record`
-  check until it is.
-- Release 3.1: no release run has been made yet. The records of R34 are in
-  [runs/34_ingress_closure.rst](runs/34_ingress_closure.rst). The ingress's setup slack
-  at sign-off is +3.7 ps, at the pools' input registers, whose window between the 850 ps
-  budget and hold at the fast corner is a few ps wide on each side.
+- The ingress's setup slack at sign-off is +3.7 ps (R35), at the pools' input
+  registers, whose window between the 850 ps budget and hold at the fast corner is a
+  few ps wide on each side.
 - The ingress's cells fill its held outline to 52.8% at the floorplan, 2.8 points over
   the starting utilization of 50%: at 50% the 23-entry pools would need a 24,667 um2
   die, over the die-area goal of 23,700 um2. The utilization checks hold a held outline
@@ -220,15 +218,16 @@ Open:
 - The ECO bank built on R28's base layout (release 2.1's RTL with the flow of R28)
   missed setup by 2.0 ps at sign-off, with 350 ps of margin at the change's registers.
   The gated bank's flow holds 420 ps there and opens the issue register's payload gate
-  whenever an op waits; on release 3.0's layouts the ECO bank leaves the change's
-  registers +55.4 ps in the flow's extraction and passes sign-off at +4.0 ps (R32).
+  whenever an op waits; on release 3.1's layouts the ECO bank leaves the change's
+  registers +58.7 ps in the flow's extraction and passes sign-off at +16.4 ps (R35).
   The 420 ps is 70 ps more than release 2.1's margin, and it is not known whether a
   different change of the same size would fit.
-- The hold cells ahead of the bank's macro inputs doubled with the gated clocks, from
-  90 to 187: 126 on the write data of data macros 1 and 2, whose write-data cells lie
-  within 15 um of their pins, while macros 0 and 3, fed from 34 to 61 um away, need
-  none (macro report on R32's bank). Placing the write-data cells farther from the
-  middle macros was not tried.
+- The bank has 115 hold cells ahead of its macro inputs (90 in release 2.1, before
+  the gated clocks; 187 in release 3.0): 64 on the write data of data macro 2, whose
+  write-data cells lie 2.9 to 14.7 um from its pins, 18 on data macro 0's (44 to 61 um
+  away), 28 on the tag macro's write data and 5 on enables and addresses. Data macro
+  1's write-data cells lie as close as macro 2's and need none (macro report, R35), so
+  distance alone does not explain them; the cause was not looked into.
 - The ingress's request buffers' age order and its response lists' state clock only
   when they can change (release 3.1, R33), which the 23-entry pools needed to stay
   inside the ingress's power goal (14.96 mW against 15.17, R34). The top's
@@ -255,11 +254,11 @@ Open:
   line of the index, and lets a woken replay of the victim miss (E2 to E4, E8); the
   first form of the `axi` run's fill-fairness check fails on a few random seeds of both
   revisions (its fixed seed passes; the second form passes on all 40); and the top's
-  farthest cell lies 87.0 um from a spare cluster, in a long channel. The top's VSS
+  farthest cell lies 71.6 um from a spare cluster, in a long channel (R35). The top's VSS
   drop, which left little of its share, fell from 1.90% to 0.99% of its 2% with the
   banks' power in release 3.0.
 - The spare, decap and power figures in this README, the integration notes and the
-  specification are those of release 3.0's run R32.
+  specification are those of release 3.1's run R35.
 
 ## Using the repository
 
